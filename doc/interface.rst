@@ -1,0 +1,105 @@
+Interface
+=========
+
+Ports
+-----
+
+Every port is registered at its die edge. Inputs are sampled and outputs launched on the
+rising edge of the clock named in the table.
+
+===================== ===== ===== ====== ===== ==============================================
+port                  width dir   clock  edge  meaning
+===================== ===== ===== ====== ===== ==============================================
+``clk``               1     in           north core clock, 1105.92 MHz
+``pclk``              1     in           north APB clock, 100 MHz, asynchronous to ``clk``
+``rst_n``             1     in           north core reset, active low, asynchronous assertion
+``presetn``           1     in           north APB reset, active low, asynchronous assertion
+``west_in_valid``     1     in    clk    west  chain word from the west neighbour
+``west_in_data``      64    in    clk    west
+``west_out_valid``    1     out   clk    west  chain word to the west neighbour
+``west_out_data``     64    out   clk    west
+``east_in_valid``     1     in    clk    east  chain word from the east neighbour
+``east_in_data``      64    in    clk    east
+``east_out_valid``    1     out   clk    east  chain word to the east neighbour
+``east_out_data``     64    out   clk    east
+``est_valid``         1     in    clk    north estimator word offered
+``est_ready``         1     out   clk    north word accepted when both are high
+``est_data``          64    in    clk    north two elements, see the data formats
+``est_first``         1     in    clk    north the word is word 0 of a matrix
+``est_group``         16    in    clk    north subcarrier group of the matrix, read with ``est_first``
+``wm_valid``          1     out   clk    south output word offered
+``wm_ready``          1     in    clk    south word taken when both are high
+``wm_data``           64    out   clk    south two elements of U
+``wm_first``          1     out   clk    south the word is word 0 of a matrix
+``wm_group``          16    out   clk    south subcarrier group of the matrix
+``apb_psel``          1     in    pclk   north APB select
+``apb_penable``       1     in    pclk   north APB enable
+``apb_pwrite``        1     in    pclk   north APB write
+``apb_paddr``         12    in    pclk   north byte address
+``apb_pwdata``        32    in    pclk   north write data
+``apb_prdata``        32    out   pclk   north read data
+``apb_pready``        1     out   pclk   north transfer complete
+``apb_pslverr``       1     out   pclk   north transfer error
+``scan_en``           1     in           north scan shift enable
+``test_mode``         1     in           north test mode
+``scan_in``           20    in           north scan chain inputs
+``scan_out``          20    out          north scan chain outputs
+===================== ===== ===== ====== ===== ==============================================
+
+Scan chains 0 to 15 run through the partitions (chain ``4*P + k`` is chain ``k`` of
+``u_partP``). Chains 16 to 18 are the top's ``clk`` domain and chain 19 its ``pclk`` domain.
+
+Estimator port
+--------------
+
+A word moves when ``est_valid`` and ``est_ready`` are both high at a rising edge of ``clk``.
+A matrix is 512 words in the order of the data formats, the first one marked by
+``est_first`` together with its ``est_group``. Group numbers of consecutive matrices
+increase by one, modulo 2**16. ``est_ready`` depends only on the node's state, never on
+``est_valid``. A frame that starts with ``est_first`` while the previous frame is incomplete
+replaces it: the incomplete frame is discarded.
+
+Weight memory port
+------------------
+
+``wm_valid`` stays high with stable ``wm_data``, ``wm_first`` and ``wm_group`` until the word is
+taken. Matrices leave in the order in which they were loaded, each as 512 words in the
+order of the data formats, the first one marked by ``wm_first``. When a restart drops a matrix
+whose output has started, the word on offer is held until taken, and no further word of
+that matrix is sent; the next word with ``wm_first`` starts a new matrix, so the weight
+memory must discard an incomplete one.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Core-side registers live in the ``clk`` domain. An access to
+an unmapped address completes with ``apb_pslverr``.
+
+======= ============== ==== ===== ============================================================
+address name           side access fields
+======= ============== ==== ===== ============================================================
+0x000   ``ID``         APB  RO    0x4C535644
+0x004   ``CTRL``       core RW    0 ``RUN``; 2:1 ``POSITION`` (0 single, 1 head, 2 middle, 3 tail)
+0x008   ``THRESH``     core RW    4:0 rotate threshold shift t, reset 12
+0x00C   ``NULL_LEVEL`` core RW    31:0 null level L, reset 1
+0x010   ``SWEEP_LIMIT`` core RW   4:0 sweep limit, 1 to 31, reset 10 (0 is taken as 1)
+0x014   ``STATUS``     core RO    0 ``RUN``; 1 chain error; 2 quiet; 3 group agreed;
+                                  8:4 slots in use; 31:16 next expected group
+0x018   ``ERROR``      core W1C   0 chain error (no local sum or round tag mismatch);
+                                  1 group gap; 2 watchdog restart
+0x01C   ``RESTARTS``   core RO    15:0 restarts seen since ``rst_n``
+0x020   ``MATRICES``   core RO    15:0 matrices loaded; 31:16 matrices output
+0x024   ``LAST``       core RO    4:0 rank of the last output matrix; 9:5 its sweeps;
+                                  31:16 its group
+0x028   ``CORE``       APB  RO    0 core in reset (synchronized ``rst_n`` flag)
+======= ============== ==== ===== ============================================================
+
+``CTRL.POSITION``, ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT`` take a write only while ``RUN``
+is 0; a write at other times completes without error and changes nothing. Writing
+``CTRL`` with ``RUN`` = 1 while ``RUN`` is 0 starts a restart; writing ``RUN`` = 0 drops every
+slot and stops the ports.
+
+A core-side access takes the bridge to the ``clk`` domain and back: ``apb_pready`` is low
+for a fixed number of ``pclk`` cycles (at most 6). While the core is in reset, a core-side
+access completes in its access phase with ``apb_pslverr`` and reads 0. ``presetn`` clears
+the bridge and the APB-side flops only.
