@@ -136,15 +136,20 @@ For each row::
     yr' = sat16(round16(c*yr - sre*xr + sim*xi))
     yi' = sat16(round16(c*yi - sre*xi - sim*xr))
 
-The sums are formed exactly before rounding. With ``swap``, ``x'`` is written to column q
-and ``y'`` to column p. The identity angle set returns the data unchanged. Saturation
+The sums are formed exactly before rounding. With ``swap`` the columns change roles before
+the rotation: ``x`` is read from column q and ``y`` from column p, so that ``x`` is always the
+column of norm ``a``, and ``x'`` is written to column p and ``y'`` to column q. Rotating
+column p as ``x`` and exchanging the results afterwards would not make the pair orthogonal.
+The identity angle set returns the data unchanged. Saturation
 never acts on data loaded through the port; the testbench asserts that.
 
 Norm table
 ----------
 
 For every decided pair the angle unit writes ``a`` as column p's norm and ``b`` as column q's,
-with their null flags, after the swap. For the final-pass pair (c, c) it writes ``alpha``.
+with their null flags, after the swap. The final pass applies no swap: column p receives
+``alpha`` and column q ``beta``, each with its null flag, and the pair (c, c) writes ``alpha``
+once.
 
 Reciprocal for output
 ---------------------

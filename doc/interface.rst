@@ -80,8 +80,8 @@ address name           side access fields
 ======= ============== ==== ===== ============================================================
 0x000   ``ID``         APB  RO    0x4C535644
 0x004   ``CTRL``       core RW    0 ``RUN``; 2:1 ``POSITION`` (0 single, 1 head, 2 middle, 3 tail)
-0x008   ``THRESH``     core RW    4:0 rotate threshold shift t, reset 12
-0x00C   ``NULL_LEVEL`` core RW    31:0 null level L, reset 1
+0x008   ``THRESH``     core RW    4:0 rotate threshold shift t, reset 10
+0x00C   ``NULL_LEVEL`` core RW    31:0 null level L, reset 16
 0x010   ``SWEEP_LIMIT`` core RW   4:0 sweep limit, 1 to 31, reset 10 (0 is taken as 1)
 0x014   ``STATUS``     core RO    0 ``RUN``; 1 chain error; 2 quiet; 3 group agreed;
                                   8:4 slots in use; 31:16 next expected group

@@ -96,7 +96,11 @@ A slot starts with ``n`` = 16 active columns. At the end of a sweep:
 * if no pair of the sweep was rotated and none was swapped, the slot has converged;
 * else if the sweep count has reached ``SWEEP_LIMIT``, the slot makes a final pass;
 * else a new sweep starts with ``n`` = 1 + the highest position whose column is not
-  null. A slot whose new ``n`` is below 2 has converged.
+  null. A slot whose new ``n`` is below 2 has converged; it applies the swaps of its last
+  round before it leaves the turn order.
+
+The sweep limit is tested before the new ``n`` is computed, and the final pass uses the
+``n`` of the sweep that reached the limit.
 
 A sweep without rotation but with swaps does not converge, because columns that the swaps
 moved have not all met (see :doc:`design_review`, case S2).
@@ -127,7 +131,7 @@ port                width dir   meaning
 ``dn_cmd_slot``     5     in    slot
 ``dn_cmd_p``        4     in    first column
 ``dn_cmd_q``        4     in    second column (may equal ``p`` for an evaluation)
-``dn_cmd_swap``     1     in    rotate only: write p's result to q's address and q's to p's
+``dn_cmd_swap``     1     in    rotate only: exchange the columns' roles (x from q, y from p)
 ``dn_cmd_c``        18    in    rotate only: c, signed Q2.16
 ``dn_cmd_sre``      18    in    rotate only: real part of sigma, signed Q2.16
 ``dn_cmd_sim``      18    in    rotate only: imaginary part of sigma, signed Q2.16

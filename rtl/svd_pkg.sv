@@ -59,8 +59,8 @@ package svd_pkg;
   localparam int OUT_CREDITS = 2;
 
   // register reset values
-  localparam logic [4:0] THRESH_RESET = 5'd12;
-  localparam logic [31:0] NULL_LEVEL_RESET = 32'd1;
+  localparam logic [4:0] THRESH_RESET = 5'd10;
+  localparam logic [31:0] NULL_LEVEL_RESET = 32'd16;
   localparam logic [4:0] SWEEP_LIMIT_RESET = 5'd10;
 
   // cordic

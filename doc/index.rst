@@ -1,0 +1,23 @@
+Loughor-SVD
+===========
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   arithmetic
+   interface
+   registers
+   top_units
+   top
+   chain_protocol
+   angle_unit
+   partition
+   protocol_models
+   model
+   verification
+   constraints
+   floorplan
+   flow
+   integration
+   design_review
