@@ -57,7 +57,9 @@ A matrix is 512 words in the order of the data formats, the first one marked by
 ``est_first`` together with its ``est_group``. Group numbers of consecutive matrices
 increase by one, modulo 2**16. ``est_ready`` depends only on the node's state, never on
 ``est_valid``. A frame that starts with ``est_first`` while the previous frame is incomplete
-replaces it: the incomplete frame is discarded.
+replaces it: the incomplete frame is discarded. The replacing frame carries the same
+group. A frame start whose group is not the one after the last complete frame is a group
+gap.
 
 Weight memory port
 ------------------
@@ -83,7 +85,7 @@ address name           side access fields
 0x008   ``THRESH``     core RW    4:0 rotate threshold shift t, reset 10
 0x00C   ``NULL_LEVEL`` core RW    31:0 null level L, reset 16
 0x010   ``SWEEP_LIMIT`` core RW   4:0 sweep limit, 1 to 31, reset 10 (0 is taken as 1)
-0x014   ``STATUS``     core RO    0 ``RUN``; 1 chain error; 2 quiet; 3 group agreed;
+0x014   ``STATUS``     core RO    0 ``RUN``; 1 chain error (``ERROR`` bit 0); 2 quiet; 3 group agreed;
                                   8:4 slots in use; 31:16 next expected group
 0x018   ``ERROR``      core W1C   0 chain error (no local sum or round tag mismatch);
                                   1 group gap; 2 watchdog restart

@@ -264,8 +264,8 @@ Resets and registers
 --------------------
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted asynchronously and released
-through a two-stage synchronizer in their own domain. Every other flop has a synchronous
-reset. Settings that a decision depends on (chain position, thresholds, sweep limit) are
+through a two-stage synchronizer in their own domain. Every other flop that is reset is
+reset synchronously; datapath registers qualified by a valid need no reset. Settings that a decision depends on (chain position, thresholds, sweep limit) are
 core-domain flops that only ``rst_n`` clears, and they can be written only while ``RUN`` is 0.
 ``RUN`` is cleared by ``rst_n``. While it is 0, ``est_ready`` is low, the chain ports send
 nothing and every received chain word is dropped. Setting it starts a restart.

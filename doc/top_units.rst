@@ -70,7 +70,10 @@ signal              width dir   meaning
 ``nt_rd_done``      1     in    read data valid
 ``nt_rd_norm``      40    in
 ``nt_rd_null``      1     in
-``recip_*``                     to and from ``svd_recip`` (see :doc:`angle_unit`)
+``recip_*``                     ``recip_in_valid``, ``recip_in_ready``, ``recip_in_norm``, ``recip_in_null``,
+                                ``recip_out_valid``, ``recip_out_recip``, ``recip_out_shift``: the ports of
+                                ``svd_recip`` (see :doc:`angle_unit`) with the prefix ``recip_``
+``test_mode``       1     in    scan test mode, for the clock gates of the column buffer and the port register
 ``dn_out_*``                    to all partitions, registered
 ``up_out_valid``    4     in    from the top's input registers, one per partition
 ``up_out_data``     256   in    partition ``P`` in bits ``64P+63:64P``

@@ -1,0 +1,137 @@
+Registers and APB bridge
+========================
+
+``svd_regs`` is the node's APB3 slave. It runs on ``pclk``, answers the two APB-side
+registers (``ID`` and ``CORE``) itself, and reaches the core-side registers through a
+toggle bridge into the ``clk`` domain. The core-side register flops sit in the ``clk``
+domain and drive the settings (``run``, ``position``, ``thresh``, ``null_level``,
+``sweep_limit``) straight from flops. The register map is in :doc:`interface`.
+
+Transfers
+---------
+
+The slave decodes the address in the setup phase, and ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are registers. An address is mapped when it is word aligned and lies in
+0x000 to 0x028.
+
+========================================== =========== ======= ==========
+access                                     wait states pslverr read data
+========================================== =========== ======= ==========
+``ID``, ``CORE``                           0           0       register
+unmapped or unaligned address              0           1       0
+core side, core out of reset               3           0       register
+core side, core in reset                   0           1       0
+core side, request cut by a core reset     1 to 3      1       0
+========================================== =========== ======= ==========
+
+With zero wait states ``apb_pready`` is high in the first access cycle. A write to a
+read-only register completes without error and changes nothing. ``apb_prdata`` is not
+defined for writes.
+
+Bridge
+------
+
+A core-side access is carried by a request toggle. At the end of the setup phase the APB
+side inverts ``req_toggle`` and stores the register index, the direction and the write
+data in flops that stay unchanged until the next request. The core side passes the toggle
+through a ``sync_2ff``, and in the cycle after it sees a new value it performs the access,
+loads the read data and a response error flag, and inverts its acknowledge. All three
+change on the same ``clk`` edge. The acknowledge returns through a ``sync_2ff`` in the
+``pclk`` domain, and the transfer completes when it equals ``req_toggle``.
+
+========================================== ============================
+step                                       time
+========================================== ============================
+request toggle, end of setup phase         ``pclk`` edge 0
+core side access and acknowledge           within 4 ``clk`` cycles (3.6 ns)
+acknowledge synchronized                   ``pclk`` edges 1 and 2
+``apb_pready`` set                         ``pclk`` edge 3
+transfer ends                              ``pclk`` edge 4
+========================================== ============================
+
+``apb_pready`` is therefore low for exactly three ``pclk`` cycles. The count is fixed as
+long as the core side acknowledges within one ``pclk`` period, which needs a ``pclk``
+period above four ``clk`` periods plus the synchronizer's setup. At 100 MHz against
+1105.92 MHz the margin is about 6 ns, and the reset behaviour below rests on the same
+ratio.
+
+The request fields and the read data cross the domains without synchronizers. They are
+stable for at least one destination cycle before they are used, so the constraints treat
+them as bridge data paths rather than single-cycle paths.
+
+Core-side registers
+-------------------
+
+``CTRL.RUN`` takes every write. ``CTRL.POSITION``, ``THRESH``, ``NULL_LEVEL`` and
+``SWEEP_LIMIT`` take a write only while ``RUN`` is 0 before the write, so writing ``CTRL``
+with ``RUN`` = 0 while ``RUN`` is 1 clears ``RUN`` and keeps ``POSITION``. A write of 0 to
+``SWEEP_LIMIT`` stores 1, and the register reads back 1.
+
+The ``ERROR`` bits are set by one-cycle pulses from the core (``chain_error``,
+``group_gap``, ``watchdog``) and cleared by writing 1. A pulse in the cycle of a clearing
+write wins. ``STATUS`` bit 1 is ``ERROR`` bit 0. The other ``STATUS`` fields and
+``RESTARTS``, ``MATRICES`` and ``LAST`` are read from the core's signals at the time of
+the access.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by ``reset_sync`` (asynchronous assertion,
+release on the second edge). Inside ``svd_regs`` every flop has a synchronous reset.
+
+====================== ============ ==========================================
+flops                  cleared by   reset value
+====================== ============ ==========================================
+APB port registers,    ``presetn``  0, held request a read of ``ID``
+request toggle and
+held request
+core-side registers    ``rst_n``    ``RUN`` 0, ``POSITION`` 0, ``THRESH`` 10,
+                                    ``NULL_LEVEL`` 16, ``SWEEP_LIMIT`` 10,
+                                    ``ERROR`` 0
+core side of the       ``rst_n``    toggle copy 0, read data 0, error flag 1
+bridge
+====================== ============ ==========================================
+
+After a core reset the core side of the bridge copies the synchronized request toggle
+into its acknowledge for three ``clk`` cycles without performing an access. Both sides
+then hold the same toggle value, and a request that was open across the reset is
+acknowledged with the error flag set instead of being carried out afterwards. The core
+side also drives a busy flag while it is in reset and during these three cycles, plus one
+cycle. The flag reaches the ``pclk`` domain through a ``sync_2ff`` and is the ``CORE``
+register. Because it falls one ``clk`` cycle after the acknowledge settles, the APB side
+never sees the core ready with a stale acknowledge.
+
+A core-side access at the end of its setup phase completes at once with ``apb_pslverr``
+when the busy flag is set or when the synchronized acknowledge differs from
+``req_toggle`` (the trace of a core reset too short for the flag to catch). A request
+that is open when the busy flag rises is ended with ``apb_pslverr`` in the next cycle.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The settings return to their reset values, so ``RUN`` is 0. The ``pclk`` side sees the
+reset two ``pclk`` edges later. From then on ``CORE`` reads 1 and every core-side access
+completes in its first access cycle with ``apb_pslverr`` and reads 0. A request that was
+open ends with ``apb_pslverr``, and a write that it carried is not performed after the
+reset. An access that starts within two ``pclk`` cycles after the core reset ends can still
+find the flag set and ends the same way. Once ``CORE`` reads 0 every access takes the
+normal three wait states.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+The core keeps running with its settings, and nothing in the ``clk`` domain is reset.
+The APB side clears at the next ``pclk`` edge. If ``req_toggle`` was 1, the core side
+takes its fall as one more request, with the cleared fields: a read of ``ID``, which
+touches no core-side register. It acknowledges within three ``clk`` cycles, while the
+APB reset is still held for at least two ``pclk`` cycles, so both toggles are 0 when it
+ends. An access whose setup phase is the first cycle after the APB reset therefore
+completes normally with three wait states. A request that was open when ``presetn`` came
+has already been carried out, because the core side sees a toggle within three ``clk``
+cycles and the APB side clears one ``pclk`` cycle after the toggle at the earliest.
+
+Test mode
+---------
+
+With ``test_mode`` high both ``reset_sync`` outputs follow their input ports, so scan
+drives every reset directly.

@@ -1,0 +1,317 @@
+Verification
+============
+
+The top-level testbench ``loughor_svd_tb`` checks the node at its ports against the vectors
+of the reference model. It holds one ``loughor_svd`` as ``dut`` and plays everything around
+it: the channel estimator, the weight memory, the APB host and the other chips of the chain.
+It is written from :doc:`specification`, :doc:`interface` and :doc:`arithmetic` and never
+looks inside the design.
+
+Testbench
+---------
+
+================================ ==============================================================
+file                             content
+================================ ==============================================================
+``tb/loughor_svd_tb.sv``         bench top: clocks, resets, the dut and the test sequences
+``tb/bench_pkg.sv``              vectors, turn model, state shared by the helpers, error count
+``tb/bench_apb.sv``              APB host
+``tb/bench_est.sv``              estimator
+``tb/bench_wm.sv``               weight memory and output checks
+``tb/bench_chain.sv``            neighbour chips
+``tb/run_bench.sh``              build with Verilator and run every entry
+``tb/pending``                   runs that are known to fail, with the reason
+================================ ==============================================================
+
+The period of ``clk`` comes from ``+period_ns`` (0.9042 ns) and ``pclk`` runs at 10 ns. The
+bench drives every input and samples every output on the falling edge of the port's clock.
+A word therefore moves at a rising edge when valid and ready were both high at the falling
+edge before it, and the values the bench reads are the ones the dut's output registers
+launched. Cycle numbers in messages count rising edges of ``clk``.
+
+Both resets are asserted at time zero. Output checks begin four ``pclk`` cycles later, once
+the synchronous resets have acted, because a gate-level start fills every flop at random.
+``presetn`` is released first and ``rst_n`` 3.1 ns later, and the first APB access waits four
+more ``pclk`` cycles.
+
+A run ends with ``BENCH PASS`` when it has counted no error, and with ``BENCH FAIL``
+otherwise. Each error is printed with its cycle as it is found. The run stops after 20
+errors, after 4,000,000 cycles, or after 400,000 cycles without a word on any port, which is
+the bench's own watchdog.
+
+Checks
+------
+
+These checks run throughout every run.
+
+================== ===========================================================================
+port               check
+================== ===========================================================================
+estimator          ``est_ready`` is low from the third cycle of a core reset and while ``RUN`` is 0
+weight memory      an offered word stays, unchanged, until it is taken
+weight memory      every word equals ``wm_<k>.hex``, ``wm_first`` marks word 0 only, ``wm_group``
+                   is the agreed first group plus the matrix number
+weight memory      no output part is -32768 or 32767
+weight memory      every column of U has a squared norm within 2% of 1 over the chain's 256
+                   rows (the dut's words and the other chips' vectors), or is zero, and the
+                   number of non-zero columns is the matrix's rank
+weight memory      after a restart no word of the dropped matrix begins its offer more than 16
+                   cycles later, and the next matrix starts with ``wm_first``
+chain              every word the dut sends is checked by the neighbour model below
+chain              no word leaves during a core reset, while ``RUN`` is 0 or in the quiet time,
+                   apart from restart, sync and start
+APB                every access completes within 6 wait cycles, and every core-side access
+                   outside a reset waits the same number of cycles
+================== ===========================================================================
+
+Neighbour chips
+---------------
+
+The bench plays the chips on both sides of the dut. The dut is chip ``k`` of the case's ``C``
+chips: chip 0 at the head, chip ``C-1`` at the tail and ``+chip`` (default 1) in the middle.
+A single-chip case may run at the head, where the bench plays one more chip whose rows are
+all zero, so that its full sums and its output equal those of a single chip.
+
+At the head the bench takes each partial word from ``east_out``, checks that its value is
+chip 0's local sum, adds the local sums of chips 1 to ``C-1`` and returns the full word on
+``east_in`` one round trip later. The slot gives the matrix, through the dut's own loaded
+markers, and the round tag gives the evaluating turn, which must advance by one at a time.
+Every turn must carry every pair and field of the turn model exactly once, and a slot's next
+turn must not start before all full sums of its previous turn have been delivered.
+
+In the middle and at the tail the bench also plays the head. Its model takes turns in slot
+order, pass after pass, as every chip does. A slot's turn starts once all full sums of its
+previous turn have reached the head and its angle job has run, and it sends the sums of the
+chips west of the dut on ``west_in``, four fields of a pair in consecutive cycles and one
+pair every 32 cycles. In the middle each partial must leave on ``east_out`` exactly 4
+cycles after it entered, with the dut's local sum added, and each full word must leave on
+``west_out`` exactly 4 cycles after it entered on ``east_in``. At the tail each full word on
+``west_out`` must equal the sum over all chips.
+
+The timing of the model is set so that a slot's sums come back about one round trip after
+they left, wherever the dut stands.
+
+=========================================== =====================================================
+quantity                                    value
+=========================================== =====================================================
+round trip (``+rtt``)                       3,500 cycles unless the run says otherwise
+east side in the middle                     half the round trip
+link between the dut and the modelled head  (round trip - 450) / 2, or half of it in the middle
+head's angle job                            300 cycles
+first pair's sums after the head's turn     150 cycles
+answer to a marker                          256 cycles
+pass named in a join                        3 beyond the latest pass the dut is known to reach
+=========================================== =====================================================
+
+Markers follow the chain protocol. The head sends loaded for a matrix when the dut has taken
+half of its words, so that a middle chip must hold it and a tail must wait for its own load.
+The bench checks that every loaded or join the dut sends or passes on names a matrix that the
+dut has completely taken, and that a repeated join names the same pass. At the tail the pass
+in the dut's join must lie ahead of the head's pass.
+
+Before a first group is agreed the estimator streams frames with rising group numbers, which
+the node discards, and pauses once sync is on its way so that no streamed frame reaches the
+agreed group. The head's sync must not come before the quiet time has ended. The bench's
+chips answer with the later of the sync's group and their own next group, which is at least
+the case's first group. A single chip takes its first group from its first frame, which the
+bench offers once ``STATUS.quiet`` has cleared.
+
+Every restart, whether the dut sends it or a neighbour does, starts the model again: slots,
+passes and matrix numbers are cleared and the estimator offers the case again from matrix 0.
+Sums still on the links are delivered during the quiet time and must be dropped. A restart
+that the dut starts must leave on both of its chain sides, and one that the bench sends must
+be passed on in its direction.
+
+Turn model
+----------
+
+The bench derives the turn structure of each matrix from the vectors. It follows the circle
+order with ``n`` = 16, takes the null flags of each pair from the full sums as the angle unit
+does, and at the end of each sweep either stops (when the evaluating turns in ``result.hex``
+are used up), makes the final pass (at the sweep limit) or starts a sweep with the new ``n``.
+A vector line outside this structure, or a final pass that does not match bit 18 of
+``result.hex``, fails the run at load time. The rotate decision is not needed, because the
+turn count in ``result.hex`` tells where the matrix ends.
+
+Runs
+----
+
+At most twelve runs make up the bench. Each is named by its plusargs, and ``+period_ns`` is
+added last.
+
+========================================================================= ==============================================
+plusargs                                                                  checks
+========================================================================= ==============================================
+``+test=workload +case=single_sustained``                                 sixteen slots at the head with a 3,500-cycle
+                                                                          round trip, exact partial sums, the figures,
+                                                                          then ``RUN`` cleared in traffic and the
+                                                                          pass-through phase in the middle position
+``+test=chain +position=1 +case=chain4 +turns=12``                        head of four chips, 12 turns of three matrices
+``+test=chain +position=2 +chip=1 +case=chain4 +turns=12``                middle chip, pass-through latency and add
+``+test=chain +position=3 +case=full_scale``                              tail, full-scale columns to the end of output
+``+test=apb_reset +position=3 +case=chain3 +turns=14``                    ``presetn`` alone in traffic, an access in the
+                                                                          first ``pclk`` cycle after it, settings kept
+``+test=core_reset +position=2 +chip=2 +case=full_scale +rtt=1500``       ``rst_n`` alone in traffic in the middle
+``+test=restart +position=1 +case=full_scale +rtt=600``                   lost full sum, watchdog restart, a neighbour's
+                                                                          restart while a matrix leaves
+``+test=single +case=rank_deficient,sweep_limit,zero +stall=30 +seed=3``  ranks 2 to 5, sweep limit with odd ``n``, zero
+                                                                          matrix, with estimator pauses and back-pressure
+``+test=single +case=single_random,swap_no_rotation +matrices=1           full-scale random matrix and the case of a
++stall=50 +seed=7``                                                       sweep with swaps only, heavy back-pressure
+``+test=registers +case=zero``                                            register map, ``RUN`` gating, group gap
+========================================================================= ==============================================
+
+With ``+turns=N`` a chain run ends once every matrix has finished ``N`` evaluating turns and
+their full sums are back, without waiting for the output. A random matrix takes about 100
+turns, so a complete chain run at a 3,500-cycle round trip would cost about 400,000 cycles,
+which the time budget of the runs does not allow.
+
+The workload does not wait for output either. It ends four passes after the window that
+gives the figures, and its outputs are covered by the single-chip runs of the same kind of
+matrix.
+
+The directed parts of the runs are these.
+
+``workload``
+  After the figures ``RUN`` is cleared in traffic, the node is moved to the middle position
+  and ``RUN`` is set again, which must send restart both ways. After the quiet time sync and
+  start are passed through, then a full word and a partial word, each of which must leave
+  unchanged exactly 4 cycles after it entered. The partial finds no local sum, so ``ERROR[0]``
+  must be set afterwards and must clear when written with 1.
+
+``apb_reset``
+  ``presetn`` is pulsed for five ``pclk`` cycles once the chain runs. A read of ``CTRL`` is
+  set up in the first ``pclk`` cycle after the release and must complete with the position and
+  ``RUN`` as written, and the settings must read back unchanged. No restart may follow and
+  the sums must stay exact.
+
+``core_reset``
+  ``rst_n`` is asserted between clock edges 20,000 cycles after the first matrix is loaded.
+  An access right after the assertion must complete. Four ``pclk`` cycles later core-side reads
+  and writes must complete in their first access cycle with ``pslverr`` and read 0, ``CORE``
+  must read 1 and ``ID`` its value. In the first cycle after the release an estimator word with
+  ``est_first`` is offered for 64 cycles and must not be taken, and a read of ``THRESH`` must
+  either be refused with 0 or return the reset value. The settings must read their reset
+  values, the chain ports must stay silent for 3,000 cycles while stale words arrive, and after
+  the settings are written again and ``RUN`` is set the dut must restart the chain both ways
+  and produce every matrix exactly.
+
+``restart``
+  The full sum of field 2 of pair 1 of slot 0's turn 3 is never returned. The dut must send
+  restart between ``WATCHDOG_CYCLES`` and ``WATCHDOG_CYCLES`` + round trip + 8,192 cycles after
+  the lost word, set ``ERROR[2]``, count at least two restarts, and clear the bit when it is
+  written with 1. Once 200 words of the next first matrix have left, the weight memory stops
+  taking words and the east neighbour sends restart. The word on offer must stay until it is
+  taken 300 cycles later, and the output must then start again from matrix 0 with
+  ``wm_first``.
+
+``registers``
+  Reset values of every register, ``pslverr`` for four unmapped addresses, settings that take
+  writes with ``RUN`` 0 and ignore them with ``RUN`` 1, ``est_ready`` low for 200 cycles of
+  offered words with ``RUN`` 0, ``LAST``, ``MATRICES`` and ``STATUS`` after the case. A frame whose
+  group skips one must set ``ERROR[1]`` and raise ``RESTARTS`` by one, after which the case runs
+  again, ``RUN`` is cleared 6,000 cycles into it and set again, and the case must complete.
+
+At the end of each complete case the bench reads ``LAST`` (rank, sweeps and group of the last
+matrix) and expects ``ERROR`` and ``STATUS[1]`` to be 0. ``MATRICES`` is compared with the
+case's count where only the initial restart has happened.
+
+Review findings
+---------------
+
+===== ======================================================================================
+id    covered by
+===== ======================================================================================
+R1    ``full_scale`` at the tail (largest full sums, exact) and every run's check that no
+      output part saturates and that columns have unit norm
+R2    exact partial, full and output words of complex random matrices (workload, chain runs,
+      ``single_random``)
+R3    ``rank_deficient`` (ranks 2, 3, 4 and 5, down to ``n`` = 2) and ``sweep_limit``, exact
+R4    chain runs, where the four fields of each pair arrive back to back on both sides while
+      the dut writes its own local sums
+R5    ``core_reset`` in the middle position and ``restart``
+R6    ``apb_reset`` and the reset phase of ``core_reset``
+R7    ``sweep_limit`` (final passes over 5 and 15 columns), exact output and unit-norm columns
+R10   ``workload``, 3,500-cycle round trip with sixteen slots, figure ``pair_step_cycles``
+===== ======================================================================================
+
+Figures
+-------
+
+The workload prints the figures that the limits hold goals for, and two times that bound its
+steady state for a power window.
+
+========================== ====================================================================
+figure                     meaning
+========================== ====================================================================
+``sweep_cycles``           cycles for 120 consecutive pair steps, measured at the head from the
+                           first partial word of each pair, one pass after every slot has
+                           started its first turn
+``pair_step_cycles``       ``sweep_cycles`` / 120
+``chain_latency_cycles``   the larger pass-through latency of the middle phase, from the input
+                           port register to the output port register
+``workload_from_ns``       time at which every slot has started
+``workload_to_ns``         time at which the workload ends
+========================== ====================================================================
+
+Vectors
+-------
+
+Each case is a folder ``tests/cases/<name>/`` written by the model's generator. Every file is
+read with ``$readmemh``, one hex value per line.
+
+================= ================================ ==============================================
+file              lines                            content
+================= ================================ ==============================================
+``params.hex``    16 of 8 digits                   0 chips ``C`` (1 to 4), 1 matrices ``M``,
+                                                   2 ``THRESH``, 3 ``NULL_LEVEL``, 4 ``SWEEP_LIMIT``,
+                                                   5 group of matrix 0, 6 turn stride ``T``
+                                                   (largest number of evaluating turns, rounded up
+                                                   to a multiple of 16), 7 to 15 zero
+``est_<k>.hex``   ``M`` x 512 of 16 digits         words offered on ``est_data`` by chip ``k``
+                                                   (unscaled), matrix after matrix, in port order
+``wm_<k>.hex``    ``M`` x 512 of 16 digits         words expected on ``wm_data`` of chip ``k``
+``local_<k>.hex`` ``M`` x ``T`` x 8 x 4 of 10      chip ``k``'s local sum, 40-bit two's complement,
+                  digits                           at line ((m x ``T`` + t) x 8 + j) x 4 + f for
+                                                   matrix m, evaluating turn t (0 is the first turn
+                                                   after joining), pair j and field f (alpha, beta,
+                                                   gamma re, gamma im); unused lines are 0
+``result.hex``    ``M`` of 8 digits                4:0 rank, 9:5 sweeps started, 17:10 evaluating
+                                                   turns, 18 stopped by the sweep limit
+================= ================================ ==============================================
+
+The round tag of turn t is t mod 16.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench with the options of the sign-off build (two make jobs,
+one thread, unknown bits at random, C++ at ``-O1``) into ``build/bench/obj`` and runs every
+entry from the repository root. It prints each run's verdict, its simulation time and its
+figures, and the total time. A text argument selects the entries that contain it, and
+``NO_BUILD=1`` reuses the last build.
+
+=============== ===================================================================
+plusarg         meaning
+=============== ===================================================================
+``+test``       workload, chain, apb_reset, core_reset, restart, single, registers
+``+case``       one case, or several separated by commas for ``single``
+``+position``   1 head, 2 middle, 3 tail
+``+chip``       the dut's chip in the middle position
+``+rtt``        round trip of the chain in cycles
+``+turns``      end a chain run after this many evaluating turns
+``+matrices``   take only the first matrices of each case
+``+stall``      percentage of cycles without an estimator word or weight-memory ready,
+                with occasional long pauses
+``+seed``       seed of the bench's own random generator
+``+case_dir``   folder of the cases, ``tests/cases`` unless given
+=============== ===================================================================
+
+What is not checked
+-------------------
+
+The bench does not check that ``est_ready`` is independent of ``est_valid``, the exact group
+that a middle chip or the tail raises a sync to (only that it is not earlier), the value of
+``RESTARTS`` beyond the counts above, or the scan ports, which are held at 0. The chain runs
+other than ``full_scale`` and the workload end before their matrices leave. A restart from the
+west neighbour and a lost loaded marker are not exercised.
