@@ -104,4 +104,5 @@ slot and stops the ports.
 A core-side access takes the bridge to the ``clk`` domain and back: ``apb_pready`` is low
 for a fixed number of ``pclk`` cycles (at most 6). While the core is in reset, a core-side
 access completes in its access phase with ``apb_pslverr`` and reads 0. ``presetn`` clears
-the bridge and the APB-side flops only.
+the bridge and the APB-side flops only. An access whose setup phase is in the first ``pclk`` cycle after
+``presetn`` rises completes normally.

@@ -242,14 +242,16 @@ slot, clears its matrix and pass counts and its pending table, and for ``QUIET_C
 discards every received word except restart, sync and start. Received restarts are passed
 on in their direction and start the quiet time again.
 
-Group agreement. After its quiet time the head sends sync carrying the group that follows
-the last frame start it has seen, plus one. Each middle chip raises the value to its own
+Group agreement. After its quiet time, and once it has seen a frame start since the
+restart, the head sends sync carrying the group of the last frame start it has seen plus
+two. Each middle chip raises the value to its own
 such group (serial number comparison over 16 bits) and passes it on. The tail raises it
 the same way and sends start(G) west. From then on each chip accepts only frames whose
 group is ``G`` or later, and numbers matrices as ``group - G``; matrix ``m`` goes to slot
 ``m mod SLOTS``. A frame whose group is not the next expected one sets the error bit and
-causes a restart. A single chip takes the group of the first frame start after its
-restart as ``G``.
+causes a restart. A chip accepts frames of the agreed group from 16 cycles after the start
+word has entered it; a frame that starts earlier is discarded. A single chip takes the
+group of the first frame start after its quiet time as ``G``.
 
 Joining. A slot enters the turn order at the pass that its join names, at every chip, and
 its first turn only evaluates. A slot that converges leaves the turn order at the same pass

@@ -111,7 +111,8 @@ in the dut's join must lie ahead of the head's pass.
 
 Before a first group is agreed the estimator streams frames with rising group numbers, which
 the node discards, and pauses once sync is on its way so that no streamed frame reaches the
-agreed group. The head's sync must not come before the quiet time has ended. The bench's
+agreed group. Like a real estimator it always completes a frame it has begun, also across a
+restart or a reset, so that no frame is replaced by one of another group. The head's sync must not come before the quiet time has ended. The bench's
 chips answer with the later of the sync's group and their own next group, which is at least
 the case's first group. A single chip takes its first group from its first frame, which the
 bench offers once ``STATUS.quiet`` has cleared.
@@ -119,8 +120,7 @@ bench offers once ``STATUS.quiet`` has cleared.
 Every restart, whether the dut sends it or a neighbour does, starts the model again: slots,
 passes and matrix numbers are cleared and the estimator offers the case again from matrix 0.
 Sums still on the links are delivered during the quiet time and must be dropped. A restart
-that the dut starts must leave on both of its chain sides, and one that the bench sends must
-be passed on in its direction.
+that the dut starts must leave on every side that has a neighbour.
 
 Turn model
 ----------
@@ -139,27 +139,27 @@ Runs
 At most twelve runs make up the bench. Each is named by its plusargs, and ``+period_ns`` is
 added last.
 
-========================================================================= ==============================================
-plusargs                                                                  checks
-========================================================================= ==============================================
-``+test=workload +case=single_sustained``                                 sixteen slots at the head with a 3,500-cycle
-                                                                          round trip, exact partial sums, the figures,
-                                                                          then ``RUN`` cleared in traffic and the
-                                                                          pass-through phase in the middle position
-``+test=chain +position=1 +case=chain4 +turns=12``                        head of four chips, 12 turns of three matrices
-``+test=chain +position=2 +chip=1 +case=chain4 +turns=12``                middle chip, pass-through latency and add
-``+test=chain +position=3 +case=full_scale``                              tail, full-scale columns to the end of output
-``+test=apb_reset +position=3 +case=chain3 +turns=14``                    ``presetn`` alone in traffic, an access in the
-                                                                          first ``pclk`` cycle after it, settings kept
-``+test=core_reset +position=2 +chip=2 +case=full_scale +rtt=1500``       ``rst_n`` alone in traffic in the middle
-``+test=restart +position=1 +case=full_scale +rtt=600``                   lost full sum, watchdog restart, a neighbour's
-                                                                          restart while a matrix leaves
-``+test=single +case=rank_deficient,sweep_limit,zero +stall=30 +seed=3``  ranks 2 to 5, sweep limit with odd ``n``, zero
-                                                                          matrix, with estimator pauses and back-pressure
-``+test=single +case=single_random,swap_no_rotation +matrices=1           full-scale random matrix and the case of a
-+stall=50 +seed=7``                                                       sweep with swaps only, heavy back-pressure
-``+test=registers +case=zero``                                            register map, ``RUN`` gating, group gap
-========================================================================= ==============================================
+=================================================================================== ===================================================
+plusargs                                                                            checks
+=================================================================================== ===================================================
+``+test=workload +case=single_sustained``                                           sixteen slots at the head with a 3,500-cycle round
+                                                                                    trip, exact partial sums, the figures, then ``RUN``
+                                                                                    cleared in traffic and the pass-through phase in
+                                                                                    the middle position
+``+test=chain +position=1 +case=chain4 +turns=12``                                  head of four chips, 12 turns of three matrices
+``+test=chain +position=2 +chip=1 +case=chain4 +turns=12``                          middle chip, pass-through latency and add
+``+test=chain +position=3 +case=full_scale``                                        tail, full-scale columns to the end of output
+``+test=apb_reset +position=3 +case=chain3 +turns=14``                              ``presetn`` alone in traffic, an access in the
+                                                                                    first ``pclk`` cycle after it, settings kept
+``+test=core_reset +position=2 +chip=2 +case=full_scale +rtt=1500``                 ``rst_n`` alone in traffic in the middle
+``+test=restart +position=1 +case=full_scale +rtt=600``                             lost full sum, watchdog restart, a neighbour's
+                                                                                    restart while a matrix leaves
+``+test=single +case=rank_deficient,sweep_limit,zero +stall=30 +seed=3``            ranks 2 to 5, sweep limit with odd ``n``, zero
+                                                                                    matrix, with estimator pauses and back-pressure
+``+test=single +case=single_random,swap_no_rotation +matrices=1 +stall=50 +seed=7`` full-scale random matrix and a sweep with swaps
+                                                                                    only, heavy back-pressure
+``+test=registers +case=zero``                                                      register map, ``RUN`` gating, group gap
+=================================================================================== ===================================================
 
 With ``+turns=N`` a chain run ends once every matrix has finished ``N`` evaluating turns and
 their full sums are back, without waiting for the output. A random matrix takes about 100
@@ -227,8 +227,9 @@ R1    ``full_scale`` at the tail (largest full sums, exact) and every run's chec
 R2    exact partial, full and output words of complex random matrices (workload, chain runs,
       ``single_random``)
 R3    ``rank_deficient`` (ranks 2, 3, 4 and 5, down to ``n`` = 2) and ``sweep_limit``, exact
-R4    chain runs, where the four fields of each pair arrive back to back on both sides while
-      the dut writes its own local sums
+R4    tail runs (``full_scale`` and ``apb_reset``), where the four fields of a partial arrive in
+      consecutive cycles, so that the full sum of one field is written while the local sum of
+      the next is looked up, and the head runs, where full sums arrive the same way
 R5    ``core_reset`` in the middle position and ``restart``
 R6    ``apb_reset`` and the reset phase of ``core_reset``
 R7    ``sweep_limit`` (final passes over 5 and 15 columns), exact output and unit-norm columns
