@@ -85,7 +85,9 @@ module svd_regs
   logic apb_side;
   logic bridge_open;
 
-  assign setup = apb_psel & ~apb_penable & ~waiting;
+  // An access is also taken in its access phase, because its setup phase can fall in the
+  // last cycles of the APB reset.
+  assign setup = apb_psel & ~waiting & ~apb_pready;
   assign aligned = (apb_paddr[1:0] == 2'b00) & (apb_paddr[11:6] == '0);
   assign index = apb_paddr[5:2];
   assign in_map = aligned & (index <= REG_CORE);
