@@ -23,7 +23,7 @@ port                 width dir   meaning
 ``job_ready``        1     out   idle and able to take a job
 ``job_slot``         5     in    slot
 ``job_count``        4     in    pairs in the round, 1 to 8
-``job_final``        1     in    final pass: write norms only, every angle set is the identity
+``job_final``        1     in    final pass: norms only, no swap, every angle set is the identity
 ``job_buffer``       1     in    store half that the job fills
 ``job_p``            32    in    column p of pair j in bits ``4j+3:4j``
 ``job_q``            32    in    column q of pair j in bits ``4j+3:4j``
@@ -34,7 +34,7 @@ port                 width dir   meaning
 ``pend_rd_alpha``    40    in    full alpha
 ``pend_rd_beta``     40    in    full beta
 ``pend_rd_gamma_re`` 40    in    full gamma re
-``pend_rd_gamma_im`` 40    in    full gamma im
+``pend_rd_gamma_im`` 40    in    full gamma im; the four fields hold from ``pend_rd_done`` until the next read is accepted
 ``dec_valid``        1     out   one pair decided (in pair order)
 ``dec_pair``         3     out   pair index j
 ``dec_swap``         1     out   swap decision

@@ -146,10 +146,11 @@ never acts on data loaded through the port; the testbench asserts that.
 Norm table
 ----------
 
-For every decided pair the angle unit writes ``a`` as column p's norm and ``b`` as column q's,
-with their null flags, after the swap. The final pass applies no swap: column p receives
-``alpha`` and column q ``beta``, each with its null flag, and the pair (c, c) writes ``alpha``
-once.
+For every decided pair of an ordinary turn the angle unit writes ``a`` as column p's norm
+and ``b`` as column q's, with their null flags, after the swap. A final pass is followed by
+no rotation, so its columns stay in place: it writes ``alpha`` and its null flag to column
+p and ``beta`` and its null flag to column q, reports no swap, and writes ``alpha`` once for
+the pair (c, c).
 
 Reciprocal for output
 ---------------------
@@ -157,11 +158,15 @@ Reciprocal for output
 For each output column with norm ``A`` (the full-chain alpha, 40 bits): a null column gets
 ``R = 0``, ``S = 4``. Otherwise::
 
-    t = (39 - (bitlen(A) - 1)) >> 1          # 0 to 19
+    t = (39 - (bitlen(A) - 1)) >> 1          # 0 to 20
     N = A << 2t                              # 2**38 <= N < 2**40
     Q = isqrt(N)                             # floor, 2**19 <= Q < 2**20
     R = min(2**37 // Q, 2**18 - 1)           # 18 bits, unsigned
-    S = 23 - t                               # 4 to 23
+    S = 23 - t                               # 3 to 23
+
+A zero norm without the null flag (possible only with ``NULL_LEVEL`` = 0) gives t = 20 and
+Q = 0. The division then returns R = 2**18 - 1, so S = 3, and the all-zero column is output
+as zeros.
 
 Output scaling
 --------------
