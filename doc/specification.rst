@@ -80,9 +80,11 @@ A slot advances one round in each turn. A turn of slot ``s``:
    (nothing on the first turn after joining),
 2. evaluates the pairs of round ``k+1`` and sends their sums to the chain.
 
-Rotation and evaluation commands are issued back to back. The partition holds an
-evaluation that reads a column whose rotated data is still in its pipeline (column
-scoreboard in ``part_ctrl``).
+Rotation and evaluation commands are issued back to back. A command may use the columns
+of the rotation just before it: the partition writes back each row pair 13 cycles after
+its first read, and a following command reads that row pair no earlier than 16 cycles
+after it, so no command is held. The column scoreboard in ``part_ctrl`` asserts that no
+read overtakes a pending write-back.
 
 The node visits the slots in fixed order 0 to 15. One visit of every slot is a pass. Only
 slots in the turn order take a turn. A turn waits until all full sums of the slot's
@@ -117,7 +119,8 @@ order in which they arrived.
 Partition interface
 -------------------
 
-Every signal is registered at both ends. The top drives the ``dn_`` buses to all four
+Every functional signal is registered at both ends (``scan_en``, ``test_mode`` and
+``scan_in`` are not). The top drives the ``dn_`` buses to all four
 partitions alike, and each partition returns its own ``up_`` bus.
 
 =================== ===== ===== ======================================================
@@ -133,8 +136,8 @@ port                width dir   meaning
 ``dn_cmd_q``        4     in    second column (may equal ``p`` for an evaluation)
 ``dn_cmd_swap``     1     in    rotate only: exchange the columns' roles (x from q, y from p)
 ``dn_cmd_c``        18    in    rotate only: c, signed Q2.16
-``dn_cmd_sre``      18    in    rotate only: real part of sigma, signed Q2.16
-``dn_cmd_sim``      18    in    rotate only: imaginary part of sigma, signed Q2.16
+``dn_cmd_sre``      18    in    rotate only: real part of sigma, signed Q2.16, never -131072
+``dn_cmd_sim``      18    in    rotate only: imaginary part of sigma, signed Q2.16, never -131072
 ``dn_load_valid``   1     in    one load word
 ``dn_load_part``    2     in    partition that takes the word
 ``dn_load_slot``    5     in    slot
