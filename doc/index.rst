@@ -20,4 +20,5 @@ Loughor-SVD
    floorplan
    flow
    integration
+   own_checks
    design_review
