@@ -1,0 +1,369 @@
+module svd_chain
+  import svd_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic run,
+  input  logic [1:0] position,
+
+  input  logic west_in_valid,
+  input  logic [WORD_W-1:0] west_in_data,
+  output logic west_out_valid,
+  output logic [WORD_W-1:0] west_out_data,
+  input  logic east_in_valid,
+  input  logic [WORD_W-1:0] east_in_data,
+  output logic east_out_valid,
+  output logic [WORD_W-1:0] east_out_data,
+
+  input  logic restart_request,
+  output logic drop,
+  output logic quiet,
+  output logic [15:0] restarts,
+  output logic chain_error,
+
+  input  logic local_valid,
+  input  logic [1:0] local_field,
+  input  logic [ENTRY_W-1:0] local_index,
+  input  logic [3:0] local_round,
+  input  logic [SUM_W-1:0] local_value,
+
+  output logic look_valid,
+  output logic [ENTRY_W-1:0] look_index,
+  output logic [1:0] look_field,
+  input  logic [SUM_W-1:0] look_value,
+  input  logic look_local,
+  input  logic [3:0] look_round,
+
+  output logic [ENTRY_W-1:0] check_index,
+  input  logic [3:0] check_round,
+
+  output logic full_valid,
+  output logic [1:0] full_field,
+  output logic [ENTRY_W-1:0] full_index,
+  output logic [SUM_W-1:0] full_value,
+
+  output logic rx_west_valid,
+  output logic [2:0] rx_west_kind,
+  output logic [SLOT_W-1:0] rx_west_slot,
+  output logic [15:0] rx_west_value,
+  output logic rx_east_valid,
+  output logic [2:0] rx_east_kind,
+  output logic [SLOT_W-1:0] rx_east_slot,
+  output logic [SUM_W-1:0] rx_east_value,
+
+  input  logic tx_east_valid,
+  input  logic [2:0] tx_east_kind,
+  input  logic [SLOT_W-1:0] tx_east_slot,
+  input  logic [SUM_W-1:0] tx_east_value,
+  output logic tx_east_ready,
+  input  logic tx_west_valid,
+  input  logic [2:0] tx_west_kind,
+  input  logic [SLOT_W-1:0] tx_west_slot,
+  input  logic [SUM_W-1:0] tx_west_value,
+  output logic tx_west_ready
+);
+
+  localparam int QUIET_W = $clog2(QUIET_CYCLES);
+
+  function automatic logic [WORD_W-1:0] marker(input logic [2:0] kind, input logic [SLOT_W-1:0] slot,
+                                               input logic [SUM_W-1:0] value);
+    marker = {kind, slot, 16'b0, value};
+  endfunction
+
+  logic head;
+  logic middle;
+  logic tail;
+  logic has_west;
+  logic has_east;
+
+  assign head = position == POS_HEAD;
+  assign middle = position == POS_MIDDLE;
+  assign tail = position == POS_TAIL;
+  assign has_west = middle || tail;
+  assign has_east = head || middle;
+
+  // port input registers
+  logic west_valid;
+  logic [WORD_W-1:0] west_word;
+  logic east_valid;
+  logic [WORD_W-1:0] east_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_valid <= 1'b0;
+      east_valid <= 1'b0;
+    end else begin
+      west_valid <= west_in_valid;
+      east_valid <= east_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_word <= west_in_data;
+    east_word <= east_in_data;
+  end
+
+  // receive filter: RUN, neighbours and the quiet time
+  logic west_take;
+  logic east_take;
+  logic [2:0] west_kind;
+  logic [2:0] east_kind;
+  logic west_partial;
+  logic east_full;
+  logic west_restart;
+  logic east_restart;
+  logic west_marker;
+  logic east_marker;
+
+  assign west_take = west_valid && run && has_west;
+  assign east_take = east_valid && run && has_east;
+  assign west_kind = west_word[63:61];
+  assign east_kind = east_word[63:61];
+  assign west_partial = west_take && !quiet && west_kind == KIND_PARTIAL;
+  assign east_full = east_take && !quiet && east_kind == KIND_FULL;
+  assign west_restart = west_take && west_kind == KIND_RESTART;
+  assign east_restart = east_take && east_kind == KIND_RESTART;
+  assign west_marker = west_take && (west_kind == KIND_SYNC || (!quiet && west_kind == KIND_LOADED));
+  assign east_marker = east_take && (east_kind == KIND_START || (!quiet && east_kind == KIND_JOIN));
+
+  // restart, drop and quiet time
+  logic run_q;
+  logic local_restart;
+  logic restart_event;
+  logic [QUIET_W-1:0] quiet_count;
+  logic send_east_restart;
+  logic send_west_restart;
+  logic east_restart_sent;
+  logic west_restart_sent;
+
+  assign local_restart = run && (!run_q || restart_request);
+  assign restart_event = local_restart || west_restart || east_restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+      drop <= 1'b0;
+      quiet <= 1'b0;
+      quiet_count <= '0;
+      restarts <= '0;
+      send_east_restart <= 1'b0;
+      send_west_restart <= 1'b0;
+    end else begin
+      run_q <= run;
+      drop <= restart_event || (run_q && !run);
+      if (restart_event) begin
+        restarts <= restarts + 16'd1;
+      end
+      if (!run) begin
+        quiet <= 1'b0;
+      end else if (restart_event) begin
+        quiet <= 1'b1;
+        quiet_count <= '0;
+      end else if (quiet) begin
+        quiet_count <= quiet_count + 1'b1;
+        if (quiet_count == QUIET_W'(QUIET_CYCLES - 1)) begin
+          quiet <= 1'b0;
+        end
+      end
+      if (!run) begin
+        send_east_restart <= 1'b0;
+        send_west_restart <= 1'b0;
+      end else begin
+        if ((local_restart || west_restart) && has_east) begin
+          send_east_restart <= 1'b1;
+        end else if (east_restart_sent) begin
+          send_east_restart <= 1'b0;
+        end
+        if ((local_restart || east_restart) && has_west) begin
+          send_west_restart <= 1'b1;
+        end else if (west_restart_sent) begin
+          send_west_restart <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the pipeline registers run only while a word is in flight
+  logic pipe_clk;
+  logic [1:0] east_stage_valid;
+  logic add_valid;
+  logic [2:0] west_stage_valid;
+
+  clock_gate u_pipe_gate (
+    .clk(clk),
+    .enable(!rst_n || west_valid || east_valid || east_stage_valid != '0 || west_stage_valid[1:0] != '0),
+    .test_enable(test_mode),
+    .gated_clk(pipe_clk)
+  );
+
+  // eastward pipeline: lookup, add, and the turn-around at the tail
+  logic [WORD_W-1:0] east_stage1;
+  logic [WORD_W-1:0] east_stage2;
+  logic add_error;
+  logic [WORD_W-1:0] add_word;
+  logic partial_error;
+  logic [SUM_W-1:0] partial_sum;
+
+  assign look_valid = west_partial;
+  assign look_index = west_word[59:53];
+  assign look_field = west_word[52:51];
+
+  assign partial_error = !look_local || look_round != east_stage2[50:47] || east_stage2[60];
+  assign partial_sum = east_stage2[SUM_W-1:0] + look_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_event || !run) begin
+      east_stage_valid <= '0;
+      add_valid <= 1'b0;
+    end else begin
+      east_stage_valid <= {east_stage_valid[0], west_partial};
+      add_valid <= east_stage_valid[1];
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    east_stage1 <= west_word;
+    east_stage2 <= east_stage1;
+    add_error <= partial_error;
+    if (partial_error) begin
+      add_word <= east_stage2;
+    end else begin
+      add_word <= {east_stage2[WORD_W-1:SUM_W], partial_sum};
+    end
+  end
+
+  // westward pipeline: round check and write of full sums
+  logic [WORD_W-1:0] west_stage1;
+  logic [WORD_W-1:0] west_stage2;
+  logic [WORD_W-1:0] west_stage3;
+  logic west_stage3_error;
+
+  assign check_index = west_stage1[59:53];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_event || !run) begin
+      west_stage_valid <= '0;
+    end else begin
+      west_stage_valid <= {west_stage_valid[1:0], east_full};
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    west_stage1 <= east_word;
+    west_stage2 <= west_stage1;
+    west_stage3 <= west_stage2;
+    west_stage3_error <= check_round != west_stage2[50:47] || west_stage2[60];
+  end
+
+  // full sums into the pending table
+  logic tail_full;
+  logic passed_full;
+
+  assign tail_full = tail && add_valid && !add_error;
+  assign passed_full = !tail && west_stage_valid[2] && !west_stage3_error;
+  assign full_valid = tail_full || passed_full;
+  assign full_field = tail ? add_word[52:51] : west_stage3[52:51];
+  assign full_index = tail ? add_word[59:53] : west_stage3[59:53];
+  assign full_value = tail ? add_word[SUM_W-1:0] : west_stage3[SUM_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_error <= 1'b0;
+    end else begin
+      chain_error <= (add_valid && add_error) || (west_stage_valid[2] && west_stage3_error);
+    end
+  end
+
+  // received markers
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_event) begin
+      rx_west_valid <= 1'b0;
+      rx_east_valid <= 1'b0;
+    end else begin
+      rx_west_valid <= west_marker;
+      rx_east_valid <= east_marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_west_kind <= west_kind;
+    rx_west_slot <= west_word[60:56];
+    rx_west_value <= west_word[15:0];
+    rx_east_kind <= east_kind;
+    rx_east_slot <= east_word[60:56];
+    rx_east_value <= east_word[SUM_W-1:0];
+  end
+
+  // east port: pass-through first, then restart, the head's partials and markers
+  logic east_through;
+  logic head_partial;
+  logic east_send;
+  logic [WORD_W-1:0] east_next;
+
+  assign east_through = middle && add_valid;
+  assign head_partial = head && local_valid;
+  assign east_restart_sent = has_east && !east_through && send_east_restart;
+  assign tx_east_ready = run && has_east && !east_through && !send_east_restart && !head_partial;
+  assign east_send = run && has_east && (east_through || send_east_restart || head_partial || tx_east_valid);
+
+  always_comb begin
+    if (east_through) begin
+      east_next = add_word;
+    end else if (send_east_restart) begin
+      east_next = marker(KIND_RESTART, '0, '0);
+    end else if (head_partial) begin
+      east_next = {KIND_PARTIAL, 1'b0, local_index, local_field, local_round, 7'b0, local_value};
+    end else begin
+      east_next = marker(tx_east_kind, tx_east_slot, tx_east_value);
+    end
+  end
+
+  // west port: turn-around or pass-through first, then restart and markers
+  logic west_through;
+  logic west_send;
+  logic [WORD_W-1:0] west_next;
+
+  assign west_through = tail_full || (middle && west_stage_valid[2]);
+  assign west_restart_sent = has_west && !west_through && send_west_restart;
+  assign tx_west_ready = run && has_west && !west_through && !send_west_restart;
+  assign west_send = run && has_west && (west_through || send_west_restart || tx_west_valid);
+
+  always_comb begin
+    if (tail_full) begin
+      west_next = {KIND_FULL, add_word[60:0]};
+    end else if (west_through) begin
+      west_next = west_stage3;
+    end else if (send_west_restart) begin
+      west_next = marker(KIND_RESTART, '0, '0);
+    end else begin
+      west_next = marker(tx_west_kind, tx_west_slot, tx_west_value);
+    end
+  end
+
+  // port output registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_out_valid <= 1'b0;
+      west_out_valid <= 1'b0;
+    end else begin
+      east_out_valid <= east_send;
+      west_out_valid <= west_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    east_out_data <= east_next;
+    west_out_data <= west_next;
+  end
+
+  // a head partial gives way only to the restart word sent in the cycle of the drop
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      head_partial_sent: assert (!(head_partial && run && send_east_restart && !drop));
+      tx_east_legal: assert (!tx_east_valid || has_east);
+      tx_west_legal: assert (!tx_west_valid || has_west);
+    end
+  end
+
+endmodule

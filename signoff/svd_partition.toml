@@ -1,0 +1,30 @@
+include = "signoff/svd_partition.limits.toml"
+design = "designs/svd_partition.json"
+
+[files]
+synth = "build/flow/orfs/results/asap7/svd_partition/base/1_2_yosys.v"
+odb = "build/flow/orfs/results/asap7/svd_partition/base/6_final.odb"
+gds = "build/flow/orfs/results/asap7/svd_partition/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# the pending table's macro, only for the top-level bench that tests the partition in place
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/svd_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/svd_partition/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"

@@ -1,0 +1,184 @@
+// protocol test: one to three chips in a chain, each with the top's protocol core; link_ref.py checks the log
+module link_tb;
+  import svd_pkg::*;
+
+  localparam int MAX_CHIPS = 3;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [MAX_CHIPS-1:0] run = '0;
+  logic [1:0] position [MAX_CHIPS];
+  logic [4:0] sweep_limit = 5'd5;
+  int chips = 3;
+  int matrices = 24;
+  int link_delay = 8;
+  int max_cycles = 6_000_000;
+  int cycle = 0;
+  int log;
+
+  logic west_in_valid [MAX_CHIPS];
+  logic [WORD_W-1:0] west_in_data [MAX_CHIPS];
+  logic west_out_valid [MAX_CHIPS];
+  logic [WORD_W-1:0] west_out_data [MAX_CHIPS];
+  logic east_in_valid [MAX_CHIPS];
+  logic [WORD_W-1:0] east_in_data [MAX_CHIPS];
+  logic east_out_valid [MAX_CHIPS];
+  logic [WORD_W-1:0] east_out_data [MAX_CHIPS];
+  int errors [MAX_CHIPS];
+  int outputs [MAX_CHIPS];
+  int chain_errors [MAX_CHIPS];
+  int restarts [MAX_CHIPS];
+
+  int run_at [MAX_CHIPS];
+  int pause_at = 0;
+  int lose_at = 0;
+  int east_words = 0;
+
+  always #5 clk = !clk;
+
+  // RUN rises per chip; +pause_at clears the middle chip's RUN for 200 cycles
+  always @(posedge clk) begin
+    for (int c = 0; c < MAX_CHIPS; c++) begin
+      if (rst_n && c < chips && cycle >= run_at[c]) begin
+        run[c] <= !(c == 1 && pause_at != 0 && cycle >= pause_at && cycle < pause_at + 200);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  for (genvar c = 0; c < MAX_CHIPS; c++) begin : g_chip
+    link_node #(
+      .CHIP(c)
+    ) u_node (
+      .chips(chips),
+      .clk(clk),
+      .rst_n(rst_n),
+      .run(run[c]),
+      .position(position[c]),
+      .sweep_limit(sweep_limit),
+      .log(log),
+      .cycle(cycle),
+      .west_in_valid(west_in_valid[c]),
+      .west_in_data(west_in_data[c]),
+      .west_out_valid(west_out_valid[c]),
+      .west_out_data(west_out_data[c]),
+      .east_in_valid(east_in_valid[c]),
+      .east_in_data(east_in_data[c]),
+      .east_out_valid(east_out_valid[c]),
+      .east_out_data(east_out_data[c]),
+      .errors(errors[c]),
+      .outputs(outputs[c]),
+      .chain_errors(chain_errors[c]),
+      .restarts_seen(restarts[c])
+    );
+  end
+
+  // links: chip c east to chip c+1 west and back, each a fixed delay line
+  localparam int LINE = 4096;
+
+  logic [WORD_W:0] eastward [MAX_CHIPS][LINE];
+  logic [WORD_W:0] westward [MAX_CHIPS][LINE];
+
+  always @(posedge clk) begin
+    int slot_in;
+    int slot_out;
+    slot_in = cycle % LINE;
+    slot_out = (cycle - link_delay + LINE) % LINE;
+    if (east_out_valid[0] && east_out_data[0][63:61] == KIND_PARTIAL) begin
+      east_words++;
+    end
+    for (int c = 0; c < MAX_CHIPS; c++) begin
+      eastward[c][slot_in] = {east_out_valid[c] && c + 1 < chips && !(c == 0 && lose_at != 0 && east_words == lose_at
+                              && east_out_data[0][63:61] == KIND_PARTIAL), east_out_data[c]};
+      westward[c][slot_in] = {west_out_valid[c] && c > 0, west_out_data[c]};
+    end
+    for (int c = 0; c < MAX_CHIPS; c++) begin
+      west_in_valid[c] <= c > 0 && eastward[c - 1][slot_out][WORD_W];
+      west_in_data[c] <= c > 0 ? eastward[c - 1][slot_out][WORD_W-1:0] : '0;
+      east_in_valid[c] <= c + 1 < MAX_CHIPS && westward[c + 1][slot_out][WORD_W];
+      east_in_data[c] <= c + 1 < MAX_CHIPS ? westward[c + 1][slot_out][WORD_W-1:0] : '0;
+    end
+  end
+
+  initial begin
+    for (int c = 0; c < MAX_CHIPS; c++) begin
+      for (int i = 0; i < LINE; i++) begin
+        eastward[c][i] = '0;
+        westward[c][i] = '0;
+      end
+    end
+  end
+
+  initial begin
+    string name;
+    int limit;
+    int done;
+    if (!$value$plusargs("log=%s", name)) begin
+      name = "link.log";
+    end
+    void'($value$plusargs("chips=%d", chips));
+    void'($value$plusargs("matrices=%d", matrices));
+    void'($value$plusargs("link_delay=%d", link_delay));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("pause_at=%d", pause_at));
+    void'($value$plusargs("lose_at=%d", lose_at));
+    if ($value$plusargs("limit=%d", limit)) begin
+      sweep_limit = 5'(limit);
+    end
+    log = $fopen(name, "w");
+    $fdisplay(log, "setup %0d %0d %0d", chips, sweep_limit, link_delay);
+    for (int c = 0; c < MAX_CHIPS; c++) begin
+      west_in_valid[c] = 1'b0;
+      east_in_valid[c] = 1'b0;
+      west_in_data[c] = '0;
+      east_in_data[c] = '0;
+      if (chips == 1) begin
+        position[c] = POS_SINGLE;
+      end else if (c == 0) begin
+        position[c] = POS_HEAD;
+      end else if (c == chips - 1) begin
+        position[c] = POS_TAIL;
+      end else begin
+        position[c] = POS_MIDDLE;
+      end
+    end
+    run_at[0] = 20;
+    run_at[1] = 900;
+    run_at[2] = 2500;
+    void'($value$plusargs("run0=%d", run_at[0]));
+    void'($value$plusargs("run1=%d", run_at[1]));
+    void'($value$plusargs("run2=%d", run_at[2]));
+    repeat (5) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    done = 0;
+    while (done == 0 && cycle < max_cycles) begin
+      @(posedge clk);
+      done = 1;
+      for (int c = 0; c < chips; c++) begin
+        if (outputs[c] < matrices) begin
+          done = 0;
+        end
+      end
+    end
+    repeat (20) @(posedge clk);
+    $fclose(log);
+    done = 0;
+    for (int c = 0; c < chips; c++) begin
+      $display("chip %0d: %0d matrices out, %0d restarts, %0d chain errors, %0d errors", c, outputs[c], restarts[c],
+               chain_errors[c], errors[c]);
+      done += errors[c];
+      if (outputs[c] < matrices) begin
+        done++;
+      end
+    end
+    if (done != 0) begin
+      $fatal(1, "link: FAIL");
+    end
+    $finish;
+  end
+
+endmodule

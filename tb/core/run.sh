@@ -1,0 +1,146 @@
+#!/usr/bin/env bash
+# Unit tests of the top's protocol core: pending table, chain datapath, scheduler and the
+# chip-to-chip protocol. Every test also runs once on a corrupted input and must fail there.
+# With --mutants it also builds altered copies of the RTL that each test must reject.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/core/run
+mutants=0
+if [[ ${1:-} == --mutants ]]; then
+  mutants=1
+fi
+mkdir -p "$work"
+
+passed=0
+failed=0
+
+pass() {
+  echo "PASS $1"
+  passed=$((passed + 1))
+}
+
+fail() {
+  echo "FAIL $1"
+  failed=$((failed + 1))
+}
+
+# build name top rtl_dir tb_files...
+build() {
+  local name=$1 top=$2 rtl=$3
+  shift 3
+  local sources=("$rtl/svd_pkg.sv")
+  for unit in svd_sched svd_sched_turn svd_sched_pair svd_chain svd_pending svd_reduce sram_128x64 clock_gate; do
+    sources+=("$rtl/$unit.sv")
+  done
+  sources+=("$root/models/fakeram7_128x64.sv" "$root/tb/cells/ICGx1_ASAP7_75t_R.sv")
+  for file in "$@"; do
+    sources+=("$root/tb/core/$file")
+  done
+  rm -rf "$work/$name"
+  mkdir -p "$work/$name"
+  verilator --binary --timing --assert -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-UNUSEDPARAM \
+    -Wno-INITIALDLY --top-module "$top" -Mdir "$work/$name/obj" "${sources[@]}" > "$work/$name/build.log" 2>&1
+}
+
+# expect pass|fail label command...
+expect() {
+  local want=$1 label=$2
+  shift 2
+  if "$@" > "$work/$label.out" 2>&1; then
+    got=pass
+  else
+    got=fail
+  fi
+  if [[ $got == "$want" ]]; then
+    pass "$label"
+  else
+    fail "$label (expected $want, see $work/$label.out)"
+  fi
+}
+
+sched_run() {
+  local binary=$1 log=$2 mode=$3
+  shift 3
+  "$binary" +log="$log" "$@" || return 1
+  python3 "$root/tb/core/sched_ref.py" "$log" $mode
+}
+
+link_run() {
+  local binary=$1 log=$2 mode=$3
+  shift 3
+  "$binary" +log="$log" "$@" || return 1
+  python3 "$root/tb/core/link_ref.py" "$log" $mode
+}
+
+rtl=$root/rtl
+build pending pending_tb "$rtl" pending_tb.sv || fail "build pending"
+build chain chain_tb "$rtl" chain_tb.sv || fail "build chain"
+build sched sched_tb "$rtl" sched_tb.sv || fail "build sched"
+build link link_tb "$rtl" link_node.sv link_tb.sv || fail "build link"
+
+expect pass pending "$work/pending/obj/Vpending_tb"
+expect fail pending_corrupt "$work/pending/obj/Vpending_tb" +corrupt
+expect pass chain "$work/chain/obj/Vchain_tb"
+expect fail chain_corrupt "$work/chain/obj/Vchain_tb" +corrupt
+
+s=$work/sched/obj/Vsched_tb
+expect pass sched_limit4 sched_run "$s" "$work/sched_limit4.log" ""
+expect pass sched_limit10 sched_run "$s" "$work/sched_limit10.log" "" +limit=10
+expect pass sched_short sched_run "$s" "$work/sched_short.log" "" +delay_min=5 +delay_span=0
+expect pass sched_round_trip sched_run "$s" "$work/sched_round_trip.log" "" +delay_min=3200 +delay_span=300 \
+  +matrices=16 +threshold=16 +limit=6
+expect pass sched_drop sched_run "$s" "$work/sched_drop.log" "" +drop_at=150000 +matrices=30
+expect pass sched_watchdog sched_run "$s" "$work/sched_watchdog.log" --watchdog +lose_at=900
+expect fail sched_corrupt sched_run "$s" "$work/sched_corrupt.log" "" +corrupt
+
+l=$work/link/obj/Vlink_tb
+expect pass link_three link_run "$l" "$work/link_three.log" ""
+expect pass link_two link_run "$l" "$work/link_two.log" "" +chips=2
+expect pass link_single link_run "$l" "$work/link_single.log" "" +chips=1 +matrices=20
+expect pass link_tail_first link_run "$l" "$work/link_tail_first.log" "" +run0=3000 +run1=1500 +run2=10
+expect pass link_run_cleared link_run "$l" "$work/link_run_cleared.log" "" +pause_at=150000 +matrices=30
+expect pass link_lost_word link_run "$l" "$work/link_lost_word.log" --watchdog +lose_at=20000 +matrices=30
+expect pass link_long link_run "$l" "$work/link_long.log" "" +link_delay=1500 +matrices=16 +frame_period=3500
+expect fail link_corrupt link_run "$l" "$work/link_corrupt.log" "" +corrupt
+
+# mutants: each is a small change that one of the tests above must catch; a mutant that does not
+# build counts as a failure of the run, not as caught
+mutant() {
+  local name=$1 file=$2 expression=$3 test=$4
+  local copy=$work/mutant_rtl_$name
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp "$rtl"/*.sv "$copy/"
+  sed -i "$expression" "$copy/$file"
+  if cmp -s "$rtl/$file" "$copy/$file"; then
+    fail "mutant $name did not change $file"
+    return
+  fi
+  case $test in
+    pending) top=pending_tb; files=(pending_tb.sv) ;;
+    chain) top=chain_tb; files=(chain_tb.sv) ;;
+    sched) top=sched_tb; files=(sched_tb.sv) ;;
+  esac
+  if ! build "mutant_$name" "$top" "$copy" "${files[@]}"; then
+    fail "mutant $name does not build"
+    return
+  fi
+  local binary=$work/mutant_$name/obj/V$top
+  case $test in
+    sched) expect fail "mutant_$name" sched_run "$binary" "$work/mutant_$name.log" "" ;;
+    *) expect fail "mutant_$name" "$binary" ;;
+  esac
+}
+
+if [[ $mutants == 1 ]]; then
+  mutant no_bypass svd_pending.sv 's/assign bypass = local_buffer_index == look_entry/assign bypass = 1'"'"'b0 \&\& local_buffer_index == look_entry/' pending
+  mutant lone_field_write svd_pending.sv 's/assign full_complete = full_mask == .1;/assign full_complete = full_mask != 4'"'"'b0;/' pending
+  mutant short_pipeline svd_chain.sv 's/add_valid <= east_stage_valid\[1\];/add_valid <= east_stage_valid[0];/' chain
+  mutant no_carry svd_chain.sv 's/assign partial_sum = east_stage2\[SUM_W-1:0\] + look_value;/assign partial_sum = east_stage2[SUM_W-1:0] ^ look_value;/' chain
+  mutant odd_idle svd_sched_pair.sv 's/assign j = 4.(index) + 4.(odd);/assign j = 4'"'"'(index);/' sched
+  mutant early_sweep_end svd_sched_turn.sv 's/job_even - 5.d2;/job_even - 5'"'"'d3;/' sched
+fi
+
+echo "core: $passed passed, $failed failed"
+[[ $failed == 0 ]]
