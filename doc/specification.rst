@@ -166,7 +166,9 @@ outstanding (issued and not yet returned by ``up_cmd_done``), at most ``LOAD_CRE
 load words per partition and at most ``OUT_CREDITS`` = 2 output columns per partition
 (a column is returned when its eighth word has arrived). The partition gives turn
 commands priority on the active bank; load writes and output reads use the free cycles
-of whichever bank they address, and between them the older request goes first. The
+of any bank that has no pair command of its slots queued or in flight (until its last
+write-back), and between them the older request goes first. Slot fields carry the slot in
+bits 3:0, and bit 4 is zero. The
 fields of one evaluation leave in four consecutive cycles, and evaluations leave in
 command order.
 
@@ -188,8 +190,10 @@ unit             job
 ``svd_regs``     APB registers (pclk) and the bridge to the core domain
 ================ ============================================================================
 
-Wrappers: ``sram_256x64``, ``sram_128x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``.
-The withdrawn ``fakeram_256x128`` is never instantiated.
+Wrappers: ``sram_256x64`` and ``sram_128x64`` (ports ``clk``, ``ce``, ``we``, ``addr``,
+``wdata``, ``rdata``; ``rdata`` is the word addressed at the last edge with ``ce`` high, held
+while ``ce`` is low), ``clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``),
+``sync_2ff`` and ``reset_sync``. The withdrawn ``fakeram_256x128`` is never instantiated.
 
 Chain word
 ----------
@@ -252,14 +256,21 @@ such group (serial number comparison over 16 bits) and passes it on. The tail ra
 the same way and sends start(G) west. From then on each chip accepts only frames whose
 group is ``G`` or later, and numbers matrices as ``group - G``; matrix ``m`` goes to slot
 ``m mod SLOTS``. A frame whose group is not the next expected one sets the error bit and
-causes a restart. A chip accepts frames of the agreed group from 16 cycles after the start
-word has entered it; a frame that starts earlier is discarded. A single chip takes the
+causes a restart. A head or middle chip accepts frames of the agreed group from the second
+cycle after the start word has entered it, and the tail from the second cycle after the
+sync that it answers has entered it; a frame that starts earlier is discarded. The
+agreement takes a margin of two frames, so sync and start must cross the chain within
+about two frame times; on longer links the chips meet a group gap and restart again. A single chip takes the
 group of the first frame start after its quiet time as ``G``.
 
 Joining. A slot enters the turn order at the pass that its join names, at every chip, and
 its first turn only evaluates. A slot that converges leaves the turn order at the same pass
 on every chip. A pass advances when every slot in its turn order has taken its turn; a pass
 whose turn order is empty advances only while a join names a later pass.
+
+The chips of a chain run from one frequency reference. Angle-unit reads of the pending
+table return a fixed six cycles after acceptance, so every chip's turns take the same time
+whatever the chain traffic, and the head stays the last chip to reach every item.
 
 Errors. A partial that finds no local sum in its entry, or a word whose round tag differs
 from its entry's, sets the sticky chain error bit and is passed on unchanged. The single
