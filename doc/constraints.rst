@@ -5,7 +5,11 @@ Each level has one SDC file for each mode, ``func.sdc`` and ``shift.sdc`` in
 ``flow/loughor_svd/`` and ``flow/svd_partition/``. Times are in ps and capacitances in fF.
 Sign-off reads the file of each mode on its own. The flow reads ``func.sdc`` with the
 variable ``FLOW_SCAN_FREE`` set, which leaves ``scan_en`` and ``test_mode`` free, so that
-placement and timing repair also see the shift paths and give them hold buffers.
+placement and timing repair also see the shift paths and give them hold buffers, and
+buffer both nets, which repair skips under case analysis. The partition's timing views
+for the top are written from ``func.sdc`` with ``scan_en`` free, ``test_mode`` held at 0
+and no driving cell on ``clk`` (``ABSTRACT_VIEW``), since ``write_timing_model`` would add
+that driver's delay to every arc.
 
 Modes and clocks
 ----------------

@@ -33,25 +33,24 @@ starting utilization of 52%, counting standard cells and macros over the core::
 
     core area = (0.12 um2 x N + 5,617.9 um2) / 0.52
 
-The first synthesis that this floorplan follows gave N = 47,348 cells (5,953 um2, or
-0.126 um2 a cell), for a core of 21,730 um2. The core height is fixed at 388 rows of
-0.27 um (104.76 um), which holds the 84 um SRAM block and 20.8 um of rows below it, and
-makes the die 107 um high with 1.08 um margins. The width follows from the area and is
-rounded up to a whole site of 0.054 um.
+The core height is fixed at 388 rows of 0.27 um (104.76 um), which holds the 84 um SRAM
+block and 20.8 um of rows below it, and makes the die 107 um high with margins of
+1.08 um. The width follows from the area and is rounded up to a whole site of 0.054 um.
+``flow/common/die_size.py`` applies the rule to the cell count of each new synthesis and
+writes ``DIE_AREA`` and ``CORE_AREA`` into ``die_area.mk`` beside the level's results,
+which the level's ``config.mk`` includes, so the floorplan follows the RTL.
+
+For the run recorded in :doc:`flow`, synthesis gave N = 44,101 cells:
 
 =============== ======================================= ===========================
 item            value                                   note
 =============== ======================================= ===========================
-die             209.628 x 106.92 um                     ``DIE_AREA``
-core            (1.08, 1.08) to (208.548, 105.84)       ``CORE_AREA``, 3,842 sites
-                                                        by 388 rows
-core area       21,734 um2
-utilization     52.0% by the rule, 53.2% as             scan flops add 0.07 um2
-                synthesized                             each to the second figure
+die             202.446 x 106.92 um                     ``DIE_AREA``
+core            (1.08, 1.08) to (201.366, 105.84)       3,709 sites by 388 rows
+core area       20,982 um2
+utilization     52.0% by the rule                       the scan flops add 0.07 um2
+                                                        each after synthesis
 =============== ======================================= ===========================
-
-A new synthesis that moves N by more than 5% calls for a new width by the same rule,
-with the top die following (see below).
 
 SRAM block
 ~~~~~~~~~~
@@ -101,26 +100,31 @@ Top
 Size
 ~~~~
 
-The top region holds the top's planned 14,000 cells (1,680 um2 by the same rule) and four
-SRAMs: three ``fakeram7_128x64`` of 16.72 x 21.6 um for the pending table and one
-``fakeram_256x64`` for the norm table, 1,786 um2 together. At 52% that is 6,665 um2, or
-62 um across the partitions' height. It is made 72 um wide, so that the SRAM columns and
-their pin channels (60.2 um) leave about 12 um of rows for the pins of the eastern
-pending macro.
+The top region holds the top's standard cells, by the same rule, and four SRAMs: three
+``fakeram7_128x64`` of 16.72 x 21.6 um for the pending table and one ``fakeram_256x64`` for
+the norm table, 1,785.7 um2 together. Its width is that area at 52% over the height of a
+partition::
+
+    region width = (0.12 um2 x N + 1,785.7 um2) / 0.52 / 106.92 um
+
+The plan of 14,000 cells gave 62 um, rounded up to 72 um. The synthesis of the top in the
+run recorded in :doc:`flow` gave N = 50,450 cells, for a region of 141.0 um;
+``die_size.py`` writes the top's die from its own cell count and the partition's abstract
+in the same way.
 
 Channels of 10 um run along the north and south edges and between every two blocks.
 They carry the top's wires, which may not cross a partition below M7, and its repeaters.
 None is wider than 12 um.
 
 =============== ============================================================
-item            value
+item            value, for N = 50,450 and a 202.446 um partition
 =============== ============================================================
-die width       6 x 10 + 72 + 4 x 209.628 = 970.512 um
+die width       6 x 10 + 141.01 + 4 x 202.446 = 1,010.79 um
 die height      10 + 106.92 + 10 = 126.92 um
-core            (1.08, 1.08) to (969.408, 125.82)
-partitions      ``u_part0`` at x = 10, ``u_part1`` at 229.628 (R0);
-                ``u_part2`` at 531.256, ``u_part3`` at 750.884 (MY); all at y = 10
-top region      x = 449.256 to 521.256
+core            (1.08, 1.08) to (1,009.692, 125.82)
+partitions      ``u_part0`` at x = 10, ``u_part1`` at 222.45 (R0);
+                ``u_part2`` at 585.90, ``u_part3`` at 798.35 (MY); all at y = 10
+top region      x = 434.89 to 575.90
 =============== ============================================================
 
 ``macros.tcl`` computes these positions from the die and the partition's size, so a
@@ -129,11 +133,11 @@ resized partition moves them with it.
 SRAMs of the top region
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The four SRAMs stand along the north side of the top region. The norm table sits 2 um
-inside the region's west edge, mirrored so that its pins face east, across an 8 um
-channel, to the first two pending macros, which are stacked one above the other with
-their pins facing west. The third pending macro stands east of them, mirrored, with its
-pins facing the remaining 11.8 um of the region.
+The four SRAMs stand in the middle of the north side of the top region, as a group of
+60.2 um. The norm table is mirrored so that its pins face east, across an 8 um channel, to
+the first two pending macros, which are stacked one above the other with their pins
+facing west. The third pending macro stands east of them, mirrored, with its pins facing
+the rest of the region.
 
 Pins
 ~~~~
@@ -149,7 +153,8 @@ Power
 The top's standard cells have the partition's grid (M1, M2, M5, M6). M7 straps (0.544 um
 wide, 10.8 um pitch) run north to south across the whole die, over the partitions too,
 where they meet the partitions' M6 supply pins. An M8 and M9 mesh (1.6 um straps, 21.6 um
-pitch) joins the M7 straps and carries the supply from the bumps. The vias between M6 and
+pitch) joins the M7 straps and carries the supply from the bumps, and its M9 straps are the
+top's supply pins. The vias between M6 and
 M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 one of 0.114 um, since
 the default arrays break the via spacing rules of the kit. The SRAMs of the top region
 get the same macro grid as in the partition.

@@ -7,20 +7,29 @@ partition ``svd_partition`` is built first and its views are read by the top
 with its ORFS configuration, constraints and hook scripts, and ``flow/common/`` holds the
 hooks that both levels share. Every output goes under ``build/flow/``.
 
-========================== ===========================================================
-file                       content
-========================== ===========================================================
-``flow/flow.mk``           make targets, included by the project's Makefile
-``flow/*/config.mk``       ORFS settings of the level
-``flow/*/func.sdc``        functional mode constraints, also read by the flow
-``flow/*/shift.sdc``       scan shift constraints
-``flow/*/macros.tcl``      macro placement
-``flow/*/pins.tcl``        pin placement constraints
-``flow/*/pdn.tcl``         power grid
-``flow/common/scan_*.tcl`` scan flop swap and chain stitching
-``flow/common/post_cts.tcl`` timing repair after the clock tree
-``scripts/kit_setup.py``   memory views and list for the flow
-========================== ===========================================================
+================================== ====================================================
+file                               content
+================================== ====================================================
+``flow/flow.mk``                   make targets, included by the project's Makefile
+``flow/*/config.mk``               ORFS settings of the level
+``flow/*/func.sdc``                functional mode constraints, also read by the flow
+``flow/*/shift.sdc``               scan shift constraints
+``flow/*/macros.tcl``              macro placement
+``flow/*/pins.tcl``                pin placement constraints
+``flow/*/pdn.tcl``                 power grid
+``flow/common/die_size.py``        die and core from the synthesized cell count
+``flow/common/scan_swap.tcl``      scan flop swap
+``flow/common/scan_stitch.tcl``    chain stitching by location
+``flow/common/vt_cap.tcl``         SLVT share held under its cap
+``flow/common/post_cts.tcl``       timing repair after the clock tree
+``flow/common/abstract.tcl``       timing view and abstract of the partition
+``flow/common/placed_timing.tcl``  slow-corner timing report of a placed level
+``flow/common/picture.*``          placement picture
+``flow/common/withdrawn_odb.tcl``  bad input for the withdrawn-macro check
+``scripts/kit_setup.py``           memory views and list for the flow
+``scripts/check_floorplan.py``     floorplan and scan targets
+``scripts/check_no_withdrawn.sh``  no ``fakeram_256x128`` in a list, netlist or database
+================================== ====================================================
 
 Commands
 --------
@@ -84,6 +93,13 @@ floorplan      ``POST_FLOORPLAN_TCL``             ``scan_swap.tcl``
 place          ``POST_GLOBAL_PLACE_SKIP_IO_TCL``  ``scan_stitch.tcl``
 place          ``PRE_IO_PLACEMENT_TCL``           ``pins.tcl``
 place          ``PLACE_DENSITY_LB_ADDON``         0.20
+place          ``GPL_ROUTABILITY_DRIVEN``         0 at the top: the partitions leave no horizontal
+                                                  layer over them, which the placer's congestion
+                                                  estimate counts as overflow, and its routability
+                                                  loop did not converge in 15 minutes
+place          ``POST_DETAIL_PLACE_TCL``          ``vt_cap.tcl`` (see below)
+floorplan      ``MACRO_PLACE_HALO``               2 um; the macro placer is skipped, but it checks
+                                                  each locked macro with this halo against the core
 route          ``MIN_ROUTING_LAYER``,             M2 and M6 in the partition, M2 and M7 at the top
                ``MAX_ROUTING_LAYER``
 clock tree     ``SKIP_CTS_REPAIR_TIMING``,        1 and ``post_cts.tcl``, which reads the SDC again
@@ -102,7 +118,8 @@ Scan insertion
 ``SDFHx`` flop of the same drive strength and Vt, and its ``SE`` pin joins the
 ``scan_en`` port. The instance is deleted and created again under its own name, since odb
 swaps only masters with the same pins. Flops with an asynchronous reset have no scan twin
-and stay as they are; the step lists them. In the partition every flop is swapped.
+and stay as they are; the step lists them. In the partition every flop is swapped, and at
+the top the four flops of the two ``reset_sync`` instances stay as they are.
 
 ``scan_stitch.tcl`` runs after the first global placement, when every flop has a place. It
 finds the clock port of each scan flop by tracing back from its clock pin through
@@ -115,9 +132,11 @@ ends on ``scan_out[k]``. ``SDFH`` has only ``QN``, so the shifted data inverts a
 stage. The RTL ties ``scan_out`` low, and the tie cell is removed when the port is
 connected.
 
-At the top, ``SCAN_SYNC_FIRST`` names the first stages of the synchronizers. Each second
-stage is stitched right after its first stage, so that the first stage feeds nothing but
-its second stage, and no chain ends on either stage.
+At the top, ``SCAN_SYNC_FIRST`` names the first stages of the synchronizers
+(``*_sync/stage1*``, the first flop of each ``sync_2ff``). The second stage is the one scan
+flop whose ``D`` the first stage reaches through at most three gates, which covers the
+inverter and the synchronous reset. It is stitched right after its first stage, so that
+the first stage feeds nothing but its second stage, and no chain ends on either stage.
 
 The clock gates are ``ICGx1_ASAP7_75t_R`` instances of the RTL, whose ``SE`` pin is
 ``test_mode``.
@@ -136,3 +155,87 @@ A missing database or configuration also fails it.
 
 The Tcl scripts and SDC files are checked for syntax by ``tclint``, with the line length
 rule left out.
+
+Vt mix
+------
+
+ABC maps against all three Vt flavors and takes SLVT wherever it is fastest, so a netlist
+comes out with more SLVT than the 32% that is allowed. ``vt_cap.tcl`` runs after detailed
+placement (``POST_DETAIL_PLACE_TCL``) and again at the end of ``post_cts.tcl``. It swaps
+the SLVT cells with the most setup slack for their LVT twins, which have the same
+footprint, in rounds of 500, until SLVT is at most ``SLVT_CAP`` (31%) of the standard
+cells, and never swaps a cell with less than ``SLVT_SWAP_SLACK`` (40 ps) of slack. It takes
+the worst slack from a path search, since the session's running figure goes stale after
+``replace_cell``.
+
+Partition placement record
+--------------------------
+
+The partition was run to placement on the RTL of the time, with four threads. Timing is
+at the SS corner with placement parasitics and ideal clocks, as sign-off reads the
+constraints (``flow-part-timing``).
+
+=========================== ============================================================
+item                        value
+=========================== ============================================================
+synthesis                   44,537 cells, 5,570 um2 of standard cells; 35.7% SLVT
+after placement             42,721 standard cells, 2,976 taps, 8 SRAMs; 31.0% SLVT
+                            after 476 cells went to LVT
+flops                       4,775, all swapped to ``SDFHx1``, in chains of 1,194, 1,194,
+                            1,194 and 1,193
+utilization                 54.7% (standard cells, taps and macros over the core)
+func, setup                 worst slack +58.8 ps, total negative slack 0
+shift, setup                worst slack +5,626 ps, total negative slack 0
+run time                    synthesis 4.2 min, floorplan 2.7 min, placement 13.1 min
+                            (global placement 6.3 min)
+=========================== ============================================================
+
+``check_floorplan.py`` passed all 693 items on this database, and
+``check_no_withdrawn.sh`` found no ``fakeram_256x128`` in the list, the netlist or the
+database. An early sign-off run (``signoff run ... --early``) on it passed lock, taps,
+exceptions, constraints and the SDC rules. Hold, the clock tree and routing were not
+run.
+
+The flow's own reading of the constraints leaves ``scan_en`` free, so the hooks report
+the scan paths as well. In an earlier run that also left ``test_mode`` free, the
+partition's reset path through the test-mode multiplexer, from ``rst_n`` with its 542.5 ps
+budget, showed as the worst path (-12 ps), although no mode has it at the functional
+clock. ``func.sdc`` now holds ``test_mode`` at 0 in the flow too.
+
+Top placement record
+--------------------
+
+The top was placed with the partition's views from its placed database
+(``VIEW_SOURCE = 3_place``), on the RTL of the time.
+
+=========================== ============================================================
+item                        value
+=========================== ============================================================
+synthesis                   50,450 cells of the top's own, besides the four partitions
+after placement             51,965 standard cells; 17.3% SLVT, so no swap was needed
+flops                       8,551 swapped to ``SDFHx1``; the four of the two
+                            ``reset_sync`` instances stay plain; chains 16 to 18 of
+                            2,825, 2,825 and 2,824 flops on ``clk``, chain 19 of 77 on
+                            ``pclk``
+func, setup                 worst slack -424.3 ps, total negative slack -54,066 ps,
+                            364 endpoints
+shift, setup                worst slack +5,171.5 ps, total negative slack 0
+run time                    synthesis 4.5 min, floorplan 2.3 min, placement 17.1 min
+                            (global placement 6.9 min)
+=========================== ============================================================
+
+Of the 364 failing endpoints, 260 are the chain ports: the 130 input registers of
+``svd_chain`` and its 130 outputs. ``svd_chain`` sits in the top region, 430 to 500 um from
+the west and east edges where the chain ports are, and the 500 ps port budget leaves
+374 ps for the register and the route. The worst, ``east_out_data[59]``, arrives after
+798.5 ps. The other 104 lie inside ``svd_angle`` (96) and ``svd_sched`` (8). Placement
+repairs only slew and capacitance; timing repair comes after the clock tree.
+
+``check_floorplan.py`` passed all its items on this database (the partition channels of
+10.0 um, 10.03 um at the west edge after snapping, clk in the middle of the north edge,
+supply pins on M9), and ``check_no_withdrawn.sh`` found no ``fakeram_256x128``.
+
+In this run ``func.sdc`` held ``test_mode`` at 0 in the flow too. The repair then skips the
+``test_mode`` net, which reached 3.1 ns of slew at the clock gates and reset multiplexers.
+The flow now leaves ``test_mode`` free as well, and writes the partition's views with it
+held at 0.

@@ -1,0 +1,12 @@
+# Port budgets follow the built tree, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] vt_cap.tcl]

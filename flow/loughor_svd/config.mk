@@ -1,0 +1,80 @@
+export PLATFORM = asap7
+export DESIGN_NAME = loughor_svd
+export DESIGN_NICKNAME = loughor_svd
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+KIT_DIR ?= $(PROJECT_DIR)/build/flow/kit
+include $(KIT_DIR)/memories.mk
+
+# the partition's views, written from its placed or finished database
+PART_VIEWS ?= $(WORK_HOME)/results/asap7/svd_partition/base
+PART_LEF = $(PART_VIEWS)/svd_partition.lef
+PART_SLOW_LIB = $(PART_VIEWS)/svd_partition_slow.lib
+PART_FAST_LIB = $(PART_VIEWS)/svd_partition_fast.lib
+
+# sources and constraints; the partition comes from its Liberty view, read before the RTL,
+# because slang blackboxing its RTL gives the black box a stray parameter
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/svd_pkg.sv \
+                       $(filter-out %/svd_pkg.sv %/svd_partition.sv $(PROJECT_DIR)/rtl/part_%, \
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# libraries, macros and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+MACRO_LIBS = $(KIT_LIB_fakeram_256x64) $(KIT_LIB_fakeram7_128x64)
+export ADDITIONAL_LEFS = $(KIT_LEF_fakeram_256x64) $(KIT_LEF_fakeram7_128x64) $(PART_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PART_SLOW_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_FAST_LIB)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan; die and core follow the synthesized cell count (flow/common/die_size.py)
+-include $(WORK_HOME)/results/asap7/loughor_svd/base/die_area.mk
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+# The macro placer leaves locked macros alone, but it checks them against the core with this halo.
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# scan: swap at the floorplan, stitch after the first placement
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk 16 17 18 pclk 19
+export SCAN_SYNC_FIRST = *_sync/stage1*
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY_LB_ADDON = 0.20
+# The partitions leave the top no horizontal layer over them, which the placer's congestion
+# estimate counts as overflow everywhere, so routability mode never converges.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Vt mix: SLVT at most 32% of the cells, held at 31% after placement and after each repair
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/vt_cap.tcl
+export SLVT_CAP = 0.31
+export SLVT_SWAP_SLACK = 40
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

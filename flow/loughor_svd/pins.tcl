@@ -1,0 +1,30 @@
+# chain ports on the west and east edges, the weight memory on the south edge, everything else
+# on the north edge, and clk in the middle of the north edge
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set die_north [ord::dbu_to_microns [$die yMax]]
+
+set west_pins {}
+set east_pins {}
+set south_pins {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  switch -glob -- $name {
+    west_* { lappend west_pins $name }
+    east_* { lappend east_pins $name }
+    wm_* { lappend south_pins $name }
+    est_* - apb_* - scan_* - pclk - rst_n - presetn - test_mode { lappend north_pins $name }
+    default { error "pins.tcl: no edge for port $name" }
+  }
+}
+
+place_pin -pin_name clk -layer M5 -location [list $die_middle $die_north] -pin_size {0.024 0.4} -force_to_die_boundary
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$die_middle - 40.0}]-[expr {$die_middle + 40.0}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$die_middle - 120.0}]-[expr {$die_middle + 120.0}]
