@@ -97,6 +97,7 @@ bench:
 	tb/run_bench.sh
 
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	bash protocol/run_models.sh
 
 clean:
