@@ -4,7 +4,11 @@ module svd_regs
   input  logic pclk,
   input  logic apb_rst_n,
   input  logic apb_psel,
+  // The slave answers any selected cycle that is not already being answered, so it never
+  // needs the enable.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic apb_penable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic apb_pwrite,
   input  logic [11:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
