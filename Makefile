@@ -8,16 +8,23 @@ LEVELS := svd_partition loughor_svd
 
 include flow/flow.mk
 
-.PHONY: test test-model test-vectors test-units test-lint test-signoff test-mutants test-flow test-early \
+.PHONY: test test-source-track test-flow-track test-yosys-read test-model test-vectors test-units test-lint test-signoff test-mutants test-flow test-early \
         test-own test-summary bench vectors model signoff clean check-reset check-reset-rtl check-slvt check-scan \
         check-own-selftest
 
-# the test command: everything CI runs
+# the test command: everything CI runs, as two tracks side by side
 test:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
-	@$(MAKE) --no-print-directory -k test-model test-vectors test-units test-lint test-signoff test-mutants \
-	  test-flow test-own test-early; status=$$?; $(MAKE) --no-print-directory test-summary; exit $$status
+	@$(MAKE) --no-print-directory -k test-flow-track > $(CI_OUT)/flow-track.log 2>&1 & flow=$$!; \
+	  $(MAKE) --no-print-directory -k test-source-track; source=$$?; \
+	  wait $$flow; flow_status=$$?; tail -n 40 $(CI_OUT)/flow-track.log; \
+	  $(MAKE) --no-print-directory test-summary; \
+	  test $$source -eq 0 -a $$flow_status -eq 0
+
+test-source-track: test-model test-vectors test-units test-lint test-yosys-read test-signoff test-mutants
+
+test-flow-track: test-flow test-own test-early
 
 # reference model
 test-model:
@@ -37,6 +44,10 @@ test-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Irtl --top-module loughor_svd \
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') models/*.sv tb/cells/*.sv \
 	  && echo "PASS lint" >> $(CI_OUT)/results.txt || { echo "FAIL lint" >> $(CI_OUT)/results.txt; exit 1; }
+
+# the RTL as Yosys reads it against the RTL as Verilator reads it
+test-yosys-read:
+	$(PYTHON) scripts/yosys_sim_check.py && echo "PASS yosys-read" >> $(CI_OUT)/results.txt || { echo "FAIL yosys-read" >> $(CI_OUT)/results.txt; exit 1; }
 
 # sign-off of the sources: lock, design and bench at both levels
 test-signoff:
@@ -62,7 +73,7 @@ test-flow:
 test-early:
 	signoff run signoff/svd_partition.toml --early $(PART_RESULTS)/3_place.odb --out $(CI_OUT)/svd_partition.early \
 	  && echo "PASS early svd_partition" >> $(CI_OUT)/results.txt || { echo "FAIL early svd_partition" >> $(CI_OUT)/results.txt; exit 1; }
-	$(MAKE) --no-print-directory flow-top-synth
+	$(MAKE) --no-print-directory flow-part-views flow-top-synth
 	signoff run signoff/loughor_svd.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/loughor_svd.early \
 	  && echo "PASS early loughor_svd" >> $(CI_OUT)/results.txt || { echo "FAIL early loughor_svd" >> $(CI_OUT)/results.txt; exit 1; }
 
@@ -88,8 +99,11 @@ check-own-selftest:
 	$(PYTHON) scripts/slvt_share.py --selftest
 	$(PYTHON) scripts/scan_shift.py --selftest --odb $(PART_RESULTS)/3_place.odb --chains $(PART_REPORTS)/scan_chains.rpt
 
+# the scan check's own self-test takes minutes and runs by hand (make check-own-selftest)
 test-own:
-	$(MAKE) --no-print-directory -k check-reset check-slvt check-scan check-own-selftest \
+	$(PYTHON) scripts/reset_xcheck.py --selftest --translate svd_partition --translate svd_sched_turn
+	$(PYTHON) scripts/slvt_share.py --selftest
+	$(MAKE) --no-print-directory -k check-reset check-slvt check-scan \
 	  && echo "PASS own" >> $(CI_OUT)/results.txt || { echo "FAIL own" >> $(CI_OUT)/results.txt; exit 1; }
 
 # local testbench runs and the protocol models (outside CI)

@@ -409,6 +409,19 @@ The specification leaves the following points open. The design reads them as sta
 * ``RUN`` = 0 drops every slot and holds the scheduler in its dropped state. RUN rising is a
   restart event. A restart event counts once in ``RESTARTS`` even when two causes meet.
 
+Writes at a variable offset
+---------------------------
+
+A field of a packed vector must not be written through a part-select at a variable offset
+(``v[i*W +: W] <= d``). Each field is written under its own decode in a loop with constant
+offsets instead, as for ``join_pass`` in ``svd_sched`` and ``job_p`` and ``job_q`` in
+``svd_sched_turn``. Yosys turns the variable form into a shift of ``d`` that ``write_verilog``
+prints as a part-select partly out of range, and Verilator reads such a select as all zeros.
+The Yosys reading that the mutation run simulates would then differ from the RTL, although the
+synthesized gates are correct. Reads at a variable offset are not affected.
+``scripts/yosys_sim_check.py`` fails on any such write in the top and also compares the two
+readings of ``svd_sched`` on random inputs.
+
 Unit tests
 ----------
 

@@ -508,19 +508,23 @@ module svd_sched
     end
   end
 
-  // join passes and the load count
+  // join passes
+  // every byte has its own slot decode, because the Yosys form of a write at a variable offset
+  // simulates as zero in Verilator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       join_pass <= '0;
     end else begin
-      if (west_loaded && tail && slot_joining[west_slot] && west_match) begin
-        join_pass[west_slot*8+:8] <= pass_ahead;
-      end
-      if (east_join && slot_joining[east_slot] && east_match) begin
-        join_pass[east_slot*8+:8] <= east_pass;
-      end
-      if (loaded_take) begin
-        join_pass[load_slot*8+:8] <= pass_ahead;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (west_loaded && tail && slot_joining[west_slot] && west_match && west_slot == 4'(s)) begin
+          join_pass[s*8+:8] <= pass_ahead;
+        end
+        if (east_join && slot_joining[east_slot] && east_match && east_slot == 4'(s)) begin
+          join_pass[s*8+:8] <= east_pass;
+        end
+        if (loaded_take && load_slot == 4'(s)) begin
+          join_pass[s*8+:8] <= pass_ahead;
+        end
       end
     end
   end

@@ -476,9 +476,13 @@ module svd_sched_turn
         job_final <= eval_final[pick];
         job_half <= free_half;
       end
-      if (building && !pair_due) begin
-        job_p[build_step*COL_W+:COL_W] <= pair_p;
-        job_q[build_step*COL_W+:COL_W] <= pair_q;
+      // one decode per pair, because the Yosys form of a write at a variable offset simulates as
+      // zero in Verilator
+      for (int i = 0; i < PAIRS; i++) begin
+        if (building && !pair_due && build_step == PAIR_W'(i)) begin
+          job_p[i*COL_W+:COL_W] <= pair_p;
+          job_q[i*COL_W+:COL_W] <= pair_q;
+        end
       end
     end
   end
