@@ -67,7 +67,7 @@ test-mutants:
 
 # the partition through global placement, with the flow's own checks
 test-flow:
-	$(MAKE) --no-print-directory flow-part-place flow-part-check flow-check-selftest \
+	$(MAKE) --no-print-directory flow-check-scripts flow-part-place flow-part-check flow-check-selftest \
 	  && echo "PASS flow" >> $(CI_OUT)/results.txt || { echo "FAIL flow" >> $(CI_OUT)/results.txt; exit 1; }
 
 test-early:

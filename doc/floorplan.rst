@@ -40,16 +40,16 @@ block and 20.8 um of rows below it, and makes the die 107 um high with margins o
 writes ``DIE_AREA`` and ``CORE_AREA`` into ``die_area.mk`` beside the level's results,
 which the level's ``config.mk`` includes, so the floorplan follows the RTL.
 
-For the run recorded in :doc:`flow`, synthesis gave N = 44,101 cells:
+For the run recorded in :doc:`flow`, synthesis gave N = 43,975 cells:
 
 =============== ======================================= ===========================
 item            value                                   note
 =============== ======================================= ===========================
-die             202.446 x 106.92 um                     ``DIE_AREA``
-core            (1.08, 1.08) to (201.366, 105.84)       3,709 sites by 388 rows
-core area       20,982 um2
-utilization     52.0% by the rule                       the scan flops add 0.07 um2
-                                                        each after synthesis
+die             202.176 x 106.92 um                     ``DIE_AREA``
+core            (1.08, 1.08) to (201.096, 105.84)       3,704 sites by 388 rows
+core area       20,954 um2
+utilization     52.0% by the rule                       54.6% after placement, with
+                                                        scan flops, taps and buffers
 =============== ======================================= ===========================
 
 SRAM block

@@ -47,9 +47,18 @@ target                       action
 ``flow-part-timing``         slow-corner timing of the placed partition in both modes
 ``flow-part-picture``        picture of the placed partition
 ``flow-part-check``          floorplan and scan targets, and the withdrawn macro
+``flow-part-views``          the partition's abstract and its slow, fast and typical Liberty
+                             views, from ``VIEW_SOURCE`` (default ``3_place``)
 ``flow-part-clean``          removes the partition's build
-``flow-top-*``               the same for the top
+``flow-top-*``               the same for the top, which reads the partition's views
+``flow-check-scripts``       syntax of every Tcl, SDC, Python and shell file of the flow
+``flow-check-selftest``      the checks refuse a wrong layer, a missing database or netlist,
+                             and a database with the withdrawn macro
 ============================ ==================================================================
+
+A full run is ``flow-part-place``, ``flow-part-views`` and ``flow-top-place``, in this
+order. The synthesis targets also write the level's ``die_area.mk`` (see
+:doc:`floorplan`).
 
 ORFS writes ``results``, ``logs``, ``reports`` and ``objects`` for each level under
 ``build/flow/orfs``, with a database after every stage (``1_synth.odb`` to
@@ -75,19 +84,22 @@ stage          setting                            value and reason
 all            ``CORNERS``                        ``slow fast``, the SS and FF lists with the SRAM views
 all            ``ASAP7_USE_VT``                   LVT, RVT and SLVT; LVT first, so flops and clock
                                                   buffers are LVT
-all            ``DONT_USE_CELLS``                 the platform's list and ``DFFHQx4``, which has no
-                                                  scan twin; given on make's command line, because
-                                                  the platform sets the variable unconditionally
+all            ``DONT_USE_CELLS``                 the platform's list (``*x1p*``, ``*xp*``, ``SDF*``,
+                                                  ``ICG*``) and ``DFFHQx4``, which has no scan twin;
+                                                  given on make's command line, because the
+                                                  platform sets the variable unconditionally
 synthesis      ``SYNTH_HDL_FRONTEND``             ``slang``
 synthesis      ``SYNTH_HIERARCHICAL``,            1 and 0: modules keep their names, small ones too
                ``SYNTH_MINIMUM_KEEP_SIZE``
 synthesis      ``ADDER_MAP_FILE``, ``SYNTH_ARGS`` empty and ``-noabc``, so that ABC maps the
                                                   arithmetic for delay
 synthesis      ``CORNER``                         ``WC``, ABC maps against the SS views
-floorplan      ``DIE_AREA``, ``CORE_AREA``        see :doc:`floorplan`
+floorplan      ``DIE_AREA``, ``CORE_AREA``        from ``die_area.mk``, see :doc:`floorplan`
 floorplan      ``REMOVE_ABC_BUFFERS``             1; the placement repair buffers the nets again
 floorplan      ``MACRO_PLACEMENT_TCL``            ``macros.tcl``, macros locked before the macro placer
 floorplan      ``MACRO_ROWS_HALO_X``, ``_Y``      2 um around every macro
+floorplan      ``MACRO_PLACE_HALO``               2 um; the macro placer is skipped, but it checks
+                                                  each locked macro with this halo against the core
 floorplan      ``PDN_TCL``                        ``pdn.tcl``
 floorplan      ``POST_FLOORPLAN_TCL``             ``scan_swap.tcl``
 place          ``POST_GLOBAL_PLACE_SKIP_IO_TCL``  ``scan_stitch.tcl``
@@ -98,8 +110,6 @@ place          ``GPL_ROUTABILITY_DRIVEN``         0 at the top: the partitions l
                                                   estimate counts as overflow, and its routability
                                                   loop did not converge in 15 minutes
 place          ``POST_DETAIL_PLACE_TCL``          ``vt_cap.tcl`` (see below)
-floorplan      ``MACRO_PLACE_HALO``               2 um; the macro placer is skipped, but it checks
-                                                  each locked macro with this halo against the core
 route          ``MIN_ROUTING_LAYER``,             M2 and M6 in the partition, M2 and M7 at the top
                ``MAX_ROUTING_LAYER``
 clock tree     ``SKIP_CTS_REPAIR_TIMING``,        1 and ``post_cts.tcl``, which reads the SDC again
@@ -145,16 +155,21 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` opens a placed database in OpenROAD, reads the level's
-settings through ORFS, and exits with 1 on any miss. It checks the die size, the
-utilization (45 to 60% for the partition), that every instance is placed, the macro
-count, orientation and channels, that no standard cell lies in a macro's halo, the
-edge, half and layer of every pin, the supply pin layers, the routing layers, and that
-every scan flop is on exactly one chain of its own clock domain, each chain running from
-its ``scan_in`` to its ``scan_out`` port, with chains of a domain within 2% of each other.
-A missing database or configuration also fails it.
+settings through ORFS, and exits with 1 on any miss. It checks the die height and the
+core area or die width against the rule of :doc:`floorplan` for the synthesized cell
+count, the utilization (45 to 60% for the partition), the SLVT share (at most 32%), that
+every instance is placed, the macro count, orientation and channels, that no standard
+cell lies in a macro's halo, the edge, half and layer of every pin, the supply ports and
+their layers, the routing layers, and that every scan flop is on exactly one chain of its
+own clock domain, each chain running from its ``scan_in`` to its ``scan_out`` port, with
+chains of a domain within 2% of each other. A missing database, configuration or
+synthesis report also fails it. ``flow-check-selftest`` gives it a configuration with
+``MAX_ROUTING_LAYER = M7`` and a missing database, and ``check_no_withdrawn.sh`` a
+database with a ``fakeram_256x128`` and a missing netlist, and passes only if each is
+refused for that reason.
 
-The Tcl scripts and SDC files are checked for syntax by ``tclint``, with the line length
-rule left out.
+The Tcl scripts and SDC files are checked for syntax by ``tclint`` (from PyPI), with the
+line length rule left out.
 
 Vt mix
 ------
@@ -178,64 +193,62 @@ constraints (``flow-part-timing``).
 =========================== ============================================================
 item                        value
 =========================== ============================================================
-synthesis                   44,537 cells, 5,570 um2 of standard cells; 35.7% SLVT
-after placement             42,721 standard cells, 2,976 taps, 8 SRAMs; 31.0% SLVT
-                            after 476 cells went to LVT
+synthesis                   43,975 cells, 5,503 um2 of standard cells; 37.1% SLVT
+die                         202.176 x 106.92 um by the rule of :doc:`floorplan`
+after placement             42,330 standard cells, 2,976 taps, 8 SRAMs; 31.0% SLVT
+                            after 1,072 cells went to LVT
 flops                       4,775, all swapped to ``SDFHx1``, in chains of 1,194, 1,194,
                             1,194 and 1,193
-utilization                 54.7% (standard cells, taps and macros over the core)
-func, setup                 worst slack +58.8 ps, total negative slack 0
-shift, setup                worst slack +5,626 ps, total negative slack 0
-run time                    synthesis 4.2 min, floorplan 2.7 min, placement 13.1 min
-                            (global placement 6.3 min)
+utilization                 54.6% (standard cells, taps and macros over the core)
+func, setup                 worst slack +67.2 ps, total negative slack 0
+shift, setup                worst slack +5,611.1 ps, total negative slack 0
+run time                    synthesis 3.5 min, floorplan 2.4 min, placement 12.3 min
+                            (global placement 5.6 min)
 =========================== ============================================================
 
-``check_floorplan.py`` passed all 693 items on this database, and
+``check_floorplan.py`` passed all 695 items on this database, and
 ``check_no_withdrawn.sh`` found no ``fakeram_256x128`` in the list, the netlist or the
 database. An early sign-off run (``signoff run ... --early``) on it passed lock, taps,
-exceptions, constraints and the SDC rules. Hold, the clock tree and routing were not
-run.
+exceptions, constraints and the SDC rules. Hold, the clock tree and routing were not run.
 
-The flow's own reading of the constraints leaves ``scan_en`` free, so the hooks report
-the scan paths as well. In an earlier run that also left ``test_mode`` free, the
-partition's reset path through the test-mode multiplexer, from ``rst_n`` with its 542.5 ps
-budget, showed as the worst path (-12 ps), although no mode has it at the functional
-clock. ``func.sdc`` now holds ``test_mode`` at 0 in the flow too.
+The flow's own reading of the constraints leaves ``scan_en`` and ``test_mode`` free, and
+its worst path (-27.3 ps) runs from ``rst_n`` through the test-mode reset multiplexer,
+which no mode times at the functional clock.
 
 Top placement record
 --------------------
 
-The top was placed with the partition's views from its placed database
-(``VIEW_SOURCE = 3_place``), on the RTL of the time.
+The top was placed with the views of the partition recorded above, written from its
+placed database (``VIEW_SOURCE = 3_place``), on the RTL of the time.
 
 =========================== ============================================================
 item                        value
 =========================== ============================================================
-synthesis                   50,450 cells of the top's own, besides the four partitions
-after placement             51,965 standard cells; 17.3% SLVT, so no swap was needed
+synthesis                   50,638 cells of the top's own, besides the four partitions
+die                         1,010.12 x 126.92 um, with a top region of 141.4 um
+after placement             52,312 standard cells; 17.4% SLVT, so no swap was needed
 flops                       8,551 swapped to ``SDFHx1``; the four of the two
                             ``reset_sync`` instances stay plain; chains 16 to 18 of
                             2,825, 2,825 and 2,824 flops on ``clk``, chain 19 of 77 on
                             ``pclk``
-func, setup                 worst slack -424.3 ps, total negative slack -54,066 ps,
-                            364 endpoints
-shift, setup                worst slack +5,171.5 ps, total negative slack 0
-run time                    synthesis 4.5 min, floorplan 2.3 min, placement 17.1 min
-                            (global placement 6.9 min)
+func, setup                 worst slack -413.9 ps, total negative slack -58,056 ps,
+                            386 endpoints
+shift, setup                worst slack +5,181.9 ps, total negative slack 0
+slew                        27 pins over the 320 ps limit, by up to 145 ps
+run time                    synthesis 4.0 min, floorplan 3.0 min, placement 15.7 min
+                            (global placement 6.8 min)
 =========================== ============================================================
 
-Of the 364 failing endpoints, 260 are the chain ports: the 130 input registers of
+Of the 386 failing endpoints, 259 are the chain ports: 129 input registers of
 ``svd_chain`` and its 130 outputs. ``svd_chain`` sits in the top region, 430 to 500 um from
 the west and east edges where the chain ports are, and the 500 ps port budget leaves
-374 ps for the register and the route. The worst, ``east_out_data[59]``, arrives after
-798.5 ps. The other 104 lie inside ``svd_angle`` (96) and ``svd_sched`` (8). Placement
-repairs only slew and capacitance; timing repair comes after the clock tree.
+374 ps for the register and the route. The worst, ``west_out_data[17]``, arrives after
+788.1 ps, 703 ps of it in the buffered route. The other 127 lie inside ``svd_angle`` (126) and
+``svd_sched`` (1). Placement repairs only slew and capacitance; timing repair comes after
+the clock tree.
 
-``check_floorplan.py`` passed all its items on this database (the partition channels of
-10.0 um, 10.03 um at the west edge after snapping, clk in the middle of the north edge,
-supply pins on M9), and ``check_no_withdrawn.sh`` found no ``fakeram_256x128``.
-
-In this run ``func.sdc`` held ``test_mode`` at 0 in the flow too. The repair then skips the
-``test_mode`` net, which reached 3.1 ns of slew at the clock gates and reset multiplexers.
-The flow now leaves ``test_mode`` free as well, and writes the partition's views with it
-held at 0.
+``check_floorplan.py`` passed all 1,194 items on this database (channels of 10.0 um, and
+10.03 um at the west edge after snapping to tracks; ``clk`` in the middle of the north
+edge; supply pins on M9), and ``check_no_withdrawn.sh`` found no ``fakeram_256x128``.
+Pdngen left 13 vias between M5 and M6 out at the edges of the SRAM grids of the top
+region (PDN-0110), which the grid check after routing must judge.

@@ -19,7 +19,7 @@ model = ["models/fakeram7_128x64.sv"]
 name = "svd_partition"
 lef = "build/flow/orfs/results/asap7/svd_partition/base/svd_partition.lef"
 gds = "build/flow/orfs/results/asap7/svd_partition/base/6_final.gds"
-lib = { slow = "build/flow/orfs/results/asap7/svd_partition/base/svd_partition_slow.lib", fast = "build/flow/orfs/results/asap7/svd_partition/base/svd_partition_fast.lib" }
+lib = { slow = "build/flow/orfs/results/asap7/svd_partition/base/svd_partition_slow.lib", typical = "build/flow/orfs/results/asap7/svd_partition/base/svd_partition_typ.lib", fast = "build/flow/orfs/results/asap7/svd_partition/base/svd_partition_fast.lib" }
 
 [[mode]]
 name = "func"

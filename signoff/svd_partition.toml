@@ -28,3 +28,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# partition interface budgets, registered at both ends (derived in doc/constraints.rst)
+[[timing.port]]
+name = ["dn_*", "rst_n", "part_id*", "up_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5425]
+output_ns = [0.0, 0.5425]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
