@@ -264,7 +264,7 @@ module svd_angle
 
   // loaded every cycle and used the cycle after stage 1
   always_ff @(posedge clk) begin
-    assert (!(stage[1] && polar_valid));
+    assert (!rst_n || !(stage[1] && polar_valid));
     scaled_x <= scale_x_out;
     scaled_y <= scale_y_out;
   end

@@ -113,17 +113,17 @@ module xcheck_tb;
     names[12] = "scan_out";
   end
 
-  // partition outputs, by hierarchical reference
+  // partition outputs, by hierarchical reference to the top's nets on the partition ports
   for (genvar p = 0; p < 4; p++) begin : g_watch
     localparam int BASE = TOP_CONTROLS + TOP_DATA + p * PART_SIGNALS;
 
-    assign unknown[BASE] = (^dut.g_part[p].u_part.up_cmd_done) === 1'bx;
-    assign unknown[BASE + 1] = (^dut.g_part[p].u_part.up_sum_valid) === 1'bx;
-    assign unknown[BASE + 2] = (^dut.g_part[p].u_part.up_load_done) === 1'bx;
-    assign unknown[BASE + 3] = (^dut.g_part[p].u_part.up_out_valid) === 1'bx;
-    assign unknown[BASE + 4] = (^dut.g_part[p].u_part.up_sum_data) === 1'bx;
-    assign unknown[BASE + 5] = (^dut.g_part[p].u_part.up_out_data) === 1'bx;
-    assign unknown[BASE + 6] = (^dut.g_part[p].u_part.scan_out) === 1'bx;
+    assign unknown[BASE] = (^dut.up_cmd_done[p]) === 1'bx;
+    assign unknown[BASE + 1] = (^dut.up_sum_valid[p]) === 1'bx;
+    assign unknown[BASE + 2] = (^dut.up_load_done[p]) === 1'bx;
+    assign unknown[BASE + 3] = (^dut.up_out_valid[p]) === 1'bx;
+    assign unknown[BASE + 4] = (^dut.up_sum_data[p*35+:35]) === 1'bx;
+    assign unknown[BASE + 5] = (^dut.up_out_data[p*64+:64]) === 1'bx;
+    assign unknown[BASE + 6] = (^dut.scan_out[p*4+:4]) === 1'bx;
 
     initial begin
       names[BASE] = $sformatf("u_part%0d.up_cmd_done", p);
