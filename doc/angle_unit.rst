@@ -61,15 +61,15 @@ one. ``nt_write`` may be high in consecutive cycles.
 ``svd_recip`` ports
 -------------------
 
-================ ===== ===== ===================================================
-port             width dir   meaning
-================ ===== ===== ===================================================
-``clk``, ``rst_n`` 1   in    core clock, synchronous reset
-``in_valid``     1     in    one column, held until ``in_ready``
-``in_ready``     1     out   idle
-``in_norm``      40    in    full-chain alpha of the column
-``in_null``      1     in    null flag
-``out_valid``    1     out   result pulse, at most 64 cycles after the input
-``out_recip``    18    out   R
-``out_shift``    5     out   S
-================ ===== ===== ===================================================
+==================== ===== ===== ===================================================
+port                 width dir   meaning
+==================== ===== ===== ===================================================
+``clk``, ``rst_n`` 1       in    core clock, synchronous reset
+``in_valid``         1     in    one column, held until ``in_ready``
+``in_ready``         1     out   idle
+``in_norm``          40    in    full-chain alpha of the column
+``in_null``          1     in    null flag
+``out_valid``        1     out   result pulse, at most 64 cycles after the input
+``out_recip``        18    out   R
+``out_shift``        5     out   S
+==================== ===== ===== ===================================================

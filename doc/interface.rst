@@ -77,24 +77,24 @@ Registers
 Byte addresses, 32-bit registers. Core-side registers live in the ``clk`` domain. An access to
 an unmapped address completes with ``apb_pslverr``.
 
-======= ============== ==== ===== ============================================================
-address name           side access fields
-======= ============== ==== ===== ============================================================
-0x000   ``ID``         APB  RO    0x4C535644
-0x004   ``CTRL``       core RW    0 ``RUN``; 2:1 ``POSITION`` (0 single, 1 head, 2 middle, 3 tail)
-0x008   ``THRESH``     core RW    4:0 rotate threshold shift t, reset 10
-0x00C   ``NULL_LEVEL`` core RW    31:0 null level L, reset 16
-0x010   ``SWEEP_LIMIT`` core RW   4:0 sweep limit, 1 to 31, reset 10 (0 is taken as 1)
-0x014   ``STATUS``     core RO    0 ``RUN``; 1 chain error (``ERROR`` bit 0); 2 quiet; 3 group agreed;
-                                  8:4 slots in use; 31:16 next expected group
-0x018   ``ERROR``      core W1C   0 chain error (no local sum or round tag mismatch);
-                                  1 group gap; 2 watchdog restart
-0x01C   ``RESTARTS``   core RO    15:0 restarts seen since ``rst_n``
-0x020   ``MATRICES``   core RO    15:0 matrices loaded; 31:16 matrices output
-0x024   ``LAST``       core RO    4:0 rank of the last output matrix; 9:5 its sweeps;
-                                  31:16 its group
-0x028   ``CORE``       APB  RO    0 core in reset (synchronized ``rst_n`` flag)
-======= ============== ==== ===== ============================================================
+======= =============== ==== ====== ====================================================================
+address name            side access fields
+======= =============== ==== ====== ====================================================================
+0x000   ``ID``          APB  RO     0x4C535644
+0x004   ``CTRL``        core RW     0 ``RUN``; 2:1 ``POSITION`` (0 single, 1 head, 2 middle, 3 tail)
+0x008   ``THRESH``      core RW     4:0 rotate threshold shift t, reset 10
+0x00C   ``NULL_LEVEL``  core RW     31:0 null level L, reset 16
+0x010   ``SWEEP_LIMIT`` core RW     4:0 sweep limit, 1 to 31, reset 10 (0 is taken as 1)
+0x014   ``STATUS``      core RO     0 ``RUN``; 1 chain error (``ERROR`` bit 0); 2 quiet; 3 group agreed;
+                                    8:4 slots in use; 31:16 next expected group
+0x018   ``ERROR``       core W1C    0 chain error (no local sum or round tag mismatch);
+                                    1 group gap; 2 watchdog restart
+0x01C   ``RESTARTS``    core RO     15:0 restarts seen since ``rst_n``
+0x020   ``MATRICES``    core RO     15:0 matrices loaded; 31:16 matrices output
+0x024   ``LAST``        core RO     4:0 rank of the last output matrix; 9:5 its sweeps;
+                                    31:16 its group
+0x028   ``CORE``        APB  RO     0 core in reset (synchronized ``rst_n`` flag)
+======= =============== ==== ====== ====================================================================
 
 ``CTRL.POSITION``, ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT`` take a write only while ``RUN``
 is 0; a write at other times completes without error and changes nothing. Writing

@@ -11,12 +11,12 @@ Large Matrices", Section II. Its fixed-point form is given in :doc:`arithmetic`.
 
 The node has two design levels.
 
-============= =============== ============================================== ==========================
-level         module          instances                                      constraints
-============= =============== ============================================== ==========================
-top           ``loughor_svd`` 1                                              ``flow/loughor_svd/*.sdc``
+============= ================= ================================================== ============================
+level         module            instances                                          constraints
+============= ================= ================================================== ============================
+top           ``loughor_svd``   1                                                  ``flow/loughor_svd/*.sdc``
 partition     ``svd_partition`` 4 (``u_part0`` to ``u_part3``, rows 0-15 to 48-63) ``flow/svd_partition/*.sdc``
-============= =============== ============================================== ==========================
+============= ================= ================================================== ============================
 
 The partition is hardened once and placed four times. It learns its row range from the
 tie-off input ``part_id[1:0]``. The sizing parameter ``SLOTS`` lives in ``svd_pkg`` and is
