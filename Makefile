@@ -8,7 +8,7 @@ LEVELS := svd_partition loughor_svd
 
 include flow/flow.mk
 
-.PHONY: test test-source-track test-flow-track test-yosys-read test-model test-vectors test-units test-lint test-signoff test-mutants test-flow test-early \
+.PHONY: test test-source-track test-flow-track test-yosys-read test-coverage test-model test-vectors test-units test-lint test-signoff test-mutants test-flow test-early \
         test-own test-summary bench vectors model signoff clean check-reset check-reset-rtl check-slvt check-scan \
         check-own-selftest
 
@@ -22,7 +22,7 @@ test:
 	  $(MAKE) --no-print-directory test-summary; \
 	  test $$source -eq 0 -a $$flow_status -eq 0
 
-test-source-track: test-model test-vectors test-units test-lint test-yosys-read test-signoff test-mutants
+test-source-track: test-model test-vectors test-units test-lint test-yosys-read test-signoff test-mutants test-coverage
 
 test-flow-track: test-flow test-own test-early
 
@@ -63,6 +63,13 @@ test-mutants:
 	  signoff run signoff/$$level.toml --only mutants --out $(CI_OUT)/$$level.mutants \
 	    && echo "PASS signoff-mutants $$level" >> $(CI_OUT)/results.txt \
 	    || { echo "FAIL signoff-mutants $$level" >> $(CI_OUT)/results.txt; exit 1; }; \
+	done
+
+test-coverage:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage --out $(CI_OUT)/$$level.coverage \
+	    && echo "PASS signoff-coverage $$level" >> $(CI_OUT)/results.txt \
+	    || { echo "FAIL signoff-coverage $$level" >> $(CI_OUT)/results.txt; exit 1; }; \
 	done
 
 # the partition through global placement, with the flow's own checks

@@ -33,6 +33,7 @@ SRAM timing rests on the macros' typical-only views, so every slack below is an 
 | pair step | at most 32 cycles | 32 | bench workload, 4318290 |
 | sweep | at most 3,840 cycles | 3,840 | bench workload, 4318290 |
 | chain pass-through | at most 4 cycles | 4 | bench workload, 4318290 |
+| RTL coverage | 90% of lines and branches | top 98.4% / 96.7%, partition 97.8% / 93.3% | signoff coverage, 4318290 |
 | SLVT share | at most 32% of cells | 31.0% partition, 17.4% top | part-place-3, top-place-2 |
 | partition starting utilization | 52% | 52.0% by the sizing rule, 54.6% placed | part-place-3 |
 | top channels | at most 12 um | 10 um between blocks and at the edges | top-place-2 |
@@ -55,7 +56,7 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI: reference model tests, vector check, unit tests, lint, the Yosys-reading check, `signoff run --only lock,design,bench` and `--only mutants` at both levels, and beside them the partition flow through placement with its checks, the own checks (four-state reset, SLVT share, scan shift) and `signoff run --early` at both levels |
+| `make test` | the test command, run by CI: reference model tests, vector check, unit tests, lint, the Yosys-reading check, `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage` at both levels, and beside them the partition flow through placement with its checks, the own checks (four-state reset, SLVT share, scan shift) and `signoff run --early` at both levels |
 | `make bench` | the top-level testbench's ten runs, locally |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
