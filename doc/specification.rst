@@ -282,6 +282,24 @@ Errors. A partial that finds no local sum in its entry, or a word whose round ta
 from its entry's, sets the sticky chain error bit and is passed on unchanged. The single
 position uses its local sums as full sums.
 
+Open cases of the protocol
+--------------------------
+
+The Murphi chain model (:doc:`protocol_models`) passes only with four rules that the
+protocol above and the RTL do not have yet. Until they are added, each of these cases can
+leave a chain waiting or restarting:
+
+* a start word taken during a new quiet time, after restart and sync crossed on a link;
+* a lost sync or start word, which no timer covers;
+* a restart word lost after a core reset, after which the other chips keep their
+  agreement and the restarted chip drops their markers;
+* a start word for a group whose frame has already begun at that chip.
+
+The agreement margin of two frames is also short at full estimator rate, when several
+frames can begin during one sync and start round trip. The pending-table model passes
+only with a write buffer of two entries, each written once all four fields are present and
+no stream on its entry is still open.
+
 Resets and registers
 --------------------
 
