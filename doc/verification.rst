@@ -308,6 +308,63 @@ plusarg         meaning
 ``+case_dir``   folder of the cases, ``tests/cases`` unless given
 =============== ===================================================================
 
+Surviving mutants
+-----------------
+
+The mutants below survived the bench before the checks in this section were added. Two
+additions come from them. In ``chain`` at the head the bench holds back the join of the
+case's last matrix until the dut has repeated its loaded marker twice. The first repeat must
+come between ``LOADED_REPEAT_CYCLES`` and twice that after the marker, and the second exactly
+``2 x LOADED_REPEAT_CYCLES`` after the first, within 48 cycles for the east port. In
+``workload`` matrices 4 to 7 are offered only as a turn starts on the bank of an earlier
+slot, so that their words queue behind the pair commands and ``est_ready`` falls for want of
+load credits, which no run reached before. The other mutants change no port in any cycle
+that the runs can reach, for the reason given. Ids with a P are drawn from the partition
+netlist, which is tested in place in all four partitions.
+
+===== ========================================== ==================================================
+id    mutant                                     result
+===== ========================================== ==================================================
+15    ``svd_load``: ``avail_one[1]`` at 1        not caught. ``start_ok`` stops the port in every
+                                                 cycle of a frame while partition 0 has fewer
+                                                 than two free credits. The four partitions run
+                                                 the same commands, so partition 1's queue, which
+                                                 holds older words, never has fewer free credits
+                                                 than partition 0's at the moment it is needed
+21    ``svd_recip``: ``in_ready`` at 1 in        not caught. ``svd_out`` raises ``in_valid`` only
+      ``accept``                                 when no reciprocal is in flight, so the
+                                                 reciprocal is never busy when offered a column
+91    ``part_ctrl``: ``array_busy`` at 1 in      not caught. It only enables the multiplier
+      partition 1                                array's clock gate, whose registers are read
+                                                 only in the stages that ``array_busy`` covers
+92    ``svd_sched_turn``: no reset of ``nulls``  not caught. A slot's null flags are read for its
+                                                 rank only after a job on it has ended, which
+                                                 writes them, and a fresh job starts from zero
+97    ``svd_load``: credit term of ``words_ok``  not caught. The term repeats the check of
+      at 1                                       ``start_ok`` for partition 0, and for partitions 1
+                                                 to 3 it is masked as for mutant 15. The new
+                                                 workload stimulus exhausts the credits of
+                                                 partition 0 once per matrix and the mutant
+                                                 still loses no word
+104   ``svd_sched``: ``repeat_count[6]`` at 1    caught by ``chain`` at the head, where the
+      in the increment                           repeats of the loaded marker no longer follow
+                                                 the timer period
+P3    ``part_bank``: ``ce_q`` reset to 1         not caught. The extra read during reset only
+                                                 loads ``rd_data``, which every real read
+                                                 replaces before it is used
+P13   ``part_ctrl``: ``out_fifo_older_loads``    not caught. It only changes which of a load and
+      taken every cycle                          an output read on the same macro goes first.
+                                                 They never share an address, because a slot is
+                                                 reloaded only after its output has left, so only
+                                                 the cycle of later words moves, and the bench
+                                                 has no cycle-exact reference for that
+P14   ``part_rotate``: ``res_elem[0]`` at 0 in   not caught. Every run that rotates compares the
+      the load of ``a_y_odd``                    odd rows of column q exactly, so the mutated
+                                                 enable must leave ``a_y_odd`` unchanged where it
+                                                 is used. The netlist was not inspected
+P106  ``part_ctrl``: ``out_first`` at 1          not caught, as for mutant P13
+===== ========================================== ==================================================
+
 What is not checked
 -------------------
 

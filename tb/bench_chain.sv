@@ -59,6 +59,12 @@ module bench_chain (
   longint loaded_sent_at [MAX_MATRICES];
   bit join_seen [MAX_MATRICES];
 
+  localparam int REPEAT_SLACK = 48;
+
+  int repeat_matrix;
+  int repeat_markers;
+  longint repeat_marker_at;
+
   int pass_floor;
   int partial_pass;
   int head_pass;
@@ -82,6 +88,7 @@ module bench_chain (
   logic [15:0] agree_group;
 
   initial begin
+    repeat_matrix = -1;
     west_in_valid = 1'b0;
     west_in_data = 64'd0;
     east_in_valid = 1'b0;
@@ -164,6 +171,8 @@ module bench_chain (
       loaded_sent_at[m] = -1;
       join_seen[m] = 0;
     end
+    repeat_markers = 0;
+    repeat_marker_at = -1;
     pass_floor = 0;
     partial_pass = -1;
     head_pass = 0;
@@ -336,6 +345,8 @@ module bench_chain (
       seen_turn[s] = t;
       seen_words[s] = 0;
       seen_mask[s] = 32'd0;
+      turn_slot = s;
+      turn_started_at = cycle;
     end
     if (t >= matrix_turns(m) || j >= pairs_of(m, t)) begin
       fail($sformatf("matrix %0d has no pair %0d in turn %0d: %s", m, j, t, word_text(word)));
@@ -371,6 +382,27 @@ module bench_chain (
     push(1, cycle + east_rtt, chain_word(KIND_FULL, s, j, f, t, full_sum(m, t, j, f)));
   endfunction
 
+  // The join of one matrix is held back over two repeats of its loaded marker. A repeat
+  // follows the second timer wrap after the last marker, so the two repeats are exactly two
+  // timer periods apart, give or take the wait for the east port.
+  function automatic bit repeat_held(int matrix);
+    longint gap;
+    gap = cycle - repeat_marker_at;
+    if (repeat_markers == 1 && (gap < LOADED_REPEAT_CYCLES || gap > 2 * LOADED_REPEAT_CYCLES + REPEAT_SLACK)) begin
+      fail($sformatf("first repeat of the loaded marker for matrix %0d after %0d cycles", matrix, gap));
+    end
+    if (repeat_markers == 2 && (gap < 2 * LOADED_REPEAT_CYCLES - REPEAT_SLACK ||
+                                gap > 2 * LOADED_REPEAT_CYCLES + REPEAT_SLACK)) begin
+      fail($sformatf("second repeat of the loaded marker for matrix %0d after %0d cycles", matrix, gap));
+    end
+    repeat_markers++;
+    repeat_marker_at = cycle;
+    if (repeat_markers == 3) begin
+      note($sformatf("join for matrix %0d sent after its second repeated loaded marker", matrix));
+    end
+    return repeat_markers == 3;
+  endfunction
+
   function automatic void head_loaded(logic [63:0] word);
     int m;
     int s;
@@ -383,6 +415,11 @@ module bench_chain (
     end
     if (!loaded_by_dut(m)) begin
       fail($sformatf("loaded marker for matrix %0d before its last word was taken", m));
+    end
+    if (m == repeat_matrix && repeat_markers < 3 && matrix_join[m] < 0) begin
+      if (!repeat_held(m)) begin
+        return;
+      end
     end
     if (matrix_join[m] < 0) begin
       pass = name_join(partial_pass);

@@ -53,6 +53,13 @@ module bench_est (
       stream_started = 0;
     end
     if (agreed) begin
+      // Matrices 4 to 7 each wait for a turn on the bank of an earlier slot, so that their
+      // words queue behind its pair commands and use up the load credits.
+      if (load_on_busy_bank && matrix >= 4 && matrix < 8 && matrix < case_matrices &&
+          !(turn_slot % 4 == matrix % 4 && cycle - turn_started_at < 64)) begin
+        frame_epoch = epoch;
+        return;
+      end
       if (matrix < case_matrices || est_gap) begin
         kind = FRAME_CASE;
         source = matrix < case_matrices ? matrix : 0;

@@ -98,6 +98,9 @@ package bench_pkg;
   bit wm_hold = 1'b0;
   int wm_stall_percent;
   bit chain_probe = 1'b0;
+  bit load_on_busy_bank = 1'b0;
+  int turn_slot;
+  longint turn_started_at;
 
   // failures and notes
 
@@ -450,6 +453,9 @@ package bench_pkg;
     wm_hold = 0;
     wm_stall_percent = 0;
     chain_probe = 0;
+    load_on_busy_bank = 0;
+    turn_slot = -1;
+    turn_started_at = -1;
     position = POS_SINGLE;
     dut_chip = 0;
     model_chips = 1;

@@ -357,6 +357,9 @@ module loughor_svd_tb;
 
   task automatic test_chain();
     set_chain(requested_position);
+    if (test_name == "chain" && requested_position == POS_HEAD) begin
+      u_chain.repeat_matrix = case_matrices - 1;
+    end
     reset_all();
     configure(requested_position, 1);
     run_node(requested_position);
@@ -454,8 +457,10 @@ module loughor_svd_tb;
     set_chain(POS_HEAD);
     reset_all();
     configure(POS_HEAD, 1);
+    load_on_busy_bank = 1;
     run_node(POS_HEAD);
     wait (u_chain.all_started_at >= 0 || cycle >= max_cycles);
+    load_on_busy_bank = 0;
     workload_from = $realtime;
     first = -1;
     foreach (u_chain.pair_times[i]) begin
