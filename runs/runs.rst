@@ -14,6 +14,7 @@ part-place-3        partition  detailed place    +67.2       0                  
 top-place-2         top        detailed place    -413.9      -58,056                                 76.3% 52,312 placed
 mutants-top-1       top        mutants baseline  failed                                                    
 ci-trial-1          both       CI, 36 min        see record
+ci-trial-2          both       CI, 32 min        +67.2       0                                       54.6% 42,330 placed
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
@@ -22,4 +23,4 @@ Records:
 * ``part-place-3.rst``: partition placement
 * ``top-place-2.rst``: top placement and its timing misses
 * ``mutants-top-1.rst``: the Yosys reading of the RTL did not simulate like the RTL
-* ``ci-trial-1.rst``: the first run of the CI script from a clean clone
+* ``ci-trial-1.rst``: the first runs of the CI script from a clean clone (both trials)

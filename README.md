@@ -27,7 +27,7 @@ SRAM timing rests on the macros' typical-only views, so every slack below is an 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 904.2 ps, WNS >= 0 | WNS +67.2 ps, TNS 0 (placed, estimate) | part-place-3, 4b8f7d3 |
+| core clock, partition | 904.2 ps, WNS >= 0 | WNS +67.2 ps, TNS 0 (placed, estimate) | part-place-3, reproduced by ci-trial-2 at d5814e3 |
 | core clock, top | 904.2 ps, WNS >= 0 | WNS -413.9 ps, TNS -58,056 ps (placed, estimate) | top-place-2, 1874820 |
 | scan shift, 100 MHz | WNS >= 0 | +5,611 ps partition, +5,182 ps top | part-place-3, top-place-2 |
 | pair step | at most 32 cycles | 32 | bench workload, 4318290 |
@@ -62,5 +62,5 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-part-place flow-part-views flow-top-place` | both levels through placement |
 
-CI takes about 45 minutes on this machine, over its 20-minute aim, because placing the
-partition's 43,000 cells takes 12 to 20 minutes on its own.
+CI took 32 minutes on this machine (ci-trial-2), over its 20-minute aim, because placing
+the partition's 43,000 cells takes 12 to 20 minutes on its own.
