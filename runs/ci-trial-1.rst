@@ -1,5 +1,5 @@
-ci-trial-1 and ci-trial-2: the CI script from a clean clone
-=============================================================
+ci-trial-1 to ci-trial-3: the CI script from a clean clone
+===========================================================
 
 ``.ci/run`` was run as CI runs it: a fresh clone of main beside a copy of the locked
 limits, an empty ``HOME``, ``CI=true``. It runs the source track (model, vectors, unit
@@ -22,6 +22,10 @@ ci-trial-2 (commit d5814e3) passed every item, ``13 passed, 0 failed``, in 32 mi
 (the flow track is the longer one: partition placement alone took 12 to 20 minutes).
 Its placed partition gave exactly the figures of ``part-place-3``: 42,330 cells, 31.0%
 SLVT, func WNS +67.20 ps, shift WNS +5,611 ps, TNS 0.
+
+ci-trial-3 (commit 960516a, with sign-off coverage added to CI and the bench's new checks)
+passed every item, ``15 passed, 0 failed``, in 32 minutes; the placed partition again gave
+42,330 cells and 31.0% SLVT.
 
 Not covered by CI: routing, the top's placement and timing, and the scan check's own
 self-test (``make check-own-selftest``, about four minutes), which was run by hand.

@@ -62,5 +62,5 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-part-place flow-part-views flow-top-place` | both levels through placement |
 
-CI took 32 minutes on this machine (ci-trial-2), over its 20-minute aim, because placing
+CI took 32 minutes on this machine (ci-trial-3, 15 passed, 0 failed), over its 20-minute aim, because placing
 the partition's 43,000 cells takes 12 to 20 minutes on its own.
