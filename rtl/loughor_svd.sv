@@ -277,6 +277,9 @@ module loughor_svd
   // settings and status
   logic run;
   logic [1:0] position;
+  logic chain_head;
+  logic chain_middle;
+  logic chain_tail;
   logic [4:0] thresh;
   logic [31:0] null_level;
   logic [4:0] sweep_limit;
@@ -309,6 +312,9 @@ module loughor_svd
     .rst_n(core_rst_n),
     .run(run),
     .position(position),
+    .chain_head(chain_head),
+    .chain_middle(chain_middle),
+    .chain_tail(chain_tail),
     .thresh(thresh),
     .null_level(null_level),
     .sweep_limit(sweep_limit),
@@ -625,7 +631,9 @@ module loughor_svd
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .run(run),
-    .position(position),
+    .chain_head(chain_head),
+    .chain_middle(chain_middle),
+    .chain_tail(chain_tail),
     .west_valid(west_valid),
     .west_word(west_word),
     .west_word_kind(west_word_kind),

@@ -5,7 +5,9 @@ module svd_chain
   input  logic rst_n,
   input  logic test_mode,
   input  logic run,
-  input  logic [1:0] position,
+  input  logic chain_head,
+  input  logic chain_middle,
+  input  logic chain_tail,
 
   input  logic west_valid,
   input  logic [WORD_W-1:0] west_word,
@@ -81,9 +83,9 @@ module svd_chain
   logic has_west;
   logic has_east;
 
-  assign head = position == POS_HEAD;
-  assign middle = position == POS_MIDDLE;
-  assign tail = position == POS_TAIL;
+  assign head = chain_head;
+  assign middle = chain_middle;
+  assign tail = chain_tail;
   assign has_west = middle || tail;
   assign has_east = head || middle;
 

@@ -20,6 +20,9 @@ module svd_regs
   input  logic rst_n,
   output logic run,
   output logic [1:0] position,
+  output logic chain_head,
+  output logic chain_middle,
+  output logic chain_tail,
   output logic [4:0] thresh,
   output logic [31:0] null_level,
   output logic [4:0] sweep_limit,
@@ -196,6 +199,9 @@ module svd_regs
     if (!rst_n) begin
       run <= 1'b0;
       position <= POS_SINGLE;
+      chain_head <= 1'b0;
+      chain_middle <= 1'b0;
+      chain_tail <= 1'b0;
       thresh <= THRESH_RESET;
       null_level <= NULL_LEVEL_RESET;
       sweep_limit <= SWEEP_LIMIT_RESET;
@@ -204,8 +210,13 @@ module svd_regs
       if (write_access && req_index == REG_CTRL) begin
         run <= req_wdata[0];
       end
+      // The decoded position is kept in flops of its own, because the chain's output
+      // multiplexers at the far die edges cannot wait for the decode.
       if (settings_open && req_index == REG_CTRL) begin
         position <= req_wdata[2:1];
+        chain_head <= req_wdata[2:1] == POS_HEAD;
+        chain_middle <= req_wdata[2:1] == POS_MIDDLE;
+        chain_tail <= req_wdata[2:1] == POS_TAIL;
       end
       if (settings_open && req_index == REG_THRESH) begin
         thresh <= req_wdata[4:0];

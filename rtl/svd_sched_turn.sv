@@ -56,9 +56,13 @@ module svd_sched_turn
   output logic store_buffer,
   output logic [PAIR_W-1:0] store_pair,
   input  logic store_swap,
+  // The angle store keeps c below 2^17 and sigma sign-extended from bit 16, so the top bits
+  // are rebuilt at the output instead of registered.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [COEF_W-1:0] store_c,
   input  logic [COEF_W-1:0] store_sre,
   input  logic [COEF_W-1:0] store_sim
+  // verilator lint_on UNUSEDSIGNAL
 );
 
   localparam int WATCHDOG_W = $clog2(WATCHDOG_CYCLES);
@@ -303,13 +307,21 @@ module svd_sched_turn
     end
   end
 
+  logic [COEF_W-2:0] cmd_c;
+  logic [COEF_W-2:0] cmd_sre;
+  logic [COEF_W-2:0] cmd_sim;
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      dn_cmd_c <= issue_rotate ? store_c : '0;
-      dn_cmd_sre <= issue_rotate ? store_sre : '0;
-      dn_cmd_sim <= issue_rotate ? store_sim : '0;
+      cmd_c <= issue_rotate ? store_c[COEF_W-2:0] : '0;
+      cmd_sre <= issue_rotate ? store_sre[COEF_W-2:0] : '0;
+      cmd_sim <= issue_rotate ? store_sim[COEF_W-2:0] : '0;
     end
   end
+
+  assign dn_cmd_c = {1'b0, cmd_c};
+  assign dn_cmd_sre = {cmd_sre[COEF_W-2], cmd_sre};
+  assign dn_cmd_sim = {cmd_sim[COEF_W-2], cmd_sim};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
