@@ -102,6 +102,8 @@ foreach word $::env(SCAN_CHAINS) {
   }
 }
 
+set scan_by_leaf [expr {[info exists ::scan_order] && $::scan_order eq "leaf"}]
+
 set sync_patterns {}
 if {[info exists ::env(SCAN_SYNC_FIRST)]} {
   set sync_patterns $::env(SCAN_SYNC_FIRST)
@@ -166,6 +168,32 @@ dict for {port chains} $domain_chains {
     lappend order [lindex $entry 3]
   }
 
+  # Once the tree is built, a hop between flops on two leaf nets takes their skew as a hold
+  # miss, which took 9,002 hold buffers on the top's scan inputs (top-route-3). The flops of a
+  # leaf then follow each other, and the leaves follow the snake by their first flop.
+  if {$scan_by_leaf} {
+    set leaf_rank [dict create]
+    set rank 0
+    foreach inst $order {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {![dict exists $leaf_rank $leaf]} {
+        dict set leaf_rank $leaf $rank
+        incr rank
+      }
+    }
+    set keyed {}
+    set position 0
+    foreach inst $order {
+      lappend keyed [list [dict get $leaf_rank [[$inst findITerm CLK] getNet]] $position $inst]
+      incr position
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $entry 2]
+    }
+    puts "scan_stitch: $port flops on $rank leaf nets"
+  }
+
   # Second stages follow their first stage, so that a first stage feeds its second stage alone.
   set seconds [dict values $second_of]
   set stitched {}
@@ -175,6 +203,15 @@ dict for {port chains} $domain_chains {
     if {[dict exists $second_of $inst]} {
       lappend stitched [dict get $second_of $inst]
     }
+  }
+
+  # synchronizer stages at the end of the order go to its start, since no chain may end on one
+  set tail_start [llength $stitched]
+  while {$tail_start > 0 && [lindex $stitched [expr {$tail_start - 1}]] in $sync_stages} {
+    incr tail_start -1
+  }
+  if {$tail_start > 0 && $tail_start < [llength $stitched]} {
+    set stitched [concat [lrange $stitched $tail_start end] [lrange $stitched 0 [expr {$tail_start - 1}]]]
   }
 
   # equal cuts, moved on where they would end on a synchronizer stage
@@ -217,7 +254,7 @@ dict for {port chains} $domain_chains {
       $out_port disconnect
       set loads 0
       foreach iterm [$tie_net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
           incr loads
         }
       }
@@ -242,3 +279,37 @@ dict for {port chains} $domain_chains {
   }
 }
 close $report
+
+# A second stitch leaves the buffers that repair had put on the old hops without loads.
+if {$scan_by_leaf} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {HB*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+      incr emptied
+    }
+  }
+  puts "scan_stitch: $removed buffers of the old hops removed, $emptied flop outputs left unloaded"
+}

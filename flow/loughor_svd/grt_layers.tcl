@@ -6,11 +6,12 @@ set_global_routing_layer_adjustment M2-M7 0.10
 
 # As after the tree, repair may use up to 40% of the instances as buffers. It stops after 1,500
 # moves, because on the far-edge output registers it went on for over an hour at about a tenth of
-# a picosecond a move (top-route-3).
+# a picosecond a move (top-route-3). It keeps the repeaters of the long nets, 460 of which it had
+# removed there, leaving two 250 um apart on the worst path.
 if {![llength [info commands orfs_repair_timing_helper]]} {
   rename repair_timing_helper orfs_repair_timing_helper
   proc repair_timing_helper {args} {
-    orfs_repair_timing_helper -max_buffer_percent 40 -max_iterations 1500 {*}$args
+    orfs_repair_timing_helper -max_buffer_percent 40 -max_iterations 1500 -skip_buffer_removal {*}$args
   }
 }
 

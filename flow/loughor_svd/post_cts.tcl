@@ -162,6 +162,11 @@ dict for {side registers} $::port_clock_pins {
   }
 }
 detailed_placement
+
+# the top's own chains again, leaf by leaf
+set ::scan_order leaf
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+unset ::scan_order
 estimate_parasitics -placement
 
 # Hold repair on the top's scan paths takes more buffers than repair's default share of 20% of
