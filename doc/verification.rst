@@ -349,7 +349,7 @@ id    mutant                                     result
 92    ``svd_sched_turn``: no reset of ``nulls``  not caught. A slot's null flags are read for its
                                                  rank only after a job on it has ended, which
                                                  writes them, and a fresh job starts from zero
-97    ``svd_load``: credit term of ``words_ok``  not caught. The term repeats the check of
+98    ``svd_load``: credit term of ``words_ok``  not caught. The term repeats the check of
       at 1                                       ``start_ok`` for partition 0, and for partitions 1
                                                  to 3 it is masked as for mutant 15. The new
                                                  workload stimulus exhausts the credits of

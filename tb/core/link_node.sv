@@ -164,7 +164,8 @@ module link_node
   );
 
   svd_chain u_chain (
-    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .run(run), .position(position),
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .run(run),
+    .chain_head(position == POS_HEAD), .chain_middle(position == POS_MIDDLE), .chain_tail(position == POS_TAIL),
     .west_valid(west_valid), .west_word(west_word), .west_word_kind(west_word_kind), .west_send(west_send), .west_next(west_next),
     .east_valid(east_valid), .east_word(east_word), .east_word_kind(east_word_kind), .east_send(east_send), .east_next(east_next),
     .restart_request(restart_request), .agreed(group_agreed), .word_error(word_error),

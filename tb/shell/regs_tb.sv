@@ -39,6 +39,9 @@ module regs_tb;
   logic apb_pslverr;
   logic run;
   logic [1:0] position;
+  logic chain_head;
+  logic chain_middle;
+  logic chain_tail;
   logic [4:0] thresh;
   logic [31:0] null_level;
   logic [4:0] sweep_limit;
@@ -131,6 +134,9 @@ module regs_tb;
     if (run != r || position != p || thresh != t || null_level != n || sweep_limit != s)
       fail($sformatf("settings run %0d position %0d thresh %0d null %h sweep %0d, expected %0d %0d %0d %h %0d",
                      run, position, thresh, null_level, sweep_limit, r, p, t, n, s));
+    if ({chain_head, chain_middle, chain_tail} != {p == POS_HEAD, p == POS_MIDDLE, p == POS_TAIL})
+      fail($sformatf("position flags head %0d middle %0d tail %0d for position %0d",
+                     chain_head, chain_middle, chain_tail, p));
   endtask
 
   task automatic wait_core_up();
