@@ -39,8 +39,8 @@ on the partition's abstract, so every slack below is an estimate.
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
-| RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (6e36d57), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
-| mutants | every survivor explained | 5 survivors at the top (6e36d57), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
+| RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
+| mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
 | SLVT share | at most 32% of cells | partition 28.9% routed; top 14.7% after the tree | part-eco-1, top-place-5 |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | 862.8 x 148.4 um (5.8:1), partition 170.9 x 126.4 um | top-place-5, part-place-4 |
