@@ -25,9 +25,14 @@ routing markers                 0                0
 =============================== ================ ================
 
 The rebuild gave the figures of part-eco-1, so the committed flow reproduces the signed-off
-partition. A sign-off run on it (``signoff run signoff/svd_partition.toml``) was started
-and had passed its sdc and routing groups when the session had to land, so its verdict is
-not recorded here.
+partition. A whole sign-off run on it (``signoff run signoff/svd_partition.toml``) gave the verdict
+of part-signoff-3::
+
+    SIGNOFF PASS svd_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup slack +6.6 ps and hold slack +0.02 ps (``setup_slack_ns=0.006573``,
+``hold_slack_ns=2e-05``). A CI trial from a clean clone ran beside it (ci-trial-11: 29
+passed, 0 failed, 22 minutes, two over the aim because the sign-off run shared the cores).
 
 The top's placement on early views of the floorplanned partition stopped in the timing-driven
 global placement, in repair_design on a port input buffer::

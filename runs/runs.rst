@@ -40,7 +40,8 @@ ci-trial-7          both       CI, 28.7 min      see record
 ci-trial-8          both       CI, 18.6 min      see record
 ci-trial-9          both       CI, 16.6 min      see record
 ci-trial-10         both       CI, 16.6 min      see record
-part-rebuild-1      partition  GDS, views        +6.6 (ext)  0          +3.3 (FF)    0      0        56%   
+part-rebuild-1      partition  sign-off, PASS    +6.6        0          +0.0 (FF)    0      0        56%   
+ci-trial-11         both       CI, 22 min        see record
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
