@@ -17,7 +17,8 @@ The specification is in `doc/` (reStructuredText, start at `doc/specification.rs
 The design is **not signed off**. The partition (`svd_partition`) signs off at its own level:
 `signoff run signoff/svd_partition.toml` gave SIGNOFF PASS with 27 checks passed
 (part-signoff-3), on its routed database after the clock repair stage (part-eco-1), and its
-figures are recorded in `runs/signoff.csv`. The top (`loughor_svd`) is placed, has its clock
+figures are recorded in `runs/signoff.csv`. Rebuilt from the committed flow on a new machine, it
+gave the same slack and SIGNOFF PASS again (part-rebuild-1, RTL of e0d6f6a). The top (`loughor_svd`) is placed, has its clock
 tree and a global route without overflow, but its detailed route had not converged when the
 session's runs ended (40,218 markers after the first iteration, top-route-3). It has no GDS
 or whole sign-off run yet, and its setup misses by 129 ps on global-route parasitics on the
