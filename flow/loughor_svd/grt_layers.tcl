@@ -2,7 +2,13 @@
 # (and u_part2, u_part3) meet in the south channel at the pin end of u_part1 (u_part2), about
 # 580 wires across 10 um. The platform reserves a quarter of every layer for local wiring, which
 # leaves too few tracks there; the channels hold only buffers, so the reserve is cut to a tenth.
+# M2 and M3 keep more: the first detailed-route iteration of top-route-3 left most of its 40,218
+# markers on M2 and M3 in the top region, where the cells' pins need those layers. With 0.35 and
+# 0.25 on the tree database of top-route-4, global routing still had no overflow, and 80,000 of
+# M2's 427,000 demand moved to M4 and M6 for 0.4% more wire.
 set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
 
 # As after the tree, repair may use up to 40% of the instances as buffers. It stops after 1,500
 # moves, because on the far-edge output registers it went on for over an hour at about a tenth of
