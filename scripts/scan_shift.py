@@ -202,6 +202,8 @@ class Cell:
         self.inputs = []
         self.outputs = {}
         self.state = None
+        self.asynchronous = {}
+        self.both = None
         self.clock_gate = False
         _, subgroups = groups(body)
         for kind, arguments, inner in subgroups:
@@ -214,8 +216,17 @@ class Cell:
                     function = attributes.get("function") or attributes.get("state_function")
                     self.outputs[arguments] = Expression(function) if function else None
             elif kind in ("ff", "latch"):
-                if set(attributes) & {"clear", "preset"}:
-                    raise Failed(f"{name}: asynchronous set or reset is not modelled")
+                # asynchronous clear and preset, as on the reset synchronizers' flops
+                self.asynchronous = {}
+                for which in ("clear", "preset"):
+                    if which in attributes:
+                        self.asynchronous[which] = Expression(attributes[which])
+                if self.asynchronous and kind != "ff":
+                    raise Failed(f"{name}: a latch with asynchronous set or reset is not modelled")
+                both = attributes.get("clear_preset_var1", "X").strip('"')
+                if len(self.asynchronous) == 2 and both not in ("L", "H"):
+                    raise Failed(f"{name}: clear and preset together give '{both}', which is not modelled")
+                self.both = {"L": "1'b0", "H": "1'b1"}.get(both)
                 state, complement = [a.strip() for a in arguments.split(",")]
                 trigger = attributes.get("clocked_on" if kind == "ff" else "enable")
                 value = attributes.get("next_state" if kind == "ff" else "data_in")
@@ -247,7 +258,18 @@ class Cell:
                     edge = f"negedge {trigger.tree[1][1]}"
                 else:
                     raise Failed(f"{self.name}: clock '{trigger}' is not modelled")
-                lines += [f"  always @({edge})", f"    {state} <= {verilog_of(value.tree)};"]
+                events = [edge]
+                for which, expression in self.asynchronous.items():
+                    lines.append(f"  wire async_{which} = {verilog_of(expression.tree)};")
+                    events.append(f"posedge async_{which}")
+                lines.append(f"  always @({' or '.join(events)})")
+                if len(self.asynchronous) == 2:
+                    lines.append(f"    if (async_clear && async_preset) {state} <= {self.both}; else")
+                if "clear" in self.asynchronous:
+                    lines.append(f"    if (async_clear) {state} <= 1'b0; else")
+                if "preset" in self.asynchronous:
+                    lines.append(f"    if (async_preset) {state} <= 1'b1; else")
+                lines.append(f"    {state} <= {verilog_of(value.tree)};")
             else:
                 lines += ["  always @*", f"    if ({verilog_of(trigger.tree)})", f"      {state} = {verilog_of(value.tree)};"]
         for pin, function in self.outputs.items():
