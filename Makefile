@@ -305,7 +305,7 @@ CLOCK_ODB ?= $(FLOW_WORK)/results/asap7/$(CLOCK_LEVEL)/base/4_cts.odb
 CLOCK_SPEF ?=
 clock-report:
 	$(PYTHON) scripts/clock_report.py --odb $(CLOCK_ODB) --sdc flow/$(CLOCK_LEVEL)/func.sdc --lib '$(FLOW_KIT)/lib/*.lib' \
-	  $(if $(filter loughor_svd,$(CLOCK_LEVEL)),--lib '$(or $(PART_VIEWS),$(PART_RESULTS))/svd_partition_{corner}.lib') \
+	  $(if $(filter loughor_svd,$(CLOCK_LEVEL)),--lib '$(or $(PART_VIEWS),$(PART_RESULTS))/svd_partition_{corner}.lib' --block svd_partition) \
 	  $(if $(wildcard flow/common/set_rc.tcl),--rc flow/common/set_rc.tcl) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)') \
 	  --out $(SIGNOFF_OUT)/clock/$(CLOCK_LEVEL)
 

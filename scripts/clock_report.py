@@ -115,7 +115,8 @@ dict for {name entry} $sinks {
   set clocks [get_property $pin clocks]
   set clock [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "-"}]
   set port [dict exists $on_ports [get_full_name [$pin instance]]]
-  puts $out "SINK $clock $kind $port [get_full_name [get_nets -of_objects $pin]] [$early arrival] [$late arrival] $name"
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  puts $out "SINK $clock $kind $port [get_full_name [get_nets -of_objects $pin]] [$early arrival] [$late arrival] $name $ref"
 }
 close $out
 """
@@ -162,7 +163,39 @@ def measure(args, corner, out):
     return dump.read_text().splitlines()
 
 
-def judge(lines, corner, report):
+def block_insertion(corner, patterns, blocks):
+    """The latest clock insertion (max_clock_tree_path) of each named block's clock pins, in seconds, from the
+    block's timing view: its flops' arrival behind the pin, which the top's tree allows for."""
+    found = {}
+    for pattern in patterns:
+        for path in sorted(glob.glob(pattern.format(corner=corner))):
+            text = Path(path).read_text()
+            unit = re.search(r'time_unit\s*:\s*"?1(ps|ns)"?', text)
+            scale = {"ps": 1e-12, "ns": 1e-9}[unit.group(1)] if unit else None
+            for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
+                name = cell.group(1)
+                if name not in blocks:
+                    continue
+                end = text.find("\n  cell", cell.end())
+                body = text[cell.end():end if end > 0 else len(text)]
+                for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body):
+                    following = body[pin.end():]
+                    close = re.search(r"\bpin\s*\(", following)
+                    group = following[:close.start() if close else len(following)]
+                    timing = re.search(r"timing_type\s*:\s*max_clock_tree_path\s*;(.*?)values\s*\(\s*\"([-\d.eE+]+)", group,
+                                       re.DOTALL)
+                    if timing:
+                        if scale is None:
+                            raise Failed(f"{path}: no time_unit of 1ps or 1ns")
+                        found[(name, pin.group(1))] = float(timing.group(2)) * scale
+    for block in blocks:
+        if not any(name == block for name, _ in found):
+            raise Failed(f"no max_clock_tree_path for block {block} in the Liberty at the {corner} corner")
+    return found
+
+
+def judge(lines, corner, report, insertion=None):
+    insertion = insertion or {}
     clocks = {}
     sinks = defaultdict(list)
     unclocked = []
@@ -171,8 +204,10 @@ def judge(lines, corner, report):
         if fields[0] == "CLOCK":
             clocks[fields[1]] = (float(fields[2]), fields[3])
         elif fields[0] == "SINK":
-            clock, kind, port, net, early, late, name = fields[1:8]
-            sinks[clock].append((name, kind, port == "1", net, (float(early) + float(late)) / 2 * 1e12))
+            clock, kind, port, net, early, late, name, ref = fields[1:9]
+            # a hardened block's clock pin counts with its flops' insertion behind it
+            behind = insertion.get((ref, name.rsplit("/", 1)[-1]), 0.0)
+            sinks[clock].append((name, kind, port == "1", net, ((float(early) + float(late)) / 2 + behind) * 1e12))
         elif fields[0] == "UNCLOCKED":
             unclocked.append(fields[2])
     if not clocks:
@@ -240,12 +275,15 @@ def run(args):
     print(f"{'corner':<6} {'clock':<5} {'flops':>5} {'first':>6} {'mean':>6} {'last':>6} {'macros':>6} {'first':>6} "
           f"{'last':>6} {'skew':>6} {'ports':>5} {'mean':>6} {'worst':>6} {'limit':>6}")
     for corner in args.corner:
-        rows, missed = judge(measure(args, corner, out), corner, report)
+        insertion = block_insertion(corner, args.lib, args.block)
+        rows, missed = judge(measure(args, corner, out), corner, report, insertion)
         failures += missed
         for row in rows:
             print(f"{corner:<6} {row['clock']:<5} {span(row['flops'], True)} {span(row['macros'], False)} {row['skew']:6.1f} "
                   f"{row['ports']:>5} {number(row.get('port mean'))} {number(row.get('worst'), '+')} {row['limit']:6.1f}")
     (out / "port_registers.txt").write_text("\n".join(report) + "\n")
+    if args.block:
+        print(f"note  the clock pins of {', '.join(args.block)} count with the view's max_clock_tree_path added")
     print(f"note  ps, the midpoint of the early and late arrival of the rising edge at each clock pin; skew over flops and macros; "
           f"{'parasitics from ' + args.spef if args.spef else 'placement parasitics'}; port registers in {out / 'port_registers.txt'}")
     if failures:
@@ -259,7 +297,9 @@ def selftest(args):
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    base = [sys.executable, __file__, "--sdc", args.sdc, "--rc", args.rc, "--corner", "slow"] + [item for lib in args.lib for item in ("--lib", lib)]
+    common = [sys.executable, __file__, "--sdc", args.sdc, "--rc", args.rc, "--corner", "slow"] + \
+        [item for block in args.block for item in ("--block", block)]
+    base = common + [item for lib in args.lib for item in ("--lib", lib)]
     pre_tree = args.pre_tree or str(Path(args.odb).with_name("3_place.odb"))
     cases = [
         ("missing database", ["--odb", str(out / "nothere.odb")], "missing or unreadable database"),
@@ -267,9 +307,25 @@ def selftest(args):
         ("database before the clock tree", ["--odb", pre_tree], "no clock tree"),
         ("port limit of 0.1% of the period", ["--odb", args.odb, "--port-share", "0.001"], "port registers more than"),
     ]
+    bases = [base] * len(cases)
+    if args.block:
+        # the blocks' views with their clock insertion renamed away
+        stripped = out / "no_insertion"
+        stripped.mkdir()
+        libs = []
+        for pattern in args.lib:
+            for path in sorted(glob.glob(pattern.format(corner="slow"))):
+                text = Path(path).read_text()
+                if "max_clock_tree_path" in text:
+                    copy = stripped / Path(path).name
+                    copy.write_text(text.replace("max_clock_tree_path", "min_clock_tree_path"))
+                    path = str(copy)
+                libs += ["--lib", path]
+        cases.append(("block view without its clock insertion", ["--odb", args.odb], "no max_clock_tree_path for block"))
+        bases.append(common + libs)
     refused = 0
     for index, (label, extra, expected) in enumerate(cases):
-        result = subprocess.run(base + ["--out", str(out / f"case{index}")] + extra, capture_output=True, text=True)
+        result = subprocess.run(bases[index] + ["--out", str(out / f"case{index}")] + extra, capture_output=True, text=True)
         summary = (result.stdout.strip().splitlines() or [""])[-1]
         ok = result.returncode != 0 and summary.startswith("FAIL") and expected in summary
         refused += ok
@@ -286,6 +342,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the level's functional constraints")
     parser.add_argument("--lib", action="append", default=[],
                         help="Liberty of the macros or blocks, a glob in which {corner} stands for slow or fast (repeatable)")
+    parser.add_argument("--block", action="append", default=[],
+                        help="a hardened block whose clock pins count with the insertion in its view (repeatable)")
     parser.add_argument("--spef", help="parasitics, with {corner} for SS or FF (default: estimated from the placement)")
     parser.add_argument("--rc", default=str(PLATFORM / "setRC.tcl"),
                         help="wire RC for placement parasitics, a Tcl file (default: the platform's setRC.tcl)")
