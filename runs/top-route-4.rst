@@ -123,6 +123,25 @@ mostly M2 end-of-line keep-out (6,108) and M2 and M3 shorts and rechecks:
 
 The second iteration left 4,243 and the third 3,519.
 
+Release run (``make signoff``), stopped
+--------------------------------------
+
+``make signoff FLOW_CORES=6`` started from a clean clone at 4ded0f5 at 17:33, beside the
+runs above, at lower priority; at 18:09 the clone was fast-forwarded to 584afae, whose only
+change was ``clock_report.py`` and its recipe, which the flow does not read. It built the
+partition to GDS and views (about 85 minutes), and synthesized, placed, built the tree of
+and globally routed the top on the final views (place 10, tree 11.5, global route 33
+minutes). It was stopped at 19:44 as its detailed route began, because that would have run
+beside the top's own detailed route on a 48 GB machine and could not end before the
+session's runs had to stop. ``make signoff`` has therefore still not run end to end.
+
+Its top, placed on the final views from the start, came out of global-route repair at
+-97.9 ps at SS (TNS -9.09 ns, 163 endpoints), against -17.4 ps for the run above, whose
+placement was made on the tree views. The worst endpoint there was the enable of the
+pending table's clock gate (``u_pending/u_state_gate/u_icg/ENA``), whose clock arrives
+early in a tree of about 700 ps insertion; that path was not read further. Hold was +8.3 ps
+at FF.
+
 CI trial 12
 -----------
 

@@ -42,15 +42,15 @@ on the partition's abstract, so every slack below is an estimate.
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 14.7% after the tree | part-eco-1, top-place-5 |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.5% at global route | part-eco-1, top-route-4 |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | 862.8 x 148.4 um (5.8:1), partition 170.9 x 126.4 um | top-place-5, part-place-4 |
-| top channels | at most 12 um | 9.8 to 10.2 um between blocks and in the north, 12 um in the south | top-place-5 |
+| top channels | at most 12 um | 9.96 to 10.20 um between blocks and in the north, 12.00 um in the south (`make flow-top-check`) | top-route-4 |
 | withdrawn macro | no `fakeram_256x128` | none in the memory list, the partition's netlist, routed database and GDS, or the top's placed database | part-eco-1, top-place-4 |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 26,000 planned | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
-| cells, top's own | 14,000 planned | 50,936 synthesized (6,585 um2), 45,846 without buffers and ties; 66,421 after the global-route repair | top-place-5, top-route-3 |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition 17.1 ps at SS, 15.8 ps at FF (sign-off); top -9.2 to +18.2 ps at SS, +1.2 to +20.3 ps at FF | part-signoff-3, top-place-5 |
+| cells, top's own | 14,000 planned | 50,884 synthesized (6,576 um2); 59,087 after the global-route repair | top-route-4 |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition 17.1 ps at SS, 15.8 ps at FF (sign-off); top -33.2 ps at SS, +23.5 ps at FF after the tree, placement parasitics, partitions counted with their views' insertion (`make clock-report`) | part-signoff-3, top-route-4 |
 | layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top globally routed on M2-M7 with no overflow, not detail-routed | part-eco-1, top-route-3 |
 | static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 1.77% VDD, 1.59% VSS on the database after the tree by `make top-ir-estimate`, which stands in for sign-off's check because its solver feeds a block at one node a pin (see `signoff/pending`) | part-signoff-3, top-place-5 |
 
