@@ -121,7 +121,75 @@ mostly M2 end-of-line keep-out (6,108) and M2 and M3 shorts and rechecks:
     Short                0   1918     94    942     32    834     32    175     15    173      3      2
     eolKeepOut           0   6108      0    919      0   1037      0    240      0     72      0      3
 
-The second iteration left 4,243 and the third 3,519.
+The following iterations left 4,243, 3,519, 490, 203, 91, 21, 15, 15 and 0: the top's first
+detailed route without a marker, in 1 h 59 min (peak 20.5 GB). Fill, the final report and
+the GDS merge with the partitions' GDS took 6 minutes more. The flow's final report, with
+extracted parasitics at each corner::
+
+    worst setup slack at slow: -85.1 ps
+    worst hold slack at fast: -5.8 ps
+    tns max -1825.5
+    tns min -27.9
+
+Sign-off
+--------
+
+``signoff run signoff/loughor_svd.toml`` on this database and GDS took 26 minutes::
+
+    SIGNOFF FAIL loughor_svd (not signed off): 14 passed; failed: rtl, placement, grid, routing, power, drc, lvs, corners, parasitics, clocks, levels; open: size, ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Each of the eleven failed checks failed on one item only: a pending row under which nothing
+failed any more (the rows written before the top was routed, and the ``rtl`` row of the
+three flops that e0d6f6a removed). So rtl, placement, grid, routing, power, drc (the
+partitions merged), lvs, corners, parasitics, clocks and levels passed on their figures,
+and the rows went. What stays open:
+
+* slack: setup -85.1 ps at SS, 98 of 17,921 endpoints, TNS -1.84 ns, worst from
+  ``u_regs/chain_head`` to ``u_east_port/out_data[13]``: the chain position flop drives both
+  far-edge output multiplexers (-17.4 ps at global route, so routing added about 68 ps on
+  these long nets); hold -4.1 ps at FF (8 endpoints, -13.0 ps in all) and -0.6 ps at TT, from
+  the input port ``est_data[18]`` into ``u_load/in_data[18]``;
+* ir: 3.38% VDD at ``u_part0`` and 3.30% VSS at ``u_part3`` against 2%, with the solver's
+  reading of a block's pins ('tool:' row, tried again as asked);
+* electrical: ``scan_out[19]`` meets logic with no buffer between;
+* size: 45,845 cells of the top's own logic against at most 42,000;
+* record: no row yet in ``runs/signoff.csv`` (a run with ``--record`` follows).
+
+Figures: 50,880 cells synthesized, die 127,990 um2, cell area 8,565.9 um2, wire
+678,560 um, power 177.49 mW, 36,382 timed endpoints.
+
+Own scripts
+-----------
+
+Run by hand on the databases above, not through ``make signoff``:
+
+============================= ============================================================
+script                        result
+============================= ============================================================
+``make flat-timing``          SS func setup -85.1 ps (TNS -1.98 ns); SS shift +5,259.9 ps;
+                              FF func and FF shift hold -6.3 ps (TNS -73.7 ps), worst from
+                              ``est_data[18]``; FAIL
+``make clock-report``, top    port registers +28.1 ps from their mean at SS, +45.0 ps at
+                              FF, within 45.2 ps; PASS (extracted)
+``make clock-report``,        +16.0 ps at SS, -11.8 ps at FF; PASS (extracted)
+partition
+``scan_shift.py``             top: 4 chains (2,792, 2,792, 2,790, 77 flops) shift on
+                              ``6_final.odb`` (279 s); partition: 4 chains of 1,193 to
+                              1,194 flops (180 s); PASS
+``slvt_share.py``             top 17.5% (10,337 of 59,087), partition 28.9%; PASS
+``check_no_withdrawn.sh``     no ``fakeram_256x128`` in either level's netlist, routed
+                              database or GDS; PASS
+``reset_xcheck.py``           23 control outputs known 20 cycles after release; PASS
+``check_floorplan.py``        partition 0 failed; top 1 failed (``sum_data_q[4]`` outside
+                              the top region, on the placement)
+``make top-ir-estimate``      1.79% VDD, 1.61% VSS against 2.0%; PASS (estimate)
+============================= ============================================================
+
+The first flat-timing try stopped at SS in functional mode with a SPEF syntax error: the
+functional and shift sessions of one corner, run side by side, wrote the same scratch copy
+of the top's SPEF. Each session now has its own scratch folder, and the second try read
+every file. Hold in flat timing is 2.2 ps worse than in the top's sign-off run, on the same
+input port path.
 
 Release run (``make signoff``), stopped
 --------------------------------------

@@ -62,7 +62,8 @@ if {$with_spef} {
   set part_spef [need $part_run/parasitics/$corner.spef]
 }
 set kit [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set scratch [file dirname [file normalize $report]]/liberty
+# one scratch folder a session, since the corners and modes run side by side
+set scratch [file dirname [file normalize $report]]/scratch_${corner}_$mode
 file mkdir $scratch
 
 set file [open $report w]

@@ -15,14 +15,17 @@ The specification is in `doc/` (reStructuredText, start at `doc/specification.rs
 ## Status
 
 The design is **not signed off**. The partition (`svd_partition`) signs off at its own level:
-`signoff run signoff/svd_partition.toml` gave SIGNOFF PASS with 27 checks passed
-(part-signoff-3), on its routed database after the clock repair stage (part-eco-1), and its
-figures are recorded in `runs/signoff.csv`. Rebuilt from the committed flow on a new machine, it
-gave the same slack and SIGNOFF PASS again (part-rebuild-1, RTL of e0d6f6a). The top (`loughor_svd`) is placed, has its clock
-tree and a global route without overflow, but its detailed route had not converged when the
-session's runs ended (40,218 markers after the first iteration, top-route-3). It has no GDS
-or whole sign-off run yet, and its setup misses by 129 ps on global-route parasitics on the
-paths across the die. The RTL is not frozen. Every known miss is listed in `signoff/pending`.
+`signoff run signoff/svd_partition.toml` gave SIGNOFF PASS with 28 checks passed on its
+routed database after the clock repair stage, rebuilt from the committed flow (part-rebuild-2
+in `runs/top-route-4.rst`, RTL of e0d6f6a), and its figures are recorded in `runs/signoff.csv`.
+The top (`loughor_svd`) is routed with no marker and has a GDS with the partitions merged
+(top-route-4). Its first whole sign-off run passes LVS, gate-level simulation, the clock
+checks and power, and misses setup by 85.1 ps at SS (98 endpoints, the chain position's
+fanout to the far-edge output registers) and hold by 4.1 ps at FF (one input port path);
+its IR check stands as a 'tool:' row with the project's estimate in its place. `make signoff`
+has not yet run end to end: a release run built the partition and globally routed the top,
+and was stopped before its detailed route (see the record). The RTL is not frozen. Every
+known miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -34,9 +37,9 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | part-signoff-3, part-eco-1 (partition RTL of 4318290) |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (port path from `scan_in[1]`), +4.0 ps register to register, +3.3 ps in the flow | part-signoff-3, part-eco-1 |
-| core clock, top | 904.2 ps, WNS >= 0 | after the tree -15.8 ps (7 endpoints, placement parasitics); at global route -129.0 ps, TNS -8.97 ns (234 endpoints, far-edge output registers and pending-table addresses); not detail-routed; hold +4.2 ps at FF | top-cts-2, top-route-3, c193997 |
-| scan shift, 100 MHz | WNS >= 0 | partition +5,140.8 ps routed (sign-off); top +5,349 ps placed | part-signoff-3, top-place-4 |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (port path from `scan_in[1]`), +3.3 ps in the flow; top: -4.1 ps at FF in sign-off, -6.3 ps in flat timing, both from the input port `est_data[18]` | part-rebuild-2, top-route-4 |
+| core clock, top | 904.2 ps, WNS >= 0 | routed -85.1 ps at SS, 98 endpoints, TNS -1.84 ns (sign-off, extracted); -17.4 ps at global route; flat timing across the hierarchy -85.1 ps | top-route-4, e0d6f6a |
+| scan shift, 100 MHz | WNS >= 0 | partition +5,140.8 ps routed (sign-off); top +5,259.9 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | part-signoff-3, top-route-4 |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
@@ -46,13 +49,13 @@ on the partition's abstract, so every slack below is an estimate.
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | 862.8 x 148.4 um (5.8:1), partition 170.9 x 126.4 um | top-place-5, part-place-4 |
 | top channels | at most 12 um | 9.96 to 10.20 um between blocks and in the north, 12.00 um in the south (`make flow-top-check`) | top-route-4 |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, the partition's netlist, routed database and GDS, or the top's placed database | part-eco-1, top-place-4 |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | top-route-4 |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 26,000 planned | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
 | cells, top's own | 14,000 planned | 50,884 synthesized (6,576 um2); 59,087 after the global-route repair | top-route-4 |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition 17.1 ps at SS, 15.8 ps at FF (sign-off); top -33.2 ps at SS, +23.5 ps at FF after the tree, placement parasitics, partitions counted with their views' insertion (`make clock-report`) | part-signoff-3, top-route-4 |
-| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top globally routed on M2-M7 with no overflow, not detail-routed | part-eco-1, top-route-3 |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 1.77% VDD, 1.59% VSS on the database after the tree by `make top-ir-estimate`, which stands in for sign-off's check because its solver feeds a block at one node a pin (see `signoff/pending`) | part-signoff-3, top-place-5 |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition within 11.8 ps of the mean at FF; top +28.1 ps at SS, +45.0 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`) | top-route-4 |
+| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers, LVS passing in sign-off | part-rebuild-2, top-route-4 |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 1.79% VDD, 1.61% VSS on the routed database by `make top-ir-estimate`, which stands in for sign-off's check (3.38% VDD, 3.30% VSS there), because its solver feeds a block at one node a pin (see `signoff/pending`) | part-signoff-3, top-route-4 |
 
 ## Tools
 
