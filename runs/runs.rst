@@ -43,7 +43,7 @@ ci-trial-10         both       CI, 16.6 min      see record
 part-rebuild-1      partition  sign-off, PASS    +6.6        0          +0.0 (FF)    0      0        56%   
 ci-trial-11         both       CI, 22 min        see record
 part-rebuild-2      partition  sign-off, PASS    +6.6        0          +0.0 (FF)    0      0        56%   
-top-route-4         top        sign-off, FAIL    -85.1 (ext) -1,839     -4.1 (FF)    0      0              59,087
+top-route-4         top        sign-off, OPEN    -85.1 (ext) -1,839     -4.1 (FF)    0      0              59,087
 ci-trial-12         both       CI, 15.3 min      see record
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 

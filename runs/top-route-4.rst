@@ -153,7 +153,12 @@ and the rows went. What stays open:
   reading of a block's pins ('tool:' row, tried again as asked);
 * electrical: ``scan_out[19]`` meets logic with no buffer between;
 * size: 45,845 cells of the top's own logic against at most 42,000;
-* record: no row yet in ``runs/signoff.csv`` (a run with ``--record`` follows).
+* record: no row yet in ``runs/signoff.csv``.
+
+With those rows removed, ``signoff run signoff/loughor_svd.toml --record`` (23 minutes)
+wrote the top's 18 figures to ``runs/signoff.csv`` and gave::
+
+    SIGNOFF OPEN loughor_svd (not signed off): 25 passed; open: size, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Figures: 50,880 cells synthesized, die 127,990 um2, cell area 8,565.9 um2, wire
 678,560 um, power 177.49 mW, 36,382 timed endpoints.

@@ -19,7 +19,8 @@ The design is **not signed off**. The partition (`svd_partition`) signs off at i
 routed database after the clock repair stage, rebuilt from the committed flow (part-rebuild-2
 in `runs/top-route-4.rst`, RTL of e0d6f6a), and its figures are recorded in `runs/signoff.csv`.
 The top (`loughor_svd`) is routed with no marker and has a GDS with the partitions merged
-(top-route-4). Its first whole sign-off run passes LVS, gate-level simulation, the clock
+(top-route-4). Its whole sign-off run gives SIGNOFF OPEN (25 passed; open: size, ir, slack,
+electrical), with its figures in `runs/signoff.csv`: it passes LVS, gate-level simulation, the clock
 checks and power, and misses setup by 85.1 ps at SS (98 endpoints, the chain position's
 fanout to the far-edge output registers) and hold by 4.1 ps at FF (one input port path);
 its IR check stands as a 'tool:' row with the project's estimate in its place. `make signoff`
