@@ -228,7 +228,8 @@ signoff:
 # The own checks need the layout, not a passing sign-off, and run after it because they read its files.
 SIGNOFF_STEPS := ci-build ci-signoff-svd_partition ci-signoff-loughor_svd ci-flat-timing ci-clock-svd_partition \
                  ci-clock-loughor_svd ci-scan-svd_partition ci-scan-loughor_svd ci-reset ci-slvt-svd_partition \
-                 ci-slvt-loughor_svd ci-withdrawn ci-floorplan-svd_partition ci-floorplan-loughor_svd
+                 ci-slvt-loughor_svd ci-withdrawn ci-floorplan-svd_partition ci-floorplan-loughor_svd \
+                 ci-ir-estimate
 signoff-checks: $(SIGNOFF_STEPS)
 	$(track_passed)
 
@@ -266,6 +267,11 @@ ci-scan-%: ci-build
 
 ci-slvt-%: RUN = $(PYTHON) scripts/slvt_share.py $(FLOW_WORK)/results/asap7/$*/base/6_final.odb
 ci-slvt-%: ci-build
+	$(step)
+
+# the top's static drop by the project's estimate, the stand-in for sign-off's ir check
+ci-ir-estimate: RUN = $(MAKE) --no-print-directory top-ir-estimate
+ci-ir-estimate: ci-build | ci-signoff-loughor_svd
 	$(step)
 
 ci-withdrawn: RUN = scripts/check_no_withdrawn.sh $(FLOW_KIT)/memories.mk \
