@@ -1,4 +1,4 @@
-.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-final \
+.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-final \
         flow-top-timing flow-top-groups flow-top-picture flow-top-check flow-top-clean
 
 # The top reads the partition's views (flow-part-views); PART_VIEWS names a frozen copy of them.
@@ -28,7 +28,19 @@ flow-top-cts: flow-top-place
 flow-top-route: flow-top-cts
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-route
 
+# Threshold swaps on the routed database, which change no wire (flow/common/vt_eco.tcl): cells
+# on paths within 10 ps of a setup miss go to SLVT, then cells on hold misses to RVT where their
+# setup slack keeps 30 ps. Each pass lists in one session and swaps in the next.
+VT_ECO_STEPS ?= setup apply setup apply hold apply hold apply
+flow-top-eco:
+	pass=0; for step in $(VT_ECO_STEPS); do \
+	  pass=$$((pass + 1)); \
+	  VT_ECO_STEP=$$step VT_ECO_SETUP_MARGIN=10 VT_ECO_KEEP=30 RUN_LOG_NAME_STEM=5_5_vt_eco_$${pass}_$$step \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl || exit 1; \
+	done
+
 flow-top-final: flow-top-route
+	$(MAKE) --no-print-directory flow-top-eco
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-finish do-gds
 
 flow-top-timing:

@@ -91,6 +91,65 @@ proc scan_output_net {block inst} {
   return $net
 }
 
+# Once the tree is built, the chains are stitched again (leaf by leaf) after the port buffers are
+# in, so each scan port keeps a buffer of its own: the old one where it is left, else a new one
+# beside the port, which the detailed placement after the stitch legalizes.
+proc scan_port_buffer {block bterm name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "scan_stitch.tcl: no BUFx2_ASAP7_75t_L for the port buffer of [$bterm getName]"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc scan_in_buffered {block chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [scan_port_net $block "scan_in\[$chain\]"]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "A"} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+      }
+      return [$output getNet]
+    }
+  }
+  set inst [scan_port_buffer $block $bterm "scan_in_${chain}_buffer"]
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# the port's own buffer, where the first stitch's port buffer still drives the port alone
+proc scan_out_reused {block out_port previous} {
+  set net [$out_port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return 0
+  }
+  set driver [lindex [$net getITerms] 0]
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "Y"} {
+    return 0
+  }
+  set input [$inst findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $previous
+  return 1
+}
+
 # chain numbers of each domain: a clock port, then its chains ("clk 16 17 18 pclk 19")
 set domain_chains [dict create]
 set domain ""
@@ -234,7 +293,11 @@ dict for {port chains} $domain_chains {
       error "scan_stitch.tcl: chain $chain is empty"
     }
 
-    set previous [scan_port_net $block "scan_in\[$chain\]"]
+    if {$scan_by_leaf} {
+      set previous [scan_in_buffered $block $chain]
+    } else {
+      set previous [scan_port_net $block "scan_in\[$chain\]"]
+    }
     foreach inst $members {
       set shift_in [$inst findITerm SI]
       if {[$shift_in getNet] ne "NULL"} {
@@ -249,8 +312,9 @@ dict for {port chains} $domain_chains {
     if {$out_port eq "NULL"} {
       error "scan_stitch.tcl: no port scan_out\[$chain\]"
     }
+    set reused [expr {$scan_by_leaf && [scan_out_reused $block $out_port $previous]}]
     set tie_net [$out_port getNet]
-    if {$tie_net ne "NULL"} {
+    if {!$reused && $tie_net ne "NULL"} {
       $out_port disconnect
       set loads 0
       foreach iterm [$tie_net getITerms] {
@@ -268,7 +332,17 @@ dict for {port chains} $domain_chains {
         odb::dbNet_destroy $tie_net
       }
     }
-    $out_port connect $previous
+    if {$reused} {
+      # the port buffer now takes the new last flop
+    } elseif {$scan_by_leaf} {
+      set buffer [scan_port_buffer $block $out_port "scan_out_${chain}_buffer"]
+      [$buffer findITerm A] connect $previous
+      set buffered [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+      [$buffer findITerm Y] connect $buffered
+      $out_port connect $buffered
+    } else {
+      $out_port connect $previous
+    }
 
     puts $report "chain $chain $port [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
     puts "scan_stitch: chain $chain on $port, [llength $members] flops"

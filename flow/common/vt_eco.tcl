@@ -1,0 +1,153 @@
+# Timing ECO on the routed database by threshold swaps, which change no wire: ASAP7's SLVT, LVT
+# and RVT twins of a cell share one footprint and one pin layout, and differ only in the implant
+# layer of the GDS. Extraction drops the router's patches from the session's database (see
+# slew_swap.tcl), so a session that extracts and times both corners (VT_ECO_STEP = setup or hold)
+# only lists the swaps, and a fresh one (apply) makes them and writes the database back. A timing
+# update after swaps in the extracting session crashed the timer, so each pass is a pair of
+# sessions, and the Makefile runs setup, apply, setup, apply, hold, apply.
+#
+# setup: each combinational cell on a path that ends within VT_ECO_SETUP_MARGIN ps of a miss goes
+#   to its SLVT twin, and so does the path's launching register where its output keeps
+#   VT_ECO_KEEP ps of hold slack (scan hops included).
+# hold: each combinational cell on a path that misses hold goes to its RVT twin, where the worst
+#   setup slack through the path's pin on it is over VT_ECO_KEEP ps.
+# Other registers, clock gates and clock tree cells are left alone, since their delay counts in
+# the tree's balance and in the scan hops.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set list_file $::env(RESULTS_DIR)/5_5_vt_eco.txt
+
+# the fastest (SLVT) or the slowest (RVT) twin of a cell, or "" where it is that already
+proc vt_eco_twin {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
+    return ""
+  }
+  set next [expr {$direction eq "faster" ? "SL" : "R"}]
+  if {$flavor eq $next} {
+    return ""
+  }
+  return $stem$next
+}
+
+# the instance of a path pin, where it is a combinational cell off the clock network
+proc vt_eco_candidate {pin} {
+  if {[$pin is_top_level_port]} {
+    return "NULL"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return "NULL"
+  }
+  if {[string match ICG* [$master getName]] || [string match DLL* [$master getName]]} {
+    return "NULL"
+  }
+  foreach other [$inst getITerms] {
+    set net [$other getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return "NULL"
+    }
+  }
+  return $inst
+}
+
+# the launching register of a setup path, at its output pin; its hold slack is checked by the caller
+proc vt_eco_launch {pin} {
+  if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+    return "NULL"
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [$inst getMaster]
+  if {![$master isSequential] || ![string match SDFH* [$master getName]]} {
+    return "NULL"
+  }
+  return $inst
+}
+
+proc vt_eco_worst {side} {
+  return [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
+}
+
+if {$::env(VT_ECO_STEP) in {setup hold}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_5_vt_eco.spef
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  file delete $spef
+  puts "vt_eco: $::env(VT_ECO_STEP) pass, worst setup [vt_eco_worst max] ps, worst hold [vt_eco_worst min] ps"
+
+  if {$::env(VT_ECO_STEP) eq "setup"} {
+    set paths [sta::find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $::env(VT_ECO_SETUP_MARGIN)]
+    set direction faster
+  } else {
+    set paths [sta::find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+    set direction slower
+  }
+  # slacks of find_timing_paths and get_property are in the Liberty's unit, ps
+  set keep $::env(VT_ECO_KEEP)
+  # The pins first: a slack query starts a new search, which frees the paths found above.
+  set pins [dict create]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      dict set pins $pin 1
+    }
+  }
+  set chosen [dict create]
+  foreach pin [dict keys $pins] {
+    set inst [vt_eco_candidate $pin]
+    if {$inst eq "NULL" && $direction eq "faster"} {
+      set inst [vt_eco_launch $pin]
+    }
+    if {$inst eq "NULL" || [dict exists $chosen [$inst getName]]} {
+      continue
+    }
+    set twin [vt_eco_twin [[$inst getMaster] getName] $direction]
+    if {$twin eq ""} {
+      continue
+    }
+    if {$direction eq "slower" && [get_property $pin slack_max] <= $keep} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential] && [get_property $pin slack_min] <= $keep} {
+      continue
+    }
+    dict set chosen [$inst getName] [list [[$inst getMaster] getName] $twin]
+  }
+  set out [open $list_file w]
+  dict for {name entry} $chosen {
+    puts $out [list $name {*}$entry]
+  }
+  close $out
+  puts "vt_eco: $::env(VT_ECO_STEP) pass, [llength $paths] paths, [dict size $chosen] cells to swap"
+  report_checks -path_delay [expr {$direction eq "faster" ? "max" : "min"}] -fields {fanout cap slew} -digits 4
+} else {
+  set in [open $list_file]
+  set entries [split [string trim [read $in]] "\n"]
+  close $in
+  set swapped 0
+  foreach entry $entries {
+    if {$entry eq ""} {
+      continue
+    }
+    lassign $entry name old twin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "vt_eco: $name is not a $old in 5_route.odb"
+    }
+    $inst swapMaster [$db findMaster $twin]
+    incr swapped
+  }
+  puts "vt_eco: $swapped swaps applied"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
