@@ -103,26 +103,37 @@ if {$::env(VT_ECO_STEP) in {setup hold}} {
       dict set pins $pin 1
     }
   }
-  set chosen [dict create]
+  # Each cell's worst slack of the other kind over its pins on the paths, its output among them,
+  # so that a slower cell keeps setup through every input and a faster register keeps hold.
+  set cells [dict create]
   foreach pin [dict keys $pins] {
     set inst [vt_eco_candidate $pin]
     if {$inst eq "NULL" && $direction eq "faster"} {
       set inst [vt_eco_launch $pin]
     }
-    if {$inst eq "NULL" || [dict exists $chosen [$inst getName]]} {
+    if {$inst eq "NULL"} {
       continue
     }
+    if {$direction eq "slower"} {
+      set slack [get_property $pin slack_max]
+    } elseif {[[$inst getMaster] isSequential]} {
+      set slack [get_property $pin slack_min]
+    } else {
+      set slack 1e6
+    }
+    set name [$inst getName]
+    if {[dict exists $cells $name]} {
+      set slack [expr {min($slack, [lindex [dict get $cells $name] 1])}]
+    }
+    dict set cells $name [list $inst $slack]
+  }
+  set chosen [dict create]
+  dict for {name entry} $cells {
+    lassign $entry inst slack
     set twin [vt_eco_twin [[$inst getMaster] getName] $direction]
-    if {$twin eq ""} {
-      continue
+    if {$twin ne "" && $slack > $keep} {
+      dict set chosen $name [list [[$inst getMaster] getName] $twin]
     }
-    if {$direction eq "slower" && [get_property $pin slack_max] <= $keep} {
-      continue
-    }
-    if {[[$inst getMaster] isSequential] && [get_property $pin slack_min] <= $keep} {
-      continue
-    }
-    dict set chosen [$inst getName] [list [[$inst getMaster] getName] $twin]
   }
   set out [open $list_file w]
   dict for {name entry} $chosen {
