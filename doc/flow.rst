@@ -30,6 +30,8 @@ file                                   content
 ``flow/common/part_clock_eco.tcl``     clock repair of the routed partition: buffers beside
                                        far leaf registers, SRAM clock buffers off row ends
 ``flow/common/slew_swap.tcl``          SLVT drivers for pins over the slew limit after routing
+``flow/common/vt_eco.tcl``             threshold swaps on setup and hold paths of the routed top
+``flow/common/hold_eco.tcl``           delay cells on the routed top's hold misses (trial)
 ``flow/common/final_timing.tcl``       final timing with the SPEF read for each corner
 ``flow/common/clock_report.tcl``       clock arrival and slack reports of the stages
 ``flow/common/abstract.tcl``           timing view and abstract of the partition
@@ -68,6 +70,8 @@ target                       action
                              views, from ``VIEW_SOURCE`` (default ``6_final``)
 ``flow-part-clean``          removes the partition's build
 ``flow-top-*``               the same for the top, which reads the partition's views
+``flow-top-eco``             threshold swaps on the top's ``5_route.odb`` (``vt_eco.tcl``), run
+                             by ``flow-top-final`` before the final report
 ``flow-check-scripts``       syntax of every Tcl, SDC, Python and shell file of the flow
 ``flow-check-selftest``      the checks refuse a wrong layer, a missing database or netlist,
                              and a database with the withdrawn macro
@@ -187,6 +191,16 @@ ends on ``scan_out[k]``. ``SDFH`` has only ``QN``, so the shifted data inverts a
 stage. The RTL ties ``scan_out`` low, and the tie cell is removed when the port is
 connected.
 
+At the top the chains are stitched a second time after the clock tree, leaf net by leaf
+net, so that a hop between two flops does not take the skew between two far leaves as a
+hold miss (``post_cts.tcl`` sets ``::scan_order`` to ``leaf``). The port buffers are in by
+then. Up to f66eab0 the second stitch joined ``scan_out[k]`` to the new last flop's net
+and ``scan_in[k]`` to the first flop's ``SI`` directly, and removed the port buffers of the
+first stitch as unloaded: in top-route-4, ``scan_out[19]`` reached sign-off with no buffer
+(the electrical check's ``port_buffers`` item). The second stitch now moves the old output
+buffer to the new last flop, and feeds the first flop from the output of the buffer that
+``scan_in[k]`` drives, and places a new ``BUFx2`` at the port where there is none.
+
 At the top, ``SCAN_SYNC_FIRST`` names the first stages of the synchronizers
 (``*_sync/stage1*``, the first flop of each ``sync_2ff``). The second stage is the one scan
 flop whose ``D`` the first stage reaches through at most three gates, which covers the
@@ -285,6 +299,30 @@ estimates of the repair at global route can leave a long net just over the slew 
 once it is routed (1.7 ps in part-route-3), so ``flow-part-final`` first runs
 ``slew_swap.tcl``, which extracts the routed nets and moves the driver of every pin over
 its limit to the SLVT twin of the same footprint. That changes no wire.
+
+At the top, setup read -85.1 ps on the routed and extracted top-route-4 where global route
+had estimated -17.4 ps: the far-edge output registers and the pending table's SRAM inputs
+lie at the end of wires across half the die. ``flow-top-final`` therefore runs
+``vt_eco.tcl`` (``flow-top-eco``) on ``5_route.odb`` first. Each pass is two sessions: one
+extracts the layout, times both corners on the SPEF and lists the swaps, and a fresh one
+makes them and writes the database back (a timing update after swaps in the extracting
+session crashed the timer, and extraction drops the router's patches from the session's
+database). A setup pass moves every combinational cell on a path within 10 ps of a miss to
+its SLVT twin, and the launching register too where its output keeps 30 ps of hold. A hold
+pass moves every combinational cell on a hold miss to its RVT twin where its worst setup
+slack over its pins on the paths stays above 30 ps. Clock tree cells, clock gates and other
+registers stay. ASAP7's twins share footprint and pins, so no wire changes. The target runs
+two setup and two hold passes. On top-route-4's routed database (run top-eco-1, flow
+extraction), the first setup pass swapped 912 cells and took setup from -85.1 to +5.7 ps,
+and the hold passes took hold from -5.8 to -4.7 ps and setup to +3.0 ps; the one hold miss
+left is an input port path (``est_data[18]``) whose cells are RVT already, and it needs a
+delay cell, which is a routing change.
+
+``hold_eco.tcl`` (``flow-top-hold-eco``) is that change: a ``BUFx2_ASAP7_75t_R`` in front of
+each pin under 5 ps of hold whose setup keeps 40 ps, legalized alone, and the nets of the new
+cells and their neighbours within 4 um routed again. On top-eco-1's database both trials
+stopped in the detailed route with DRT-1231 on a register 10 um from the nearest new cell, so
+the target is run by hand and is not part of ``flow-top-final``.
 
 Two clock problems of the partition show only in the routed layout, so ``flow-part-final``
 repairs them on ``5_route.odb`` with ``part_clock_eco.tcl`` before the slew swap. The pin

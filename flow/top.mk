@@ -1,4 +1,4 @@
-.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-final \
+.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-hold-eco flow-top-final \
         flow-top-timing flow-top-groups flow-top-picture flow-top-check flow-top-clean
 
 # The top reads the partition's views (flow-part-views); PART_VIEWS names a frozen copy of them.
@@ -37,6 +37,17 @@ flow-top-eco:
 	  pass=$$((pass + 1)); \
 	  VT_ECO_STEP=$$step VT_ECO_SETUP_MARGIN=10 VT_ECO_KEEP=30 RUN_LOG_NAME_STEM=5_5_vt_eco_$${pass}_$$step \
 	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl || exit 1; \
+	done
+
+# Hold misses left after the swaps get a delay cell each, and their nets are routed again
+# (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. It is run
+# by hand after flow-top-final, with do-finish do-gds again after it, and is not part of
+# flow-top-final: on top-route-4's swapped database both trials stopped in the detailed route
+# with DRT-1231, a pin 10 um from the nearest new cell without access (runs/top-eco-1.rst).
+flow-top-hold-eco:
+	for step in find apply; do \
+	  HOLD_ECO_STEP=$$step HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 RUN_LOG_NAME_STEM=5_6_hold_eco_$$step \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl || exit 1; \
 	done
 
 flow-top-final: flow-top-route

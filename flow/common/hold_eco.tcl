@@ -1,0 +1,183 @@
+# Hold ECO on the routed top, after the threshold swaps (vt_eco.tcl): a hold miss that the
+# swaps leave has its cells at RVT already, so it gets a delay cell, which is a routing change.
+# Like the partition's clock repair (part_clock_eco.tcl) it runs in two sessions, since
+# extraction drops the router's patches from the session's database. The first
+# (HOLD_ECO_STEP = find) extracts the layout, times both corners and lists each endpoint whose
+# hold slack is under HOLD_ECO_MARGIN ps, where its setup slack is over HOLD_ECO_KEEP ps. The
+# second (apply) puts a BUFx2_ASAP7_75t_R in front of each listed pin, legalizes only the new
+# cells, routes again the nets of the new cells and of every cell within 4 um of them, and
+# writes 5_route.odb back.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set list_file $::env(RESULTS_DIR)/5_6_hold_eco.txt
+
+proc hold_eco_worst {side} {
+  return [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
+}
+
+if {$::env(HOLD_ECO_STEP) eq "find"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_6_hold_eco.spef
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  file delete $spef
+  puts "hold_eco: worst setup [hold_eco_worst max] ps, worst hold [hold_eco_worst min] ps"
+
+  # slacks of find_timing_paths and get_property are in the Liberty's unit, ps
+  set pins {}
+  foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(HOLD_ECO_MARGIN)] {
+    lappend pins [list [$path_end pin] [format %.1f [expr {[$path_end slack] * 1e12}]]]
+  }
+  # The pins first: a slack query starts a new search, which frees the paths found above.
+  set out [open $list_file w]
+  set kept 0
+  foreach entry $pins {
+    lassign $entry pin hold
+    if {[$pin is_top_level_port]} {
+      puts "hold_eco: [get_full_name $pin] is an output port, left"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    if {$setup <= $::env(HOLD_ECO_KEEP)} {
+      puts "hold_eco: $name hold $hold ps, setup $setup ps: left"
+      continue
+    }
+    puts $out [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $hold $setup]
+    puts "hold_eco: $name hold $hold ps, setup $setup ps: a delay cell"
+    incr kept
+  }
+  close $out
+  puts "hold_eco: [llength $pins] endpoints under $::env(HOLD_ECO_MARGIN) ps of hold, $kept get a delay cell"
+  exit
+}
+
+set in [open $list_file]
+set entries {}
+foreach line [split [string trim [read $in]] "\n"] {
+  if {$line ne ""} {
+    lappend entries $line
+  }
+}
+close $in
+if {![llength $entries]} {
+  puts "hold_eco: nothing to do"
+  exit
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Only the new cells are placed; the others are locked for the moment.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set changed {}
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach entry $entries {
+  lassign $entry inst_name terminal
+  set load [$block findInst $inst_name]
+  if {$load eq "NULL" || [$load findITerm $terminal] eq "NULL"} {
+    error "hold_eco: no pin $inst_name/$terminal in 5_route.odb"
+  }
+  set iterm [$load findITerm $terminal]
+  set net [$iterm getNet]
+  # the new cell at the load, on a new net to the pin
+  set count [llength $changed]
+  set buffer [odb::dbInst_create $block $master "hold_eco_$count"]
+  set new_net [odb::dbNet_create $block "hold_eco_net_$count"]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  lassign [$load getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # a register in a fence keeps its delay cell inside
+  if {[$load getGroup] ne "NULL"} {
+    [$load getGroup] addInst $buffer
+  }
+  lappend changed $buffer
+  puts "hold_eco: [$buffer getName] before $inst_name/$terminal"
+}
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $changed {
+  lassign [$inst getLocation] x y
+  puts "hold_eco: [$inst getName] legalized at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+global_connect
+
+# Every net of a new cell, and of each cell within 4 um of one, loses its wires: the router
+# stopped on a pin whose access old wires blocked (DRT-1231) in the partition's clock repair
+# when only the changed nets had lost theirs.
+set reach [ord::microns_to_dbu 4.0]
+set boxes [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+}]
+set rerouted $changed
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near low_x low_y high_x high_y
+    if {[$box xMax] > $low_x && [$box xMin] < $high_x && [$box yMax] > $low_y && [$box yMin] < $high_y} {
+      lappend rerouted $inst
+      break
+    }
+  }
+}
+# A neighbour's net of more than 16 pins keeps its wires: with them gone the router had to reach
+# every pin of the scan enable across the die again, and stopped on one far away (DRT-1231).
+set nets {}
+foreach inst [lsort -unique $rerouted] {
+  set new_cell [expr {$inst in $changed}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$new_cell || [llength [$net getITerms]] <= 16} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold_eco: [dict size $nets] nets of [llength [lsort -unique $rerouted]] cells to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_eco_drc.rpt -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+  error "hold_eco: unrouted nets after the repair"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
