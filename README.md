@@ -14,19 +14,38 @@ The specification is in `doc/` (reStructuredText, start at `doc/specification.rs
 
 ## Status
 
-The design is **not signed off**. The partition (`svd_partition`) signs off at its own level:
-`signoff run signoff/svd_partition.toml` gave SIGNOFF PASS with 28 checks passed on its
-routed database after the clock repair stage, rebuilt from the committed flow (part-rebuild-2
-in `runs/top-route-4.rst`, RTL of e0d6f6a), and its figures are recorded in `runs/signoff.csv`.
-The top (`loughor_svd`) is routed with no marker and has a GDS with the partitions merged
-(top-route-4). Its whole sign-off run gives SIGNOFF OPEN (25 passed; open: size, ir, slack,
-electrical), with its figures in `runs/signoff.csv`: it passes LVS, gate-level simulation, the clock
-checks and power, and misses setup by 85.1 ps at SS (98 endpoints, the chain position's
-fanout to the far-edge output registers) and hold by 4.1 ps at FF (one input port path);
-its IR check stands as a 'tool:' row with the project's estimate in its place. `make signoff`
-has not yet run end to end: a release run built the partition and globally routed the top,
-and was stopped before its detailed route (see the record). The RTL is not frozen. Every
-known miss is listed in `signoff/pending`.
+The design is **not signed off**.
+
+**RTL freeze.** The RTL is frozen at e0d6f6a, the last commit that changed `rtl/`; every
+layout figure below was made from it. The final outlines are the top's die of
+862.72 x 148.36 um (127,993 um2) and the partition's of 170.86 x 126.36 um (21,589 um2), as
+`flow/common/die_size.py` derives them from the synthesized cell counts; from this freeze
+they stand as the goal on `die_area_um2` at each level.
+
+The partition (`svd_partition`) signs off at its own level: `signoff run
+signoff/svd_partition.toml` gave SIGNOFF PASS with 28 checks passed on its routed database
+after the clock repair stage, rebuilt from the committed flow (part-rebuild-2 in
+`runs/top-route-4.rst`), and its figures are recorded in `runs/signoff.csv`. The top
+(`loughor_svd`) is routed with no marker and has a GDS with the partitions merged
+(top-route-4). Its whole sign-off run gave SIGNOFF OPEN (25 passed; open: size, ir, slack,
+electrical), with its figures in `runs/signoff.csv`: it passes LVS, gate-level simulation, the
+clock checks and power, and misses setup by 85.1 ps at SS (98 endpoints) and hold by 4.1 ps
+at FF (one input port path); its IR check stands as a 'tool:' row with the project's
+estimate in its place. The threshold-swap ECO that `flow-top-final` now runs
+(`flow/common/vt_eco.tcl`) took that routed database to -1.1 ps of setup and -3.0 ps of hold
+in sign-off (top-eco-1).
+
+`make signoff` has run end to end once (release-1, `runs/release-1.rst`): from a clean clone
+at 9049b80 (started at adb2aff and fast-forwarded before the top's stages, as the record
+says), both levels to GDS and every sign-off and own check in 5 h 17 min on 12 threads,
+exit 2 with 12 of 15 steps passed. The partition gave SIGNOFF PASS. The top gave SIGNOFF
+FAIL only on `record` (its figures differ from the top-route-4 figures in
+`runs/signoff.csv`; no `--record` run was made), and is otherwise OPEN on size, ir, slack
+and electrical: setup -51.3 ps at SS (a clock-gate enable at the end of a wire across half
+the die), hold -12.4 ps at SS and -5.3 ps at FF (leaf skew on paths whose cells are RVT
+already), and 56 pins over the slew limit; LVS, DRC, routing, gate-level simulation, clocks
+and power pass. Of the own checks, the top's clock report (one port register 46.3 ps from the
+mean against 45.2) and flat timing fail. Every known miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -38,25 +57,25 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | part-signoff-3, part-eco-1 (partition RTL of 4318290) |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (port path from `scan_in[1]`), +3.3 ps in the flow; top: -4.1 ps at FF in sign-off, -6.3 ps in flat timing, both from the input port `est_data[18]` | part-rebuild-2, top-route-4 |
-| core clock, top | 904.2 ps, WNS >= 0 | routed -85.1 ps at SS, 98 endpoints, TNS -1.84 ns (sign-off, extracted); -17.4 ps at global route; flat timing across the hierarchy -85.1 ps | top-route-4, e0d6f6a |
-| scan shift, 100 MHz | WNS >= 0 | partition +5,140.8 ps routed (sign-off); top +5,259.9 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | part-signoff-3, top-route-4 |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (port path from `scan_in[1]`), +3.3 ps in the flow; top: -5.3 ps at FF and -12.4 ps at SS in sign-off, -10.7 ps at FF in flat timing | release-1 |
+| core clock, top | 904.2 ps, WNS >= 0 | routed -51.3 ps at SS after the threshold swaps, 102 endpoints, TNS -2.28 ns (sign-off; -83.2 ps routed before the swaps, -143.8 ps at global route), flat timing -51.3 ps; top-route-4 with the same swaps: -1.1 ps in sign-off | release-1 (9049b80), top-eco-1; RTL e0d6f6a |
+| scan shift, 100 MHz | WNS >= 0 | partition +5,140.8 ps routed (sign-off); top +5,237.2 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | part-signoff-3, release-1 |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.5% at global route | part-eco-1, top-route-4 |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 19.6% routed, after the threshold swaps | release-1 |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
-| outline | about 6:1 | 862.8 x 148.4 um (5.8:1), partition 170.9 x 126.4 um | top-place-5, part-place-4 |
-| top channels | at most 12 um | 9.96 to 10.20 um between blocks and in the north, 12.00 um in the south (`make flow-top-check`) | top-route-4 |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | top-route-4 |
+| outline | about 6:1 | die 862.72 x 148.36 um (5.8:1, 127,993 um2), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | release-1 |
+| top channels | at most 12 um | 10.00 to 12.00 um; the 280 chain port registers in their end channels (`check_floorplan.py`, 0 failed) | release-1 |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | release-1 |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 26,000 planned | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
 | cells, top's own | 14,000 planned | 50,884 synthesized (6,576 um2); 59,087 after the global-route repair | top-route-4 |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition within 11.8 ps of the mean at FF; top +28.1 ps at SS, +45.0 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`) | top-route-4 |
-| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers, LVS passing in sign-off | part-rebuild-2, top-route-4 |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 1.79% VDD, 1.61% VSS on the routed database by `make top-ir-estimate`, which stands in for sign-off's check (3.38% VDD, 3.30% VSS there), because its solver feeds a block at one node a pin (see `signoff/pending`) | part-signoff-3, top-route-4 |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top -46.3 ps at SS (`u_part0/clk`, FAIL), +39.7 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`) | release-1 |
+| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers in 12 iterations; LVS and DRC pass in sign-off | release-1 |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 1.79% VDD, 1.61% VSS on the routed database by `make top-ir-estimate`, which stands in for sign-off's check (3.38% VDD, 3.30% VSS there), because its solver feeds a block at one node a pin (see `signoff/pending`) | part-signoff-3, release-1 |
 
 ## Tools
 
@@ -74,11 +93,12 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-part-final flow-part-views` | the partition to GDS and its views, one corner a session |
-| `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the own scripts (hours; not yet run end to end) |
+| `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the threshold-swap ECO `flow-top-eco` before the final report) |
+| `make flow-top-hold-eco` | delay cells on the routed top's hold misses, by hand after `flow-top-final` (a trial: it stopped twice with DRT-1231, see `runs/top-eco-1.rst`) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the own scripts, the top's IR estimate among them (5 h 17 min on 12 threads in release-1) |
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate, with the partitions' supply pins in pieces |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
 
-CI took 16.6 minutes on this machine beside a detailed route at low priority (ci-trial-10 at
-0840ba3, 29 passed, 0 failed), against 32 minutes before the partition stopped at global
-placement (ci-trial-3).
+CI took 6.9 minutes on this machine from a clean clone beside a global route (ci-trial-13 at
+9049b80, 29 passed, 0 failed), and 16.6 minutes beside a detailed route at low priority
+(ci-trial-10).
