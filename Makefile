@@ -240,12 +240,15 @@ ci-build: RUN = for stage in place cts route final; do $(MAKE) --no-print-direct
 ci-build:
 	$(step)
 
+# A release run records its figures in runs/signoff.csv, which is then committed from its clone.
+SIGNOFF_RECORD ?= --record
+
 # the top's levels check reads the partition's run at its default place
-ci-signoff-svd_partition: RUN = signoff run signoff/svd_partition.toml --out $(SIGNOFF_OUT)/svd_partition
+ci-signoff-svd_partition: RUN = signoff run signoff/svd_partition.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/svd_partition
 ci-signoff-svd_partition: ci-build
 	$(step)
 
-ci-signoff-loughor_svd: RUN = signoff run signoff/loughor_svd.toml --out $(SIGNOFF_OUT)/loughor_svd
+ci-signoff-loughor_svd: RUN = signoff run signoff/loughor_svd.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/loughor_svd
 ci-signoff-loughor_svd: ci-build | ci-signoff-svd_partition
 	$(step)
 

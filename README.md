@@ -95,7 +95,7 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make flow-part-final flow-part-views` | the partition to GDS and its views, one corner a session |
 | `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the threshold-swap ECO `flow-top-eco` before the final report) |
 | `make flow-top-hold-eco` | delay cells on the routed top's hold misses, by hand after `flow-top-final` (a trial: it stopped twice with DRT-1231, see `runs/top-eco-1.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the own scripts, the top's IR estimate among them (5 h 17 min on 12 threads in release-1) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (5 h 17 min on 12 threads in release-1) |
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate, with the partitions' supply pins in pieces |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
 
