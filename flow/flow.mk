@@ -21,6 +21,7 @@ PART_REPORTS = $(FLOW_WORK)/reports/asap7/svd_partition/base
 TOP_CONFIG = flow/loughor_svd/config.mk
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/loughor_svd/base
 TOP_REPORTS = $(FLOW_WORK)/reports/asap7/loughor_svd/base
+TOP_LOGS = $(FLOW_WORK)/logs/asap7/loughor_svd/base
 
 include flow/partition.mk
 include flow/top.mk

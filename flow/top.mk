@@ -44,11 +44,19 @@ flow-top-eco:
 # by hand after flow-top-final, with do-finish do-gds again after it, and is not part of
 # flow-top-final: on top-route-4's swapped database both trials stopped in the detailed route
 # with DRT-1231, a pin 10 um from the nearest new cell without access (runs/top-eco-1.rst).
+# A pin that stops the router without an access point (DRT-1231) has its net's wires taken up
+# too in the next attempt, up to three.
+HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
+  RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl
 flow-top-hold-eco:
-	for step in find apply; do \
-	  HOLD_ECO_STEP=$$step HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 RUN_LOG_NAME_STEM=5_6_hold_eco_$$step \
-	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl || exit 1; \
-	done
+	HOLD_ECO_STEP=find RUN_LOG_NAME_STEM=5_6_hold_eco_find $(HOLD_ECO_RUN)
+	rm -f $(TOP_RESULTS)/5_6_hold_eco_blocked.txt
+	for attempt in 1 2 3; do \
+	  HOLD_ECO_STEP=apply RUN_LOG_NAME_STEM=5_6_hold_eco_apply_$$attempt $(HOLD_ECO_RUN) && exit 0; \
+	  python3 flow/common/blocked_pins.py $(TOP_LOGS)/5_6_hold_eco_apply_$$attempt.log \
+	    >> $(TOP_RESULTS)/5_6_hold_eco_blocked.txt || exit 1; \
+	done; \
+	exit 1
 
 flow-top-final: flow-top-route
 	$(MAKE) --no-print-directory flow-top-eco

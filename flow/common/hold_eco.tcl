@@ -160,6 +160,23 @@ foreach inst [lsort -unique $rerouted] {
     }
   }
 }
+# pins on which an earlier attempt stopped (DRT-1231) lose their nets' wires too
+set blocked_file $::env(RESULTS_DIR)/5_6_hold_eco_blocked.txt
+if {[file exists $blocked_file]} {
+  set in [open $blocked_file]
+  foreach pin_name [split [string trim [read $in]] "\n"] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set terminal [string range $pin_name [expr {$slash + 1}] end]
+    if {$slash < 0 || $inst eq "NULL" || [$inst findITerm $terminal] eq "NULL"} {
+      error "hold_eco: no pin $pin_name in 5_route.odb"
+    }
+    set net [[$inst findITerm $terminal] getNet]
+    puts "hold_eco: $pin_name stopped an earlier attempt, net [$net getName] routed again"
+    dict set nets [$net getName] $net
+  }
+  close $in
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
