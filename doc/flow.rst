@@ -252,6 +252,13 @@ by delay buffers on the ungated trunk. Each clock gate drives a subtree of its o
 clock pin sits about 150 ps (SS) ahead of the registers. A path into a gate's enable has
 that much less time, and the timing repair after the tree works on those paths first.
 
+At the top, every buffer and inverter on a clock net is set dont-touch before the repair
+after the tree and again before global route (``clock_dont_touch.tcl``). The repair's
+threshold swaps otherwise reach the tree: at global route they had moved the root and the
+19 delay buffers in front of ``u_pending/u_state_gate`` to SLVT, which brought that gate's
+branch 79 ps ahead of the tree at SS and its enable path from -79.0 to -143.8 ps
+(top-route-5).
+
 The tree builder hangs a register that lies far from every cluster straight on a trunk
 net. One such register in the bank channels saw 190 ps of clock slew, so
 ``cts_outliers.tcl`` moves every register found on a net that also drives buffers to the

@@ -72,3 +72,5 @@ if {![llength [info commands orfs_repair_design_helper]]} {
     log_cmd repair_design {*}$arguments
   }
 }
+
+source [file join [file dirname [info script]] .. common clock_dont_touch.tcl]

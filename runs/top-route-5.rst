@@ -1,0 +1,50 @@
+top-route-5: clock buffers held through the repair at global route
+==================================================================
+
+The top's global route of release-2 (``make signoff`` at aa469f8, RTL of e0d6f6a) met the same
+worst path as release-1, the enable of the clock gate ``u_pending/u_state_gate/u_icg`` from
+``u_west_port/word_valid``, at -143.8 ps (SS, the flow's global-route parasitics). Its tree
+database (``4_cts.odb``) and the global-route database were read in a scratch session, one
+thread, beside the release run.
+
+Cause
+-----
+
+After the tree, the gate's clock pin arrived at 571 ps at SS and its 257 registers at a mean
+of 694 ps, 14 ps ahead of the tree's mean (708 ps). After the repair at global route the gate
+arrived at 508 ps and its registers at 637 ps, 79 ps ahead of the mean (716 ps). The repair's
+threshold swaps had moved 21 clock buffers from LVT to SLVT: the root (``clkbuf_0_clk``,
+``clkbuf_1_0_0_clk``) and the whole chain of 19 delay buffers that the tree builder had put in
+front of the gate to balance its branch. Every other clock buffer stayed LVT::
+
+    4_cts.odb    ICGx1_ASAP7_75t_R 45  BUFx12_ASAP7_75t_L 789  BUFx16f_ASAP7_75t_SL 6
+    5_1_grt.odb  ICGx1_ASAP7_75t_R 45  BUFx12_ASAP7_75t_L 768  BUFx12_ASAP7_75t_SL 21  BUFx16f_ASAP7_75t_SL 6
+
+An early gate takes the time from its own enable path, and an early branch from every path
+into its registers, so the swaps made the miss they were meant to mend worse.
+
+Fix
+---
+
+``flow/common/clock_dont_touch.tcl`` sets every buffer and inverter that drives a clock net
+dont-touch before the repair after the tree (``flow/loughor_svd/post_cts.tcl``) and before
+the global route (``flow/loughor_svd/grt_layers.tcl``). The trial ran ``do-5_1_grt`` on a copy
+of release-2's ``4_cts.odb`` with the fix, on 3 threads (42.5 minutes); the hook held 795
+clock buffers, and every one kept its master.
+
+======================================== ============= ============
+flow's figures at global route            release-2     top-route-5
+======================================== ============= ============
+worst setup, SS                           -143.8 ps     -79.0 ps
+setup TNS                                 -17.33 ns     -8.42 ns
+worst hold                                +9.1 ps       +9.6 ps
+cells moved to another threshold          853           832
+hold buffers                              514           423
+overflow                                  0             0
+SLVT share after the cap                  17.3%         17.3%
+======================================== ============= ============
+
+The gate's clock pin now arrives at 543 ps. The three worst paths all start at
+``u_west_port/word_valid``: the gate's enable (-79.0 ps) and the address pins of two pending
+SRAMs (-76.2 and -75.6 ps), each through six repeaters across half the die. The trial was not
+routed; the next ``make signoff`` takes the fix from the tree on.
