@@ -14,6 +14,10 @@ if {[llength [info commands sram_clock_attach]]} {
   estimate_parasitics -placement
 }
 
+if {[info exists ::env(CLOCK_DONT_TOUCH)]} {
+  source $common/clock_dont_touch.tcl
+}
+
 set report $::env(REPORTS_DIR)/4_cts_clock.rpt
 file delete $report
 clock_report $report "tree built, before repair"

@@ -73,4 +73,5 @@ if {![llength [info commands orfs_repair_design_helper]]} {
   }
 }
 
+# The tree's buffers are held again, since the database may come from a tree run without the hold.
 source [file join [file dirname [info script]] .. common clock_dont_touch.tcl]

@@ -177,5 +177,4 @@ if {![llength [info commands orfs_repair_timing_helper]]} {
     orfs_repair_timing_helper -max_buffer_percent 40 {*}$args
   }
 }
-source [file join [file dirname [info script]] .. common clock_dont_touch.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]
