@@ -29,8 +29,10 @@ Fix
 ``flow/common/clock_dont_touch.tcl`` sets every buffer and inverter that drives a clock net
 dont-touch before the repair after the tree, once the SRAM clock buffers have joined it
 (``flow/common/post_cts.tcl``, where ``CLOCK_DONT_TOUCH`` is set), and again before the global
-route (``flow/loughor_svd/grt_layers.tcl``). No clock buffer had changed in the repair after the
-tree of release-2, so the first hold leaves that stage as it was. The trial ran ``do-5_1_grt`` on a copy
+route (``flow/loughor_svd/grt_layers.tcl``). After the repair that follows the tree, release-2's
+clock buffers were still the tree builder's 789 ``BUFx12_ASAP7_75t_L`` and the 6
+``BUFx16f_ASAP7_75t_SL`` of its wire repair, so the repair there had swapped none; the first
+hold was not run on its own. The trial ran ``do-5_1_grt`` on a copy
 of release-2's ``4_cts.odb`` with the fix, on 3 threads (42.5 minutes); the hook held 795
 clock buffers, and every one kept its master.
 
