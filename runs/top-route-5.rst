@@ -48,7 +48,30 @@ overflow                                  0             0
 SLVT share after the cap                  17.3%         17.3%
 ======================================== ============= ============
 
+Slew at global route
+--------------------
+
+Release-1's routed top had 56 pins over the 0.32 ns slew limit in sign-off, the worst the far
+pins of a 97-pin reset net in ``u_pending`` (driver ``place11261``, ``BUFx10``), at 0.375 ns.
+On release-2's global-route database the same pins read 294 ps, under the limit, so repair had
+left the net alone, and 102 pins were over 256 ps. A second trial, again from release-2's
+``4_cts.odb`` with the clock hold, gave the global-route repair ``-slew_margin 20``
+(``grt_layers.tcl``) and took 40.4 minutes:
+
+======================================== ============= ============= ============
+flow's figures at global route            release-2     clock hold    and margin
+======================================== ============= ============= ============
+worst setup, SS                           -143.8 ps     -79.0 ps      -79.1 ps
+setup TNS                                 -17.33 ns     -8.42 ns      -8.01 ns
+worst hold                                +9.1 ps       +9.6 ps       +9.6 ps
+pins over 320 ps / over 256 ps            0 / 102       0 / 100       0 / 11
+slew repairs found, buffers inserted      460, 2,507    460, 2,507    643, 2,527
+cells                                     58,797        58,706        58,729
+overflow                                  0             0             0
+======================================== ============= ============= ============
+
 The gate's clock pin now arrives at 543 ps. The three worst paths all start at
 ``u_west_port/word_valid``: the gate's enable (-79.0 ps) and the address pins of two pending
-SRAMs (-76.2 and -75.6 ps), each through six repeaters across half the die. The trial was not
-routed; the next ``make signoff`` takes the fix from the tree on.
+SRAMs (-76.2 and -75.6 ps), each through six repeaters across half the die. Neither trial was
+routed, so whether the margin keeps the routed slew under 0.32 ns is not yet known; the next
+``make signoff`` takes both fixes.

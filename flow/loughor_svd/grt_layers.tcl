@@ -62,13 +62,14 @@ if {$moved} {
 }
 
 # Repair splits nets longer than 100 um, so that the repeaters of a run through a channel stand
-# about as far apart as the tree's trunk buffers.
+# about as far apart as the tree's trunk buffers. It aims 20% under the slew limit, because the
+# far pins of a 97-pin reset net in u_pending read 294 ps at global route and 375 ps routed,
+# against 320 (release-1 and release-2).
 if {![llength [info commands orfs_repair_design_helper]]} {
   rename repair_design_helper orfs_repair_design_helper
   proc repair_design_helper {} {
-    set arguments {-verbose -max_wire_length 100}
+    set arguments {-verbose -max_wire_length 100 -slew_margin 20}
     append_env_var arguments CAP_MARGIN -cap_margin 1
-    append_env_var arguments SLEW_MARGIN -slew_margin 1
     log_cmd repair_design {*}$arguments
   }
 }
