@@ -305,7 +305,9 @@ iterations (``DETAILED_ROUTE_END_ITERATION``), and filler cells close the rows. 
 estimates of the repair at global route can leave a long net just over the slew limit
 once it is routed (1.7 ps in part-route-3), so ``flow-part-final`` first runs
 ``slew_swap.tcl``, which extracts the routed nets and moves the driver of every pin over
-its limit to the SLVT twin of the same footprint. That changes no wire.
+its limit to the SLVT twin of the same footprint. That changes no wire. At the top, whose
+long nets lose more, the repair at global route aims 20% under the limit instead
+(``grt_layers.tcl``): a 97-pin reset net read 294 ps there and 375 ps routed (release-1).
 
 At the top, setup read -85.1 ps on the routed and extracted top-route-4 where global route
 had estimated -17.4 ps: the far-edge output registers and the pending table's SRAM inputs
