@@ -4,19 +4,19 @@ loughor_svd,bench_pair_step_cycles,32
 loughor_svd,bench_sweep_cycles,3840
 loughor_svd,bench_workload_from_ns,41270.3
 loughor_svd,bench_workload_to_ns,63663.3
-loughor_svd,cell_area_um2,8565.88
+loughor_svd,cell_area_um2,8549.84
 loughor_svd,core_area_um2,125700
 loughor_svd,die_area_um2,127993
 loughor_svd,excepted_endpoints,5510
 loughor_svd,exceptions,16
-loughor_svd,hold_slack_ns,-0.004094
+loughor_svd,hold_slack_ns,-0.012353
 loughor_svd,max_delays_ns,10.9042
 loughor_svd,period_ns,0.9042
-loughor_svd,power_mw,177.494
-loughor_svd,setup_slack_ns,-0.085094
+loughor_svd,power_mw,177.748
+loughor_svd,setup_slack_ns,-0.051339
 loughor_svd,synth_cells,50880
 loughor_svd,timed_endpoints,36382
-loughor_svd,wire_length_um,678563
+loughor_svd,wire_length_um,678259
 svd_partition,bench_chain_latency_cycles,4
 svd_partition,bench_pair_step_cycles,32
 svd_partition,bench_sweep_cycles,3840

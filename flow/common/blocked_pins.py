@@ -6,7 +6,7 @@ import sys
 PATTERN = re.compile(r"DRT-1231\]\s+Pin (\S+) does not have access point")
 
 with open(sys.argv[1]) as log:
-    lines = [line for line in log if "DRT-1231" in line]
+    lines = [line for line in log if "DRT-1231]" in line]
 pins = [match.group(1) for match in map(PATTERN.search, lines) if match]
 
 # a stop of another kind, or a message of a form not parsed here, ends the repair

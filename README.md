@@ -23,29 +23,27 @@ layout figure below was made from it. The final outlines are the top's die of
 they stand as the goal on `die_area_um2` at each level.
 
 The partition (`svd_partition`) signs off at its own level: `signoff run
-signoff/svd_partition.toml` gave SIGNOFF PASS with 28 checks passed on its routed database
-after the clock repair stage, rebuilt from the committed flow (part-rebuild-2 in
-`runs/top-route-4.rst`), and its figures are recorded in `runs/signoff.csv`. The top
-(`loughor_svd`) is routed with no marker and has a GDS with the partitions merged
-(top-route-4). Its whole sign-off run gave SIGNOFF OPEN (25 passed; open: size, ir, slack,
-electrical), with its figures in `runs/signoff.csv`: it passes LVS, gate-level simulation, the
-clock checks and power, and misses setup by 85.1 ps at SS (98 endpoints) and hold by 4.1 ps
-at FF (one input port path); its IR check stands as a 'tool:' row with the project's
-estimate in its place. The threshold-swap ECO that `flow-top-final` now runs
-(`flow/common/vt_eco.tcl`) took that routed database to -1.1 ps of setup and -3.0 ps of hold
-in sign-off (top-eco-1).
+signoff/svd_partition.toml` gave SIGNOFF PASS on its routed database after the clock repair
+stage in every rebuild from the committed flow (part-rebuild-2 in `runs/top-route-4.rst`,
+release-1, release-2). The top (`loughor_svd`) is routed with no marker and has a GDS with
+the partitions merged. Its IR check stands as a 'tool:' row with the project's estimate in
+its place. On an earlier routed top (top-route-4), the threshold-swap ECO that
+`flow-top-final` runs (`flow/common/vt_eco.tcl`) reached -1.1 ps of setup and -3.0 ps of hold
+in sign-off (top-eco-1); on release-2's it reaches -51.3 ps.
 
-`make signoff` has run end to end once (release-1, `runs/release-1.rst`): from a clean clone
-at 9049b80 (started at adb2aff and fast-forwarded before the top's stages, as the record
-says), both levels to GDS and every sign-off and own check in 5 h 17 min on 12 threads,
-exit 2 with 12 of 15 steps passed. The partition gave SIGNOFF PASS. The top gave SIGNOFF
-FAIL only on `record` (its figures differ from the top-route-4 figures in
-`runs/signoff.csv`; no `--record` run was made), and is otherwise OPEN on size, ir, slack
-and electrical: setup -51.3 ps at SS (a clock-gate enable at the end of a wire across half
-the die), hold -12.4 ps at SS and -5.3 ps at FF (leaf skew on paths whose cells are RVT
-already), and 56 pins over the slew limit; LVS, DRC, routing, gate-level simulation, clocks
-and power pass. Of the own checks, the top's clock report (one port register 46.3 ps from the
-mean against 45.2) and flat timing fail. Every known miss is listed in `signoff/pending`.
+`make signoff` has run end to end twice from clean clones, both levels to GDS and every
+sign-off and own check, on 12 threads: release-1 (`runs/release-1.rst`, 9049b80, 5 h 17 min)
+and release-2 (`runs/release-2.rst`, aa469f8, which records the figures, 5 h 30 min on a
+new machine), with equal layouts and figures. In release-2 the partition gave SIGNOFF PASS and
+the top SIGNOFF OPEN (24 passed; open: size, ir, slack, electrical), and `runs/signoff.csv`
+holds its figures. The top misses setup by 51.3 ps at SS (a clock-gate enable at the end of a
+wire across half the die), hold by 12.4 ps at SS and 5.3 ps at FF (leaf skew on paths whose
+cells are RVT already), and has 56 pins over the slew limit; LVS, DRC, routing, gate-level
+simulation, clocks and power pass. Of the own checks, the top's clock report (one port register
+46.3 ps from the mean against 45.2) and flat timing fail. Two flow fixes found on release-2's
+databases are committed after it and not yet routed: the tree's buffers are held through the
+repairs, which took global-route setup from -143.8 to -79.0 ps, and the repair at global route
+aims 20% under the slew limit (top-route-5). Every known miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -57,25 +55,25 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | part-signoff-3, part-eco-1 (partition RTL of 4318290) |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (port path from `scan_in[1]`), +3.3 ps in the flow; top: -5.3 ps at FF and -12.4 ps at SS in sign-off, -10.7 ps at FF in flat timing | release-1 |
-| core clock, top | 904.2 ps, WNS >= 0 | routed -51.3 ps at SS after the threshold swaps, 102 endpoints, TNS -2.28 ns (sign-off; -83.2 ps routed before the swaps, -143.8 ps at global route), flat timing -51.3 ps; top-route-4 with the same swaps: -1.1 ps in sign-off | release-1 (9049b80), top-eco-1; RTL e0d6f6a |
-| scan shift, 100 MHz | WNS >= 0 | partition +5,140.8 ps routed (sign-off); top +5,237.2 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | part-signoff-3, release-1 |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (port path from `scan_in[1]`), +3.3 ps in the flow; top: -5.3 ps at FF and -12.4 ps at SS in sign-off, -10.7 ps at FF in flat timing | release-1, release-2 |
+| core clock, top | 904.2 ps, WNS >= 0 | routed -51.3 ps at SS after the threshold swaps, 102 endpoints, TNS -2.28 ns (sign-off; -83.2 ps routed before the swaps, -143.8 ps at global route), flat timing -51.3 ps; top-route-4 with the same swaps: -1.1 ps in sign-off | release-2 (aa469f8) as release-1 (9049b80), top-eco-1; RTL e0d6f6a |
+| scan shift, 100 MHz | WNS >= 0 | partition +5,140.8 ps routed (sign-off); top +5,237.2 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | part-signoff-3, release-1, release-2 |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 19.6% routed, after the threshold swaps | release-1 |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 19.6% routed, after the threshold swaps | release-1, release-2 |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
-| outline | about 6:1 | die 862.72 x 148.36 um (5.8:1, 127,993 um2), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | release-1 |
-| top channels | at most 12 um | 10.00 to 12.00 um; the 280 chain port registers in their end channels (`check_floorplan.py`, 0 failed) | release-1 |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | release-1 |
+| outline | about 6:1 | die 862.72 x 148.36 um (5.8:1, 127,993 um2), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | release-1, release-2 |
+| top channels | at most 12 um | 10.00 to 12.00 um; the 280 chain port registers in their end channels (`check_floorplan.py`, 0 failed) | release-1, release-2 |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | release-1, release-2 |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 26,000 planned | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
 | cells, top's own | 14,000 planned | 50,884 synthesized (6,576 um2); 59,087 after the global-route repair | top-route-4 |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top -46.3 ps at SS (`u_part0/clk`, FAIL), +39.7 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`) | release-1 |
-| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers in 12 iterations; LVS and DRC pass in sign-off | release-1 |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 1.79% VDD, 1.61% VSS on the routed database by `make top-ir-estimate`, which stands in for sign-off's check (3.38% VDD, 3.30% VSS there), because its solver feeds a block at one node a pin (see `signoff/pending`) | part-signoff-3, release-1 |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top -46.3 ps at SS (`u_part0/clk`, FAIL), +39.7 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`) | release-1, release-2 |
+| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers in 12 iterations; LVS and DRC pass in sign-off | release-1, release-2 |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 1.79% VDD, 1.61% VSS on the routed database by `make top-ir-estimate`, which stands in for sign-off's check (3.38% VDD, 3.30% VSS there), because its solver feeds a block at one node a pin (see `signoff/pending`) | part-signoff-3, release-1, release-2 |
 
 ## Tools
 
@@ -95,7 +93,7 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make flow-part-final flow-part-views` | the partition to GDS and its views, one corner a session |
 | `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the threshold-swap ECO `flow-top-eco` before the final report) |
 | `make flow-top-hold-eco` | delay cells on the routed top's hold misses, by hand after `flow-top-final` (a trial: it stopped twice with DRT-1231, see `runs/top-eco-1.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (5 h 17 min on 12 threads in release-1) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (5 h 17 min on 12 threads in release-1, 5 h 30 min in release-2) |
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate, with the partitions' supply pins in pieces |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
 
