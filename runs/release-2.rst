@@ -6,8 +6,8 @@ started at 03:13. It used the RTL of e0d6f6a, the frozen RTL, and release-1's fl
 change against 9049b80 is that both sign-off runs take ``--record``, so that the clone's
 ``runs/signoff.csv`` holds this run's figures; that file is committed from it. The clone had no
 ``../shared`` beside it, so ``lock`` was not applicable in both runs (``signoff lock`` passed
-in CI trials 15 and 16). CI trials 15 (aa469f8) and 16 (b85bda9) passed 29 of 29 in 7.2 and
-7.7 minutes from clean clones with an empty HOME. The global-route trials of top-route-5 and
+in CI trials 15 and 16). CI trials 15 (aa469f8), 16 (b85bda9) and 17 (7f36ac0, the commit of this
+record) passed 29 of 29 in 7.2, 7.7 and 7.0 minutes from clean clones with an empty HOME. The global-route trials of top-route-5 and
 the hold ECO trial below ran beside it on 3 threads. Figures rest on the partition's abstract
 and the SRAMs' typical-only views, so every slack is an estimate.
 

@@ -52,6 +52,8 @@ ci-trial-15         both       CI, 7.2 min       29 of 29
 top-route-5         top        global route      -79.0       -8,418     +9.6 (FF)    0                     58,706
 top-route-5b        top        global route      -79.1       -8,015     +9.6 (FF)    0                     58,729
 release-2           both       make signoff      -51.3 (ext) -2,281     -12.4 (SS)   0      0              58,797
+ci-trial-16         both       CI, 7.7 min       29 of 29
+ci-trial-17         both       CI, 7.0 min       29 of 29
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
