@@ -22,10 +22,11 @@ The partition is hardened once and placed four times. It learns its row range fr
 tie-off input ``part_id[1:0]``. The sizing parameter ``SLOTS`` lives in ``svd_pkg`` and is
 read by both levels. It is 16, the value at which each partition bank of two
 ``fakeram_256x64`` macros holds exactly four slots and the pending table holds eight pairs
-of every slot. The first synthesis gave about 44,000 cells for a partition and 50,600 for
-the top's own logic, against the planned 26,000 and 14,000, with no padding and nothing
-cut; the corrected planned sizes are therefore 44,000 and 50,600 cells, and the floorplan
-is sized from those counts (see :doc:`floorplan`). The difference comes from the fourteen
+of every slot. The first synthesis gave about 44,000 cells for a partition and 45,800 for
+the top's own logic (50,900 with buffers and tie cells), against the planned 26,000 and
+14,000, with no padding and nothing cut. The corrected planned sizes are therefore 44,000
+and 46,000 cells, which are the specification's cell limits, and the floorplan is sized
+from those counts (see :doc:`floorplan`). The difference comes from the fourteen
 16 x 18 multipliers and 4,700 flops of a partition, and from the four CORDIC engines, the
 angle store and the per-slot bookkeeping of the top. No other value of ``SLOTS`` in 12 to 24
 comes nearer the planned 36 macros, which only 16 gives.

@@ -1,7 +1,7 @@
 # loughor_svd: top level of the Loughor-SVD node, with four svd_partition blocks
 kind = "block"
 kit = "asap7"
-cells = 28000                  # twice the planned 14,000 of the top's own logic
+cells = 46000                  # planned size of the top's own logic, corrected after trial synthesis
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail
@@ -79,3 +79,7 @@ max = 3840
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 128000                   # frozen outline, 862.72 x 148.36 um
