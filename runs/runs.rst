@@ -54,7 +54,7 @@ top-route-5b        top        global route      -79.1       -8,015     +9.6 (FF
 release-2           both       make signoff      -51.3 (ext) -2,281     -12.4 (SS)   0      0              58,797
 ci-trial-16         both       CI, 7.7 min       29 of 29
 ci-trial-17         both       CI, 7.0 min       29 of 29
-size-check-1        top        size check        pass, 50,880 synthesized cells against 69,000
+size-check-1        top        size check        pass                                                      50,880 synthesized
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
