@@ -269,9 +269,11 @@ module svd_pending
   assign local_written = write_local && !single;
   assign full_written = write_full || (write_local && single);
 
+  // The gate opens on a complete buffer rather than on the write itself, because the write
+  // waits for lookups, and a lookup comes from the far chain port too late for a gate enable.
   clock_gate u_state_gate (
     .clk(clk),
-    .enable(!rst_n || drop || issue_valid || write_any),
+    .enable(!rst_n || drop || issue_valid || local_complete || full_complete),
     .test_enable(test_mode),
     .gated_clk(state_clk)
   );
