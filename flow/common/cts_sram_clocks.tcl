@@ -66,7 +66,7 @@ proc sram_clock_attach {corner lead slow_corner window} {
     set pin [get_pins -of_objects [get_cells [[$tap getInst] getName]] -filter "name == Y"]
     set times [lindex [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] 1]
     if {[dict get $times $slow_corner] * 1e12 >= $earliest} {
-      dict set arrivals $tap [expr {[dict get $times $corner] * 1e12}]
+      dict set arrivals $tap [dict map {name seconds} $times {expr {$seconds * 1e12}}]
     }
   }
   set taps [dict keys $arrivals]
@@ -83,6 +83,9 @@ proc sram_clock_attach {corner lead slow_corner window} {
   }
   # An SRAM whose address comes from far away can be clocked later than the rest, by the ps
   # that SRAM_CLOCK_LATE gives for its instance pattern, since its read path has time to spare.
+  # Its target is set at the slow corner, where its address path binds: taps high in the tree
+  # scale differently between corners, and the pending table's SRAMs, placed at the registers'
+  # mean at FF, came 75 ps ahead of it at SS and missed setup by 60 ps after the tree (top-cts-2).
   set late {}
   if {[info exists ::env(SRAM_CLOCK_LATE)]} {
     set late $::env(SRAM_CLOCK_LATE)
@@ -92,9 +95,11 @@ proc sram_clock_attach {corner lead slow_corner window} {
   foreach entry $::sram_clock_pins {
     lassign $entry iterm
     set inst_target($iterm) $target
+    set inst_corner($iterm) $corner
     foreach {pattern delay} $late {
       if {[string match $pattern [[$iterm getInst] getName]]} {
-        set inst_target($iterm) [expr {$target + $delay}]
+        set inst_target($iterm) [expr {[dict get $mean $slow_corner] * 1e12 - $lead + $delay}]
+        set inst_corner($iterm) $slow_corner
       }
     }
     set name "sram_clkbuf_$index"
@@ -118,7 +123,8 @@ proc sram_clock_attach {corner lead slow_corner window} {
       foreach tap $taps {
         lassign [[$tap getInst] getLocation] tap_x tap_y
         set length [ord::dbu_to_microns [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]]
-        set estimate [expr {[dict get $arrivals $tap] + 30 + 0.00164 * $length * $length + 0.051 * $length + $offset}]
+        set estimate [expr {[dict get $arrivals $tap $inst_corner($iterm)] + 30 + 0.00164 * $length * $length \
+          + 0.051 * $length + $offset}]
         set error [expr {abs($estimate - $inst_target($iterm))}]
         if {$error < $best_error} {
           set best_error $error
@@ -142,11 +148,12 @@ proc sram_clock_attach {corner lead slow_corner window} {
     foreach item $placed {
       lassign $item buffer iterm offset tap estimate
       set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
-      set arrival [expr {[dict get [lindex [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] 1] $corner] * 1e12}]
+      set arrival [expr {[dict get [lindex [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] 1] \
+        $inst_corner($iterm)] * 1e12}]
       lappend buffers [list $buffer $iterm [expr {$offset + $arrival - $estimate}]]
       if {$round == 3} {
         puts "cts_sram_clocks: [[$iterm getInst] getName] on [$buffer getName] from [[$tap getInst] getName],\
-          [format %.0f $arrival] ps for a target of [format %.0f $inst_target($iterm)] ps"
+          [format %.0f $arrival] ps for a target of [format %.0f $inst_target($iterm)] ps at $inst_corner($iterm)"
       }
     }
   }

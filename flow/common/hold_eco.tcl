@@ -5,7 +5,7 @@
 # (HOLD_ECO_STEP = find) extracts the layout, times both corners and lists each endpoint whose
 # hold slack is under HOLD_ECO_MARGIN ps, where its setup slack is over HOLD_ECO_KEEP ps. The
 # second (apply) puts a BUFx2_ASAP7_75t_R in front of each listed pin, legalizes only the new
-# cells, routes again the nets of the new cells and of every cell within 4 um of them, and
+# cells into free sites near their loads, routes again only the nets of the new cells, and
 # writes 5_route.odb back.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -84,6 +84,7 @@ foreach inst [$block getInsts] {
   }
 }
 set changed {}
+set start {}
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach entry $entries {
   lassign $entry inst_name terminal
@@ -104,6 +105,7 @@ foreach entry $entries {
   lassign [$load getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  dict set start [$buffer getName] [list $x $y]
   # a register in a fence keeps its delay cell inside
   if {[$load getGroup] ne "NULL"} {
     [$load getGroup] addInst $buffer
@@ -117,47 +119,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set farthest 0.0
 foreach inst $changed {
   lassign [$inst getLocation] x y
-  puts "hold_eco: [$inst getName] legalized at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+  lassign [dict get $start [$inst getName]] start_x start_y
+  set moved [ord::dbu_to_microns [expr {abs($x - $start_x) + abs($y - $start_y)}]]
+  set farthest [expr {max($farthest, $moved)}]
+  puts "hold_eco: [$inst getName] legalized at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), $moved um from its load"
 }
+puts "hold_eco: new cells at most $farthest um from their loads"
 global_connect
 
-# Every net of a new cell, and of each cell within 4 um of one, loses its wires: the router
-# stopped on a pin whose access old wires blocked (DRT-1231) in the partition's clock repair
-# when only the changed nets had lost theirs.
-set reach [ord::microns_to_dbu 4.0]
-set boxes [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
-}]
-set rerouted $changed
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach near $boxes {
-    lassign $near low_x low_y high_x high_y
-    if {[$box xMax] > $low_x && [$box xMin] < $high_x && [$box yMax] > $low_y && [$box yMin] < $high_y} {
-      lappend rerouted $inst
-      break
-    }
-  }
-}
-# A neighbour's net of more than 16 pins keeps its wires: with them gone the router had to reach
-# every pin of the scan enable across the die again, and stopped on one far away (DRT-1231).
+# Only the nets whose pins changed lose their wires: the net that each new cell now sits on and
+# the new net to its load. Release-2's trial also took up the nets of every cell within 4 um of a
+# new one, 11,621 nets for 143 cells, and its detailed route stopped on an untouched pin
+# (DRT-1231); a pin that stops the router is handled by the retry below instead.
 set nets {}
-foreach inst [lsort -unique $rerouted] {
-  set new_cell [expr {$inst in $changed}]
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {$new_cell || [llength [$net getITerms]] <= 16} {
-      dict set nets [$net getName] $net
-    }
+    dict set nets [$net getName] $net
   }
 }
 # pins on which an earlier attempt stopped (DRT-1231) lose their nets' wires too
@@ -182,7 +166,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "hold_eco: [dict size $nets] nets of [llength [lsort -unique $rerouted]] cells to route again"
+puts "hold_eco: [dict size $nets] nets of [llength $changed] new cells to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
 
 set route_args {}

@@ -74,5 +74,9 @@ if {![llength [info commands orfs_repair_design_helper]]} {
   }
 }
 
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+
+source [file join [file dirname [info script]] .. common gated_ndr.tcl]
+
 # The tree's buffers are held again, since the database may come from a tree run without the hold.
 source [file join [file dirname [info script]] .. common clock_dont_touch.tcl]

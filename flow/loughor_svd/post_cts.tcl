@@ -2,6 +2,9 @@
 # net, repeaters along the north channel every 60 um, a tap buffer in the middle of the end
 # channel and a leaf buffer for every 24 registers. Delay buffers are added before the tap until
 # the registers' mean arrival comes nearest the mean of the tree's registers at both corners.
+# Each partition's clock pin gets such a trunk too, tuned so that the pin's arrival plus the
+# view's insertion meets that mean, because the tree builder left the four pins 60 ps apart at
+# SS and u_part0/clk 46.3 ps from the port registers' mean (release-2).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
@@ -44,19 +47,18 @@ proc port_clock_buffer {block master name x y input} {
   return $net
 }
 
-# the trunk from a pickup beside the clock pin to the tap, and the leaves below the tap
-proc port_clock_build {block master side registers extra} {
-  set core [$block getCoreArea]
+# the trunk from a pickup beside the clock pin through the points to the tap, and the leaves
+# below the tap
+proc port_clock_build {block master prefix registers extra points} {
   set spacing $::port_trunk_spacing
   set channel_y $::port_trunk_y
-  set middle_y $::port_tap_y
   set clock [$block findBTerm clk]
   set pin [$clock getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {$channel_y}]
-  set net [port_clock_buffer $block $master ${side}_port_pickup $x $y [$clock getNet]]
-  set end_x [expr {$side eq "west" ? [$core xMin] + 2000 : [$core xMax] - 2000}]
-  set points [list [list $x $channel_y] [list $end_x $channel_y] [list $end_x $middle_y]]
+  set net [port_clock_buffer $block $master ${prefix}_pickup $x $y [$clock getNet]]
+  set points [linsert $points 0 [list $x $channel_y]]
+  lassign [lindex $points end] end_x end_y
   set index 0
   set here [list $x $y]
   foreach point $points {
@@ -66,14 +68,14 @@ proc port_clock_build {block master side registers extra} {
     set steps [expr {int($length / $spacing)}]
     for {set step 1} {$step <= $steps} {incr step} {
       set fraction [expr {double($step) / ($steps + 1)}]
-      set net [port_clock_buffer $block $master ${side}_port_trunk_$index \
+      set net [port_clock_buffer $block $master ${prefix}_trunk_$index \
         [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}] $net]
       incr index
     }
     set here $point
   }
   for {set count $extra} {$count >= 0} {incr count -1} {
-    set net [port_clock_buffer $block $master ${side}_port_tap_$count $end_x $middle_y $net]
+    set net [port_clock_buffer $block $master ${prefix}_tap_$count $end_x $end_y $net]
   }
 
   set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $registers]
@@ -88,7 +90,7 @@ proc port_clock_build {block master side registers extra} {
       set sum_x [expr {$sum_x + $pin_x}]
       set sum_y [expr {$sum_y + $pin_y}]
     }
-    set leaf [port_clock_buffer $block $master ${side}_port_leaf_$group \
+    set leaf [port_clock_buffer $block $master ${prefix}_leaf_$group \
       [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net]
     foreach iterm $members {
       $iterm connect $leaf
@@ -96,9 +98,9 @@ proc port_clock_build {block master side registers extra} {
   }
 }
 
-proc port_clock_remove {block side} {
+proc port_clock_remove {block prefix} {
   foreach inst [$block getInsts] {
-    if {[string match ${side}_port_* [$inst getName]]} {
+    if {[string match ${prefix}_* [$inst getName]]} {
       set net [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
@@ -125,25 +127,23 @@ proc port_clock_error {registers target} {
   return $error
 }
 
-proc port_clock_try {block master side registers target extra} {
-  port_clock_remove $block $side
-  port_clock_build $block $master $side $registers $extra
+proc port_clock_try {block master prefix registers target extra points} {
+  port_clock_remove $block $prefix
+  port_clock_build $block $master $prefix $registers $extra $points
   detailed_placement
   estimate_parasitics -placement
   set error [port_clock_error $registers $target]
-  puts "post_cts.tcl: $side port registers [join [lmap {c e} $error {format "%s %+.1f" $c $e}] {, }] ps from the\
+  puts "post_cts.tcl: $prefix registers [join [lmap {c e} $error {format "%s %+.1f" $c $e}] {, }] ps from the\
     mean with $extra delay buffers"
   return $error
 }
 
 # The first round measures the trunk alone, the second the delay of a buffer at each corner, and
 # the third takes the count that leaves the smaller error at the worse corner.
-estimate_parasitics -placement
-set target [lindex [::clock_arrival::measure clk] 2]
-dict for {side registers} $::port_clock_pins {
-  set bare [port_clock_try $block $buffer_master $side $registers $target 0]
+proc port_clock_tune {block master prefix registers target points} {
+  set bare [port_clock_try $block $master $prefix $registers $target 0 $points]
   set first [expr {max(1, int(round(-[dict get $bare slow] / 22.0)))}]
-  set trial [port_clock_try $block $buffer_master $side $registers $target $first]
+  set trial [port_clock_try $block $master $prefix $registers $target $first $points]
   set best 0
   set best_miss 1e9
   for {set count 0} {$count <= 3 * $first} {incr count} {
@@ -158,8 +158,60 @@ dict for {side registers} $::port_clock_pins {
     }
   }
   if {$best != $first} {
-    port_clock_try $block $buffer_master $side $registers $target $best
+    port_clock_try $block $master $prefix $registers $target $best $points
   }
+}
+
+estimate_parasitics -placement
+set target [lindex [::clock_arrival::measure clk] 2]
+dict for {side registers} $::port_clock_pins {
+  set end_x [expr {$side eq "west" ? [$core xMin] + 2000 : [$core xMax] - 2000}]
+  set points [list [list $end_x $::port_trunk_y] [list $end_x $::port_tap_y]]
+  port_clock_tune $block $buffer_master ${side}_port $registers $target $points
+}
+
+# The partitions' clock pins leave the tree builder's nets, whose buffers that then drive nothing
+# are removed, and the view's latest insertion (max_clock_tree_path) at each corner comes off the
+# target, so that the partition's flops meet the tree's mean.
+set insertion {}
+foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+  set view [lsearch -inline -glob $files *svd_partition_*.lib]
+  set in [open $view]
+  set text [read $in]
+  close $in
+  # The first quantifier sets a Tcl expression's greed, so this one starts with a lazy one.
+  if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([^"]+)"} $text -> picoseconds] || $picoseconds <= 0} {
+    error "post_cts.tcl: no max_clock_tree_path in $view"
+  }
+  puts "post_cts.tcl: partition insertion $picoseconds ps at $corner"
+  dict set insertion $corner [expr {$picoseconds * 1e-12}]
+}
+set parts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "svd_partition"} {
+    lappend parts [$inst getName]
+  }
+}
+foreach part [lsort $parts] {
+  set iterm [[$block findInst $part] findITerm clk]
+  set net [$iterm getNet]
+  $iterm disconnect
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![[$inst getMaster] isCoreAutoPlaceable] || [$inst findITerm A] eq "NULL"} {
+      break
+    }
+    set above [[$inst findITerm A] getNet]
+    puts "post_cts.tcl: [$inst getName] drove only $part/clk, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+  set part_target [dict map {corner seconds} $target {expr {$seconds - [dict get $insertion $corner]}}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set points [list [list $pin_x $::port_trunk_y]]
+  port_clock_tune $block $buffer_master ${part}_clock [list $iterm] $part_target $points
 }
 detailed_placement
 
