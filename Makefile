@@ -348,21 +348,29 @@ model:
 clean:
 	rm -rf build/ci build/flow build/bench
 
-# The top's static drop by the project's estimate, the stand-in for sign-off's ir check (see
-# signoff/pending). The partitions count with their own run's power, the top's logic with an
-# assumed 20 mW spread by cell area until the top has a power run of its own.
-IR_ODB ?= $(TOP_RESULTS)/6_final.odb
-IR_PART_MW ?= 37.4
-IR_LOGIC_MW ?= 20
-top-ir-estimate:
-	mkdir -p $(SIGNOFF_OUT)/ir_estimate
-	$(PYTHON) scripts/bump_sources.py tcl > $(SIGNOFF_OUT)/ir_estimate/sources.tcl
+# Static drop by the project's estimate, the stand-in for sign-off's ir check at the top (see
+# signoff/pending). It reads sign-off's database, feed points and instance power of the level,
+# with hardened blocks at their own run's figure, and draws each block's current at the vias
+# under its pins in the shares of the block's own ir run (IR_PINS=profile). IR_PINS=whole solves
+# exactly sign-off's problem, and IR_PINS=cut cuts the blocks' pins into IR_SPLIT um pieces.
+IR_SIGNOFF ?= $(SIGNOFF_OUT)
+IR_OUT ?= $(SIGNOFF_OUT)/ir_estimate
+IR_PINS ?= profile
+IR_SPLIT ?= 10.8
+IR_THREADS ?= 4
+IR_BLOCKS_loughor_svd = svd_partition
+ir-estimate-%:
+	rm -rf $(IR_OUT)/$*
+	$(PYTHON) scripts/ir_inputs.py --config signoff/$*.toml --power $(IR_SIGNOFF)/$*/power/instances.tsv \
+	  $(foreach block,$(IR_BLOCKS_$*),--block $(block)=$(IR_SIGNOFF)/$(block)/report.json) --out $(IR_OUT)/$*
 	status=0; \
 	for net in VDD VSS; do \
-	  IR_ODB=$(IR_ODB) IR_NET=$$net IR_SOURCES=$(CURDIR)/$(SIGNOFF_OUT)/ir_estimate/sources.tcl \
-	    IR_STEM=$(SIGNOFF_OUT)/ir_estimate/$$net IR_PART_MW=$(IR_PART_MW) IR_LOGIC_MW=$(IR_LOGIC_MW) IR_SPLIT=10.8 \
-	    openroad -no_init -no_splash -exit scripts/top_ir_estimate.tcl > $(SIGNOFF_OUT)/ir_estimate/$$net.log 2>&1; \
-	  grep -E "^(PASS|FAIL) top_ir_estimate" $(SIGNOFF_OUT)/ir_estimate/$$net.log || echo "FAIL top_ir_estimate: $$net stopped"; \
-	  grep -q "^PASS top_ir_estimate" $(SIGNOFF_OUT)/ir_estimate/$$net.log || status=1; \
+	  IR_ODB=$(IR_SIGNOFF)/$*/layout/final.odb IR_NET=$$net IR_INPUTS=$(IR_OUT)/$* IR_STEM=$(IR_OUT)/$*/$$net \
+	    IR_PINS=$(if $(IR_BLOCKS_$*),$(IR_PINS),whole) IR_SPLIT=$(IR_SPLIT) \
+	    openroad -no_init -no_splash -threads $(IR_THREADS) -exit scripts/top_ir_estimate.tcl > $(IR_OUT)/$*/$$net.log 2>&1; \
+	  grep -E "^(PASS|FAIL) top_ir_estimate" $(IR_OUT)/$*/$$net.log || echo "FAIL top_ir_estimate: $* $$net stopped"; \
+	  grep -q "^PASS top_ir_estimate" $(IR_OUT)/$*/$$net.log || status=1; \
 	done; \
 	exit $$status
+
+top-ir-estimate: ir-estimate-loughor_svd

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Writes the [power.sources] points of signoff/loughor_svd.toml, or a Tcl list of them for an
-# IR estimate (argument "tcl"). Each rail's bumps stand 43.2 um apart both ways on the M8/M9
+# Writes the [power.sources] points of signoff/loughor_svd.toml, which sign-off's ir check and the
+# project's IR estimate both read. Each rail's bumps stand 43.2 um apart both ways on the M8/M9
 # crossings of that rail, the VSS lattice one strap pitch (21.6 um) off the VDD one in x and y,
 # and each bump is five points along its strap under a 16 um pad.
 import sys
@@ -21,18 +21,14 @@ def bumps(net):
 
 
 def main():
-    mode = sys.argv[1] if len(sys.argv) > 1 else "toml"
-    if mode not in ("toml", "tcl"):
-        sys.exit(f"bump_sources.py: unknown mode {mode}, wanted toml or tcl")
+    if len(sys.argv) > 1:
+        sys.exit(f"bump_sources.py: takes no argument, got {' '.join(sys.argv[1:])}")
     for net in SITES:
         points = bumps(net)
-        if mode == "tcl":
-            print(f"set sources({net}) {{" + " ".join(f"{{M9 {x} {y}}}" for bump in points for x, y in bump) + "}")
-        else:
-            print(f"{net} = [")
-            for bump in points:
-                print("  " + ", ".join(f'["M9", {x}, {y}]' for x, y in bump) + ",")
-            print("]")
+        print(f"{net} = [")
+        for bump in points:
+            print("  " + ", ".join(f'["M9", {x}, {y}]' for x, y in bump) + ",")
+        print("]")
         print(f"{net}: {len(points)} bumps", file=sys.stderr)
 
 
