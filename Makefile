@@ -178,7 +178,7 @@ ci-flow-selftest: ci-part-legal
 	$(step)
 
 ci-own-selftest: RUN = $(PYTHON) scripts/reset_xcheck.py --selftest --translate svd_partition --translate svd_sched_turn \
-  --out $(CI_OUT)/xcheck-selftest && $(PYTHON) scripts/slvt_share.py --selftest
+  --out $(CI_OUT)/xcheck-selftest && $(PYTHON) scripts/slvt_share.py --selftest && $(PYTHON) scripts/ir_inputs.py --selftest
 ci-own-selftest:
 	$(step)
 
@@ -335,6 +335,7 @@ check-scan:
 check-own-selftest:
 	$(PYTHON) scripts/reset_xcheck.py --selftest --translate svd_partition --translate svd_sched_turn
 	$(PYTHON) scripts/slvt_share.py --selftest
+	$(PYTHON) scripts/ir_inputs.py --selftest
 	$(PYTHON) scripts/scan_shift.py --selftest --odb $(PLACED_ODB) --chains $(PART_REPORTS)/scan_chains.rpt
 
 # local testbench runs and the protocol models (outside CI)
@@ -357,6 +358,7 @@ IR_SIGNOFF ?= $(SIGNOFF_OUT)
 IR_OUT ?= $(SIGNOFF_OUT)/ir_estimate
 IR_PINS ?= profile
 IR_SPLIT ?= 10.8
+IR_GRID ?=
 IR_THREADS ?= 4
 IR_BLOCKS_loughor_svd = svd_partition
 ir-estimate-%:
@@ -366,7 +368,7 @@ ir-estimate-%:
 	status=0; \
 	for net in VDD VSS; do \
 	  IR_ODB=$(IR_SIGNOFF)/$*/layout/final.odb IR_NET=$$net IR_INPUTS=$(IR_OUT)/$* IR_STEM=$(IR_OUT)/$*/$$net \
-	    IR_PINS=$(if $(IR_BLOCKS_$*),$(IR_PINS),whole) IR_SPLIT=$(IR_SPLIT) \
+	    IR_PINS=$(if $(IR_BLOCKS_$*),$(IR_PINS),whole) IR_SPLIT=$(IR_SPLIT) IR_GRID=$(IR_GRID) \
 	    openroad -no_init -no_splash -threads $(IR_THREADS) -exit scripts/top_ir_estimate.tcl > $(IR_OUT)/$*/$$net.log 2>&1; \
 	  grep -E "^(PASS|FAIL) top_ir_estimate" $(IR_OUT)/$*/$$net.log || echo "FAIL top_ir_estimate: $* $$net stopped"; \
 	  grep -q "^PASS top_ir_estimate" $(IR_OUT)/$*/$$net.log || status=1; \

@@ -37,7 +37,7 @@ flow-check-scripts:
 	tclint --ignore line-length flow/*/*.tcl flow/*/*.sdc scripts/*.tcl
 	python3 -c 'import ast, sys; [ast.parse(open(f).read(), f) for f in sys.argv[1:]]' \
 	  scripts/kit_setup.py scripts/check_floorplan.py scripts/clock_report.py flow/common/picture.py flow/common/die_size.py \
-	  flow/common/blocked_pins.py
+	  flow/common/blocked_pins.py scripts/ir_inputs.py
 	bash -n scripts/check_no_withdrawn.sh
 
 # CI gives the legalized copy of its global placement

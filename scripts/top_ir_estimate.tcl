@@ -33,6 +33,12 @@ if {$net eq "NULL"} { fail "no net $::env(IR_NET) in [$block getName]" }
 if {[$net getSigType] ni {POWER GROUND}} { fail "$::env(IR_NET) is a [$net getSigType] net, not a supply" }
 set ground [expr {[$net getSigType] eq "GROUND"}]
 
+# a trial change of the grid, drawn on the database before the solve
+if {[info exists ::env(IR_GRID)] && $::env(IR_GRID) ne ""} {
+  if {![file readable $::env(IR_GRID)]} { fail "no grid change $::env(IR_GRID)" }
+  source $::env(IR_GRID)
+}
+
 # layer resistances of the kit
 set ohms {V0 0.0 M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
   M6 0.380 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3 Pad 0.401}
