@@ -424,35 +424,56 @@ once.
 the top (``build/signoff/svd_partition``, ``build/signoff/loughor_svd``), and then the own
 checks on the finished layouts: flat timing, the clock report of each level on sign-off's
 layout and parasitics, scan shift, the four-state reset, the SLVT share and the withdrawn macro
-on ``6_final.odb``, and the floorplan check on ``3_place.odb``. It runs every check whatever
+on ``6_final.odb``, the floorplan check on ``3_place.odb``, and the top's IR estimate on
+sign-off's database and runs. It runs every check whatever
 the others give, writes its result lines, times and commit to
 ``build/signoff/own/summary.log``, and exits non-zero if any check failed.
 
 Top IR drop estimate
 --------------------
 
-Sign-off's solver takes a hardened block's current at one node for each supply pin shape.
-Each partition's M6 supply pins run its whole width, so its current enters at one point, and
-the top's drop read 5.5% there (``signoff/pending`` keeps this as a fault of the command).
-``scripts/top_ir_estimate.tcl`` stands in for that check until it can serve the design. It
-cuts every partition supply pin into pieces of one M7 pitch (10.8 um), feeds the grid from
-the bump points of ``scripts/bump_sources.py``, and solves each net with OpenROAD's static
-solver. Power is an estimate: each partition at its own sign-off run's figure (37.4 mW in
-part-signoff-3), each SRAM at its Liberty figure of 3.11 mW, and the top's logic at an
-assumed 20 mW spread by cell area, until the top has a power run of its own. The drop of
-each net must stay within the top's share of 2.0% of 0.7 V. ``make top-ir-estimate`` runs
-it on ``6_final.odb``, or on the database that ``IR_ODB`` names.
+Sign-off's ir check solves each rail with OpenROAD's static solver. The solver takes a hardened
+block's current at one node, joined to the middle of each of the block's supply pin shapes, and
+each partition's M6 pins run its whole width, so the partitions' current enters the top's grid
+at their middles. ``scripts/top_ir_estimate.tcl`` solves the same problem with that one point
+changed. ``scripts/ir_inputs.py`` takes its inputs from sign-off's own configuration and runs:
+the feed points of ``[power.sources]``, each instance's power from the level's power run
+(``power/instances.tsv``), each partition at its own run's ``power_mw``, and the drop limit of
+the level's limits file. The estimate solves sign-off's database (``layout/final.odb``) with
+the kit's layer resistances, as sign-off does.
 
-On the database after the tree of top-place-5 it gave:
+``IR_PINS`` sets how the partitions' current enters the top's grid.
+
+=========== ===================================================================================
+IR_PINS     the partitions' current
+=========== ===================================================================================
+``whole``   at the middle of each pin shape, as in sign-off
+``cut``     at the middle of each piece of ``IR_SPLIT`` um (10.8 um, one M7 pitch), all pieces
+            still joined at the block's one node
+``profile`` at every M5-M6 via under the partition's pins, in the shares of the partition's own
+            ir run (``ir/NET.current.csv``), with the pins as plain wires of the top
+=========== ===================================================================================
+
+``profile`` is the default and the figure that stands in for sign-off's. ``cut`` lets the
+current choose the pieces with the least resistance, so it can only read lower than any real
+sharing of the same current, and it is not used on its own. ``whole`` reproduces sign-off's
+figure, and the partition, which holds no hardened block, is always solved that way. The drop
+of each rail must stay within the level's ``ir_drop_pct`` (2.0% of 0.7 V at the top).
+``IR_GRID`` names a Tcl file that changes the grid on the database before the solve, to try a
+grid change before it is built (``scripts/ir_trial_m8.tcl``).
+
+``make top-ir-estimate`` (``make ir-estimate-loughor_svd``) runs both rails on the runs under
+``build/signoff``, or on those under ``IR_SIGNOFF``, and ``make ir-estimate-svd_partition``
+runs the partition. Each rail prints one line that starts with ``PASS`` or ``FAIL``, with the
+worst node. Any missing input, an unknown net, a powered instance that is not in the database,
+a total power that differs from the power run's, a feed point with no wire of its net under it,
+a missing profile or an unread line of the solver's output fails the rail. On release-2's
+routed top the ``profile`` estimate gave (run ir-estimate-2):
 
 ::
 
-    PASS top_ir_estimate: VDD 1.77% (12.4 mV) at most 2.0%, 53649 nodes
-    PASS top_ir_estimate: VSS 1.59% (11.1 mV) at most 2.0%, 53649 nodes
-
-Given a database that does not exist, both nets stop and the target fails with
-``FAIL top_ir_estimate: VDD stopped``. A source point with no M9 wire of its net under it
-stops the script too.
+    FAIL top_ir_estimate: loughor_svd VDD 2.77% (19.36 mV) at most 2.0%, worst at east_port_tap_0 M1 (856.7640, 74.2500), 194378 nodes, blocks drawn by their profile
+    FAIL top_ir_estimate: loughor_svd VSS 2.29% (16.05 mV) at most 2.0%, worst at east_port_tap_4 M1 (855.9000, 74.5200), 194442 nodes, blocks drawn by their profile
 
 Running the checks
 ------------------
@@ -466,6 +487,7 @@ Running the checks
     python3 scripts/scan_shift.py --odb FILE.odb --chains scan_chains.rpt
     make flat-timing
     make clock-report CLOCK_LEVEL=svd_partition CLOCK_ODB=FILE.odb
-    make top-ir-estimate IR_ODB=FILE.odb
+    make top-ir-estimate IR_SIGNOFF=DIR
+    make top-ir-estimate IR_PINS=whole IR_OUT=build/ir/whole
 
 Every Python script accepts ``--selftest`` and ``--help``.
