@@ -78,6 +78,7 @@ build pending pending_tb "$rtl" pending_tb.sv || fail "build pending"
 build chain chain_tb "$rtl" chain_tb.sv || fail "build chain"
 build sched sched_tb "$rtl" sched_tb.sv || fail "build sched"
 build link link_tb "$rtl" link_node.sv link_tb.sv || fail "build link"
+build meet meet_tb "$rtl" meet_tb.sv || fail "build meet"
 
 expect pass pending "$work/pending/obj/Vpending_tb"
 expect fail pending_corrupt "$work/pending/obj/Vpending_tb" +corrupt
@@ -114,6 +115,13 @@ expect pass link_lost_start link_run "$l" "$work/link_lost_start.log" "" "${lost
 expect pass link_lost_restart link_run "$l" "$work/link_lost_restart.log" --errors "${lost_restart[@]}"
 expect pass link_late_start link_run "$l" "$work/link_late_start.log" "" "${late_start[@]}"
 expect fail link_corrupt link_run "$l" "$work/link_corrupt.log" "" +corrupt
+
+# requests that meet in one cycle
+for case in both_restarts partial_and_full restart_and_word loaded_and_join sync_and_start load_and_marker \
+            request_and_restart run_cleared load_and_drop read_and_write; do
+  expect pass "meet_$case" "$work/meet/obj/Vmeet_tb" +case="$case"
+  expect fail "meet_${case}_corrupt" "$work/meet/obj/Vmeet_tb" +case="$case" +corrupt
+done
 
 # mutants: each is a small change that one of the tests above must catch; a mutant that does not
 # build counts as a failure of the run, not as caught; a link mutant names the link case's mode and
