@@ -117,3 +117,87 @@ for a fixed number of ``pclk`` cycles (at most 6). While the core is in reset, a
 access completes in its access phase with ``apb_pslverr`` and reads 0. ``presetn`` clears
 the bridge and the APB-side flops only. An access whose setup phase is in the first ``pclk`` cycle after
 ``presetn`` rises completes normally.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests reach one register, port or table in the
+same cycle. Cycles are ``clk`` cycles, and a restart is the restart event of
+:doc:`chain_protocol`, whatever its cause. The two chain ports are independent, so a word on
+one port is handled in the same cycle as a word on the other except where a row says
+otherwise. The chain's internal arbitration between lookups, write buffers, markers and own
+words is given in :doc:`chain_protocol` under Where requests meet. An APB access meets the
+core in one cycle only, the cycle in which the core side of the bridge performs it.
+
+=================================================================== ==================================================================
+case                                                                outcome
+=================================================================== ==================================================================
+``ERROR`` written with 1 in the cycle of a pulse of that bit        The pulsed bit stays set. Other bits written with 1 are cleared.
+``ERROR`` read in the cycle of a pulse                              The read returns the bits before the pulse, and the next read
+                                                                    shows the new bit.
+``STATUS``, ``RESTARTS`` or ``MATRICES`` read in its update cycle   The read returns the value before the update.
+a read-only register written in its update cycle                    The write completes without ``apb_pslverr`` and changes nothing.
+                                                                    The next read returns the updated value.
+``CTRL`` written with ``RUN`` = 1 while ``RUN`` is 1                ``RUN`` stays high in every cycle and ``POSITION`` is kept, so a
+                                                                    quiet time or an agreement in progress goes on and no restart is
+                                                                    started.
+``CTRL`` written with ``RUN`` = 1 and a new position, ``RUN`` 0     Both change at the same ``clk`` edge, so the restart that ``RUN``
+                                                                    starts uses the new position.
+``RUN`` cleared in a quiet time                                     Every slot is dropped again, the quiet time ends at once and
+                                                                    ``RESTARTS`` does not count. No word is sent or taken while
+                                                                    ``RUN`` is 0, restart included. Setting ``RUN`` again starts one
+                                                                    restart, sent both ways and counted once.
+``RUN`` cleared while the chip is syncing                           The sync is forgotten. Once ``RUN`` is set again and its quiet
+                                                                    time has passed, a start is dropped until the chip has sent or
+                                                                    passed on a new sync.
+``RUN`` set, or a restart request, as a restart word is taken       One restart, counted once and sent once on each port that faces a
+                                                                    neighbour. The request may be the watchdog, a group gap, the start
+                                                                    timeout or a late start.
+restart while a frame is being taken                                The frame is discarded and none of its load words is sent after
+                                                                    the restart. ``est_ready`` is low for one cycle, and the rest of
+                                                                    the frame is taken and discarded. The next frame start begins a
+                                                                    frame, numbered from matrix 0.
+restart in the cycle after a frame's first word is taken            The frame start is not seen, so it neither counts for the head's
+                                                                    sync nor raises a group gap, whatever its group.
+restart after a frame's last word, before its loads are written     The matrix is not loaded and not counted, and the next frame is
+                                                                    matrix 0.
+a load that completes in the cycle of a restart                     The matrix is counted in ``MATRICES[15:0]`` and dropped with every
+                                                                    other slot.
+restart while ``wm_valid`` is high and ``wm_ready`` low             The word stays on offer, unchanged, until it is taken. No further
+                                                                    word of its matrix is sent, and the next matrix begins with
+                                                                    ``wm_first``.
+a word taken in the cycle of a restart                              It is the last word of its matrix. The word behind it is not
+                                                                    offered.
+restart while the last word of a matrix is on offer                 The word stays until it is taken, so the weight memory receives
+                                                                    the whole matrix. The matrix counts as dropped, and
+                                                                    ``MATRICES[31:16]`` and ``LAST`` do not change.
+restart words from both neighbours in one cycle                     One restart, counted once. Each word is passed on once, in its own
+                                                                    direction.
+a partial from the west and a full word from the east in one cycle  Both are handled. The partial leaves east four cycles later with
+                                                                    the local field added. The full word leaves west four cycles later
+                                                                    and is written into the pending table after the lookup.
+a restart word on one port, partial or full words on the other      A word that is on the other input port in the same cycle as the
+                                                                    restart word, or one cycle earlier, is dropped without an error.
+                                                                    Words two or more cycles earlier leave as usual.
+a repeated loaded marker and the join of its slot in one cycle      At a middle chip the join is taken and passed on west. The marker
+                                                                    is dropped without an error, because the join that it asks for is
+                                                                    already on its way to the head.
+own load and the loaded marker of that matrix in one cycle          At a middle chip the marker is lost without an error, and the
+                                                                    head's repeat is passed on.
+a second sync and the start in one cycle                            At a middle chip that is syncing, the start is taken, the chip
+                                                                    agrees on its group and passes the start west and the sync east.
+                                                                    Every later start is dropped.
+angle read of a pending entry as its last full field arrives        The read is served first and returns the line as it was before,
+                                                                    six edges after acceptance. The full line is written in the next
+                                                                    free cycle. The angle unit reads a slot only when all of its full
+                                                                    lines are written, so no decision is made from such a read.
+norm-table read and write of one slot and column in one cycle       The write takes the cycle and ``rd_ready`` is low. The read is
+                                                                    accepted in the next cycle and returns the written value two
+                                                                    cycles after acceptance.
+norm-table read accepted in the cycle before a write of its address The read returns the value before the write.
+=================================================================== ==================================================================
+
+Every row is checked by a case of the unit benches ``meet_tb`` of the port units and of the
+protocol core, and each case must also fail once on a corrupted input. The design does not
+yet meet the row of a second sync and the start in one cycle. The chip stays syncing after it
+has agreed, so it takes and passes on a later start, and the miss is on the pending list.
