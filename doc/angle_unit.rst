@@ -19,7 +19,7 @@ port                 width dir   meaning
 ``clk``, ``rst_n``   1     in    core clock, synchronous reset
 ``thresh``           5     in    ``THRESH``
 ``null_level``       32    in    ``NULL_LEVEL``
-``job_valid``        1     in    start a job; held until ``job_ready``
+``job_valid``        1     in    start a job, held until ``job_ready``
 ``job_ready``        1     out   idle and able to take a job
 ``job_slot``         5     in    slot
 ``job_count``        4     in    pairs in the round, 1 to 8
@@ -34,7 +34,7 @@ port                 width dir   meaning
 ``pend_rd_alpha``    40    in    full alpha
 ``pend_rd_beta``     40    in    full beta
 ``pend_rd_gamma_re`` 40    in    full gamma re
-``pend_rd_gamma_im`` 40    in    full gamma im; the four fields hold from ``pend_rd_done`` until the next read is accepted
+``pend_rd_gamma_im`` 40    in    full gamma im. The four fields hold from ``pend_rd_done`` until the next read is accepted
 ``dec_valid``        1     out   one pair decided (in pair order)
 ``dec_pair``         3     out   pair index j
 ``dec_swap``         1     out   swap decision
@@ -55,8 +55,8 @@ port                 width dir   meaning
 ``store_sim``        18    out   sigma im, in the same cycle
 ==================== ===== ===== ==================================================================
 
-A decided pair writes two norm table entries, p then q; a final-pass pair with p = q writes
-one. ``nt_write`` may be high in consecutive cycles.
+A decided pair writes two norm table entries, p then q, and a final-pass pair with p = q
+writes one. ``nt_write`` may be high in consecutive cycles.
 
 ``svd_recip`` ports
 -------------------

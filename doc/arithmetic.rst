@@ -137,25 +137,25 @@ For each row::
     yi' = sat16(round16(c*yi - sre*xi - sim*xr))
 
 The sums are formed exactly before rounding. With ``swap`` the columns change roles before
-the rotation: ``x`` is read from column q and ``y`` from column p, so that ``x`` is always the
+the rotation. ``x`` is read from column q and ``y`` from column p, so that ``x`` is always the
 column of norm ``a``, and ``x'`` is written to column p and ``y'`` to column q. Rotating
 column p as ``x`` and exchanging the results afterwards would not make the pair orthogonal.
 The identity angle set returns the data unchanged. Saturation
-never acts on data loaded through the port; the testbench asserts that.
+never acts on data loaded through the port, and the testbench asserts that.
 
 Norm table
 ----------
 
 For every decided pair of an ordinary turn the angle unit writes ``a`` as column p's norm
 and ``b`` as column q's, with their null flags, after the swap. A final pass is followed by
-no rotation, so its columns stay in place: it writes ``alpha`` and its null flag to column
+no rotation, so its columns stay in place. It writes ``alpha`` and its null flag to column
 p and ``beta`` and its null flag to column q, reports no swap, and writes ``alpha`` once for
 the pair (c, c).
 
 Reciprocal for output
 ---------------------
 
-For each output column with norm ``A`` (the full-chain alpha, 40 bits): a null column gets
+Each output column has the norm ``A``, the full-chain alpha of 40 bits. A null column gets
 ``R = 0``, ``S = 4``. Otherwise::
 
     t = (39 - (bitlen(A) - 1)) >> 1          # 0 to 20

@@ -44,7 +44,7 @@ Top-level port budgets
 
 Port delays are given against the mean clock arrival at the registers of the level
 (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). Before the clock tree is built this is
-the ideal clock; the flow reads the SDC again after the tree, with ``clock_tree_built``
+the ideal clock. The flow reads the SDC again after the tree, with ``clock_tree_built``
 set, as sign-off does. Every ``-min`` delay is 0.
 
 =================================================== ======== ============ =============
@@ -64,9 +64,9 @@ The mean arrival is only a fair reference if the port registers meet it. The cha
 registers stand in the end channels, about 430 um from the clock pin, where the clock tree
 builder reached them 115 to 160 ps after the rest of the registers. They are therefore left
 off the clock net for the tree and given a trunk of their own afterwards
-(``flow/loughor_svd/pre_cts.tcl`` and ``post_cts.tcl``): a pickup buffer on the clock port's
-net, repeaters every 60 um along the north channel, delay buffers and a tap in the middle
-of the end channel, and a leaf buffer for every 24 registers. The number of delay buffers
+(``flow/loughor_svd/pre_cts.tcl`` and ``post_cts.tcl``). The trunk has a pickup buffer on the
+clock port's net, repeaters every 60 um along the north channel, delay buffers and a tap in
+the middle of the end channel, and a leaf buffer for every 24 registers. The number of delay buffers
 is the one that brings their mean arrival nearest the mean of the other registers at both
 corners. Every port register must arrive within 5% of the period (45.2 ps) of the mean.
 
@@ -94,7 +94,7 @@ covers detours around the top region's SRAMs and the part of the skew between th
 the two levels that the mean arrival does not remove.
 
 The partition's side is a pin, an input buffer and a register, or a register, a buffer
-and a pin: about 100 ps, against 331.7 ps. The margin leaves room for the hold buffers
+and a pin, about 100 ps against 331.7 ps. The margin leaves room for the hold buffers
 that a 0 ps minimum delay can call for.
 
 ================================================ ============ =============

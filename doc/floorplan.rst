@@ -106,8 +106,8 @@ The top region holds the top's standard cells and four SRAMs: three ``fakeram7_1
 16.72 x 21.6 um for the pending table and one ``fakeram_256x64`` of 16.72 x 42.0 um for the
 norm table. It is sized from the synthesized cell area A of the top's own logic, which is
 the chip area of the synthesis report less the partitions and SRAMs at their Liberty
-areas. Cells grow by about 15% from synthesis to placement (scan flops, port buffers and
-repair; 6,538 to 7,499 um2 in ``top-place-2``). With the SRAMs counted with their 2 um
+areas. Cells grow by about 15% from synthesis to placement through scan flops, port
+buffers and repair (6,538 to 7,499 um2 in ``top-place-2``). With the SRAMs counted with their 2 um
 halos (2,544.4 um2) and a placed density of 58% over the full height of the core H, the
 region is::
 
@@ -202,7 +202,7 @@ Top region
 ~~~~~~~~~~
 
 All logic other than the port registers stays in the column between ``u_part1`` and
-``u_part2``, channels included; only buffers and inverters may stand in the other
+``u_part2``, channels included. Only buffers and inverters may stand in the other
 channels. After the global placement, ``flow/loughor_svd/region_pull.tcl`` moves any other
 cell that the placer drew into a channel, towards a partition's pins, to the nearest point
 3 um inside the column, and leaves it to the legalizer. Soft placement blockages over the
@@ -220,9 +220,9 @@ the rest of the region.
 
 Their common top edge is the highest point on the 0.048 um grid of the M4 pins, at or below
 the partitions' top, at which no macro edge or halo edge falls near the power grid.
-Elsewhere pdngen loses vias: an M5 strap stops 0.072 um beyond a halo edge, and its via to
+Elsewhere pdngen loses vias. An M5 strap stops 0.072 um beyond a halo edge, and its via to
 an M6 strap is skipped (PDN-0110) where that end falls on the strap, or dropped (PDN-0195)
-where it falls on a row's M2 rail; a macro edge on an M6 strap loses the M5 to M6 vias of
+where it falls on a row's M2 rail. A macro edge on an M6 strap loses the M5 to M6 vias of
 the SRAM grid there. ``macros.tcl`` keeps every such edge 0.2 um clear of the M6 straps
 (0.369 to 0.657 and 0.753 to 1.041 um above the core's south edge, every 5.4 um) and every
 strap end 0.03 um clear of a rail's centre. For the run of :doc:`flow` the tops are at

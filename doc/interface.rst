@@ -79,7 +79,7 @@ Weight memory port
 taken. Matrices leave in the order in which they were loaded, each as 512 words in the
 order of the data formats, the first one marked by ``wm_first``. When a restart drops a matrix
 whose output has started, the word on offer is held until taken, and no further word of
-that matrix is sent; the next word with ``wm_first`` starts a new matrix, so the weight
+that matrix is sent. The next word with ``wm_first`` starts a new matrix, so the weight
 memory must discard an incomplete one.
 
 Registers
@@ -108,11 +108,11 @@ address name            side access fields
 ======= =============== ==== ====== ====================================================================
 
 ``CTRL.POSITION``, ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT`` take a write only while ``RUN``
-is 0; a write at other times completes without error and changes nothing. Writing
-``CTRL`` with ``RUN`` = 1 while ``RUN`` is 0 starts a restart; writing ``RUN`` = 0 drops every
-slot and stops the ports.
+is 0. A write at other times completes without error and changes nothing. Writing
+``CTRL`` with ``RUN`` = 1 while ``RUN`` is 0 starts a restart, and writing ``RUN`` = 0 drops
+every slot and stops the ports.
 
-A core-side access takes the bridge to the ``clk`` domain and back: ``apb_pready`` is low
+A core-side access takes the bridge to the ``clk`` domain and back, so ``apb_pready`` is low
 for a fixed number of ``pclk`` cycles (at most 6). While the core is in reset, a core-side
 access completes in its access phase with ``apb_pslverr`` and reads 0. ``presetn`` clears
 the bridge and the APB-side flops only. An access whose setup phase is in the first ``pclk`` cycle after

@@ -281,7 +281,7 @@ with no black box, and reads the top's parasitics and then the partition's four 
 ``read_spef -path u_partN``. Each file sets the path divider that its ``*DIVIDER`` line names
 while it is read, as sign-off does, because a flat layout can carry slashes in its names.
 
-The Liberty files are the ones sign-off reads at the corner: the platform's NLDM files of the
+The Liberty files are the ones sign-off reads at the corner, the platform's NLDM files of the
 RVT, LVT and SLVT cells and the typical views of ``fakeram_256x64`` and ``fakeram7_128x64``,
 whose arcs are estimates at every corner. OpenSTA passes no rising edge through a clock gate
 whose test enable is held at 1, which would leave the gated registers untimed in shift mode, so
@@ -329,8 +329,8 @@ the same, its SPEF read as ``FF.spef``             FF func  -17,562.8    -140,57
 ================================================== ======== ============ ================= ========
 
 The placed run read the partition's parasitics into all four copies with 64 drivers left
-unannotated, every one without a load: 9 input ports of the top and the unused read data of
-two SRAMs (``u_normtab`` bits 41 to 63, ``u_pending`` macro 2 bits 32 to 63). It needed
+unannotated, every one without a load. They are 9 input ports of the top and the unused read
+data of two SRAMs (``u_normtab`` bits 41 to 63, ``u_pending`` macro 2 bits 32 to 63). It needed
 3.3 GB. Its worst path of ``clk`` starts in ``u_part3/u_eval`` and ends in the top's ``sum_data_q``.
 
 Seen to fail

@@ -179,7 +179,7 @@ derate of the constraints), so about 610 ps remain for the logic after the setup
 tail the sum of the eastward pipeline becomes a full word, goes to the write buffer from the t+2
 register and leaves on the west port at t+3.
 
-A partial word is checked in the cycle of its add: it is an error when the looked-up field has
+A partial word is checked in the cycle of its add. It is an error when the looked-up field has
 no local sum (see the slot state above) or when the word's round tag differs from the slot's. A
 full word is checked against the slot's round tag in the cycle before t+2. Slot numbers 16 and
 above are errors as well. An erroneous word is neither passed on nor written. It pulses

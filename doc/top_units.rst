@@ -6,8 +6,7 @@ protocol core (``svd_sched``, ``svd_chain`` with its port registers ``svd_chain_
 ``svd_pending``, ``svd_reduce``), the arithmetic units (``svd_angle``, ``svd_recip``), the norm
 table (``svd_normtab``) and the four partitions. Every unit takes ``clk`` and the synchronized
 core reset ``rst_n`` (active low, synchronous inside the unit), except ``svd_regs``, which also
-runs on ``pclk``. This page fixes the signals between units. Slots are 5 bits wide, matrix and
-group numbers 16 bits.
+runs on ``pclk``. Slots are 5 bits wide, matrix and group numbers 16 bits.
 
 Resets
 ------
@@ -88,8 +87,8 @@ Norm table (``svd_normtab``)
 ----------------------------
 
 One ``fakeram_256x64`` behind ``sram_256x64``, address ``{slot[3:0], column}``, word
-``{23'b0, null, norm[39:0]}``. Writes come from the angle unit and always take the cycle;
-a read waits (``rd_ready`` low) while a write is presented.
+``{23'b0, null, norm[39:0]}``. Writes come from the angle unit and always take the cycle,
+and a read waits (``rd_ready`` low) while a write is presented.
 
 =============== ===== ===== ========================================
 signal          width dir   meaning
