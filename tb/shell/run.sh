@@ -28,7 +28,7 @@ cases() {
   for case in $list; do
     "$out/$name/$name" +verilator+seed+"$seed" +case="$case" | tee "$out/$name.$case.log"
     grep -q "$name $case PASS" "$out/$name.$case.log" || { echo "$name $case: failed"; exit 1; }
-    "$out/$name/$name" +verilator+seed+"$seed" +case="$case" +corrupt >"$out/$name.$case.corrupt.log" 2>&1
+    "$out/$name/$name" +verilator+seed+"$seed" +case="$case" +corrupt >"$out/$name.$case.corrupt.log" 2>&1 || true
     if grep -q "$name $case PASS" "$out/$name.$case.corrupt.log" || ! grep -q "$name $case FAIL" "$out/$name.$case.corrupt.log"; then
       echo "$name $case: passed on a corrupted input"
       exit 1
