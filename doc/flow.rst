@@ -292,13 +292,31 @@ At the top, the pending table's three SRAMs are clocked at the registers' mean i
 (``SRAM_CLOCK_LATE`` in the top's ``config.mk`` names them and the 50 ps). Their address
 comes from the west port's word register at the far die edge, and it missed setup by 61 ps
 with the 50 ps lead (top-place-5), while their read data had 104 to 142 ps to spare into the
-chain's add.
+chain's add. Their target is taken at SS, where that path binds. Taps high in the tree scale
+differently between the corners, and with the target at FF the three SRAMs came 75 ps ahead of
+the mean at SS and missed setup by 59.8 ps after the tree (top-cts-2).
+
+The four partition clock pins leave the tree builder's nets once the tree is built, and each
+gets a trunk of its own from the clock pin along the north channel, built and tuned like the
+chain ports' trunks. The target of a trunk is the registers' mean less the partition view's
+latest insertion (``max_clock_tree_path``, 351.4 ps at SS and 212.9 ps at FF), so that the
+partition's flops meet the mean. The tree builder had left the four pins 60 ps apart at SS, and
+``u_part0/clk`` 46.3 ps from the port registers' mean against the 45.2 ps allowed (release-2).
+In top-cts-2 the trunks took 2 to 8 delay buffers and left every pin within 13 ps of its target
+at both corners. Tree buffers that drove only a partition pin are removed.
 
 Routing and final report
 ------------------------
 
 Global routing keeps the platform's settings: a 0.25 adjustment on M2 to M6 and clock
-nets on M4 to M6. ORFS then repairs slew, setup and hold on global-route parasitics, and
+nets on M4 to M6. At the top, the repair there keeps 25 ps of hold
+(``GRT_HOLD_SLACK_MARGIN``), because hold fell by 22.4 ps at SS and 14.4 ps at FF from global
+route (+10.0 and +9.1 ps) to sign-off (-12.4 and -5.3 ps) in release-2. ``gated_ndr.tcl`` takes
+the tree builder's double-spacing rule off every net at or below a clock gate before the top's
+global route. Release-2's first detailed-route iteration left 24,724 markers, 13,377 on M2, almost
+all in the top region and 5,400 of them in the 50 um square of the output buffer, whose 32 entry
+gates had 64 nets under the rule. Every marker left after the fifth iteration sat there, and
+iterations 6 to 11 took 79 of the 177 minutes with under 50 markers, on one or two threads. ORFS then repairs slew, setup and hold on global-route parasitics, and
 ``post_grt.tcl`` holds the Vt cap once more and writes ``5_grt_timing.rpt``. ASAP7 has no
 antenna rules, so the antenna repair finds nothing. Detailed routing stops after 20
 iterations (``DETAILED_ROUTE_END_ITERATION``), and filler cells close the rows. The
@@ -328,10 +346,11 @@ left is an input port path (``est_data[18]``) whose cells are RVT already, and i
 delay cell, which is a routing change.
 
 ``hold_eco.tcl`` (``flow-top-hold-eco``) is that change: a ``BUFx2_ASAP7_75t_R`` in front of
-each pin under 5 ps of hold whose setup keeps 40 ps, legalized alone, and the nets of the new
-cells and their neighbours within 4 um routed again. On top-eco-1's database both trials
-stopped in the detailed route with DRT-1231 on a register 10 um from the nearest new cell, so
-the target is run by hand and is not part of ``flow-top-final``.
+each pin under 5 ps of hold whose setup keeps 40 ps, legalized alone into free sites near its
+load, and only the two nets of each new cell routed again. The log gives each new cell's
+distance from its load. Release-2's trial also took up the nets of every cell within 4 um of a
+new one, 11,621 nets for 143 cells, and stopped with DRT-1231 on an untouched pin. A pin that
+stops the router has its net's wires taken up in the next of up to three attempts.
 
 Two clock problems of the partition show only in the routed layout, so ``flow-part-final``
 repairs them on ``5_route.odb`` with ``part_clock_eco.tcl`` before the slew swap. The pin
