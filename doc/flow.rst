@@ -72,6 +72,8 @@ target                       action
 ``flow-top-*``               the same for the top, which reads the partition's views
 ``flow-top-eco``             threshold swaps on the top's ``5_route.odb`` (``vt_eco.tcl``), run
                              by ``flow-top-final`` before the final report
+``flow-top-hold-eco``        delay cells on the hold misses left after the swaps
+                             (``hold_eco.tcl``), run by ``flow-top-final`` after them
 ``flow-check-scripts``       syntax of every Tcl, SDC, Python and shell file of the flow
 ``flow-check-selftest``      the checks refuse a wrong layer, a missing database or netlist,
                              and a database with the withdrawn macro

@@ -39,13 +39,11 @@ flow-top-eco:
 	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl || exit 1; \
 	done
 
-# Hold misses left after the swaps get a delay cell each, and their nets are routed again
-# (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. It is run
-# by hand after flow-top-final, with do-finish do-gds again after it, and is not part of
-# flow-top-final: on top-route-4's swapped database both trials stopped in the detailed route
-# with DRT-1231, a pin 10 um from the nearest new cell without access (runs/top-eco-1.rst).
-# A pin that stops the router without an access point (DRT-1231) has its net's wires taken up
-# too in the next attempt, up to three.
+# Hold misses left after the swaps get a delay cell each, and only their nets are routed again
+# (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. A pin that
+# stops the router without an access point (DRT-1231) has its net's wires taken up too in the
+# next attempt, up to three. An attempt that fails leaves 5_route.odb as it was, so a failed
+# ECO is reported and the final stages go on; sign-off's slack check then shows the misses.
 HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
   RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl
 flow-top-hold-eco:
@@ -60,6 +58,9 @@ flow-top-hold-eco:
 
 flow-top-final: flow-top-route
 	$(MAKE) --no-print-directory flow-top-eco
+	rm -f $(TOP_RESULTS)/5_6_hold_eco.failed
+	$(MAKE) --no-print-directory flow-top-hold-eco || \
+	  { echo "FAIL flow-top-hold-eco: 5_route.odb left without the delay cells"; touch $(TOP_RESULTS)/5_6_hold_eco.failed; }
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-finish do-gds
 
 flow-top-timing:
