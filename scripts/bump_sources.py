@@ -8,8 +8,8 @@ import sys
 STRAP = 21.6
 CENTRE = {"VDD": 7.48, "VSS": 5.08}
 SITES = {
-    "VDD": (list(range(1, 38, 2)), [1, 3, 5]),
-    "VSS": (list(range(2, 39, 2)), [2, 4, 6]),
+    "VDD": ([0] + list(range(1, 40, 2)), [1, 3, 5]),
+    "VSS": (list(range(0, 39, 2)) + [39], [2, 4, 6]),
 }
 OFFSETS = [-6.4, -3.2, 0.0, 3.2, 6.4]
 

@@ -103,6 +103,7 @@ to_ns = "workload_to_ns"
 # five points along its strap under the pad. The points are written by scripts/bump_sources.py.
 [power.sources]
 VDD = [
+  ["M9", 7.48, 22.68], ["M9", 7.48, 25.88], ["M9", 7.48, 29.08], ["M9", 7.48, 32.28], ["M9", 7.48, 35.48],
   ["M9", 29.08, 22.68], ["M9", 29.08, 25.88], ["M9", 29.08, 29.08], ["M9", 29.08, 32.28], ["M9", 29.08, 35.48],
   ["M9", 72.28, 22.68], ["M9", 72.28, 25.88], ["M9", 72.28, 29.08], ["M9", 72.28, 32.28], ["M9", 72.28, 35.48],
   ["M9", 115.48, 22.68], ["M9", 115.48, 25.88], ["M9", 115.48, 29.08], ["M9", 115.48, 32.28], ["M9", 115.48, 35.48],
@@ -122,6 +123,8 @@ VDD = [
   ["M9", 720.28, 22.68], ["M9", 720.28, 25.88], ["M9", 720.28, 29.08], ["M9", 720.28, 32.28], ["M9", 720.28, 35.48],
   ["M9", 763.48, 22.68], ["M9", 763.48, 25.88], ["M9", 763.48, 29.08], ["M9", 763.48, 32.28], ["M9", 763.48, 35.48],
   ["M9", 806.68, 22.68], ["M9", 806.68, 25.88], ["M9", 806.68, 29.08], ["M9", 806.68, 32.28], ["M9", 806.68, 35.48],
+  ["M9", 849.88, 22.68], ["M9", 849.88, 25.88], ["M9", 849.88, 29.08], ["M9", 849.88, 32.28], ["M9", 849.88, 35.48],
+  ["M9", 7.48, 65.88], ["M9", 7.48, 69.08], ["M9", 7.48, 72.28], ["M9", 7.48, 75.48], ["M9", 7.48, 78.68],
   ["M9", 29.08, 65.88], ["M9", 29.08, 69.08], ["M9", 29.08, 72.28], ["M9", 29.08, 75.48], ["M9", 29.08, 78.68],
   ["M9", 72.28, 65.88], ["M9", 72.28, 69.08], ["M9", 72.28, 72.28], ["M9", 72.28, 75.48], ["M9", 72.28, 78.68],
   ["M9", 115.48, 65.88], ["M9", 115.48, 69.08], ["M9", 115.48, 72.28], ["M9", 115.48, 75.48], ["M9", 115.48, 78.68],
@@ -141,6 +144,8 @@ VDD = [
   ["M9", 720.28, 65.88], ["M9", 720.28, 69.08], ["M9", 720.28, 72.28], ["M9", 720.28, 75.48], ["M9", 720.28, 78.68],
   ["M9", 763.48, 65.88], ["M9", 763.48, 69.08], ["M9", 763.48, 72.28], ["M9", 763.48, 75.48], ["M9", 763.48, 78.68],
   ["M9", 806.68, 65.88], ["M9", 806.68, 69.08], ["M9", 806.68, 72.28], ["M9", 806.68, 75.48], ["M9", 806.68, 78.68],
+  ["M9", 849.88, 65.88], ["M9", 849.88, 69.08], ["M9", 849.88, 72.28], ["M9", 849.88, 75.48], ["M9", 849.88, 78.68],
+  ["M9", 7.48, 109.08], ["M9", 7.48, 112.28], ["M9", 7.48, 115.48], ["M9", 7.48, 118.68], ["M9", 7.48, 121.88],
   ["M9", 29.08, 109.08], ["M9", 29.08, 112.28], ["M9", 29.08, 115.48], ["M9", 29.08, 118.68], ["M9", 29.08, 121.88],
   ["M9", 72.28, 109.08], ["M9", 72.28, 112.28], ["M9", 72.28, 115.48], ["M9", 72.28, 118.68], ["M9", 72.28, 121.88],
   ["M9", 115.48, 109.08], ["M9", 115.48, 112.28], ["M9", 115.48, 115.48], ["M9", 115.48, 118.68], ["M9", 115.48, 121.88],
@@ -160,8 +165,10 @@ VDD = [
   ["M9", 720.28, 109.08], ["M9", 720.28, 112.28], ["M9", 720.28, 115.48], ["M9", 720.28, 118.68], ["M9", 720.28, 121.88],
   ["M9", 763.48, 109.08], ["M9", 763.48, 112.28], ["M9", 763.48, 115.48], ["M9", 763.48, 118.68], ["M9", 763.48, 121.88],
   ["M9", 806.68, 109.08], ["M9", 806.68, 112.28], ["M9", 806.68, 115.48], ["M9", 806.68, 118.68], ["M9", 806.68, 121.88],
+  ["M9", 849.88, 109.08], ["M9", 849.88, 112.28], ["M9", 849.88, 115.48], ["M9", 849.88, 118.68], ["M9", 849.88, 121.88],
 ]
 VSS = [
+  ["M9", 5.08, 41.88], ["M9", 5.08, 45.08], ["M9", 5.08, 48.28], ["M9", 5.08, 51.48], ["M9", 5.08, 54.68],
   ["M9", 48.28, 41.88], ["M9", 48.28, 45.08], ["M9", 48.28, 48.28], ["M9", 48.28, 51.48], ["M9", 48.28, 54.68],
   ["M9", 91.48, 41.88], ["M9", 91.48, 45.08], ["M9", 91.48, 48.28], ["M9", 91.48, 51.48], ["M9", 91.48, 54.68],
   ["M9", 134.68, 41.88], ["M9", 134.68, 45.08], ["M9", 134.68, 48.28], ["M9", 134.68, 51.48], ["M9", 134.68, 54.68],
@@ -181,6 +188,8 @@ VSS = [
   ["M9", 739.48, 41.88], ["M9", 739.48, 45.08], ["M9", 739.48, 48.28], ["M9", 739.48, 51.48], ["M9", 739.48, 54.68],
   ["M9", 782.68, 41.88], ["M9", 782.68, 45.08], ["M9", 782.68, 48.28], ["M9", 782.68, 51.48], ["M9", 782.68, 54.68],
   ["M9", 825.88, 41.88], ["M9", 825.88, 45.08], ["M9", 825.88, 48.28], ["M9", 825.88, 51.48], ["M9", 825.88, 54.68],
+  ["M9", 847.48, 41.88], ["M9", 847.48, 45.08], ["M9", 847.48, 48.28], ["M9", 847.48, 51.48], ["M9", 847.48, 54.68],
+  ["M9", 5.08, 85.08], ["M9", 5.08, 88.28], ["M9", 5.08, 91.48], ["M9", 5.08, 94.68], ["M9", 5.08, 97.88],
   ["M9", 48.28, 85.08], ["M9", 48.28, 88.28], ["M9", 48.28, 91.48], ["M9", 48.28, 94.68], ["M9", 48.28, 97.88],
   ["M9", 91.48, 85.08], ["M9", 91.48, 88.28], ["M9", 91.48, 91.48], ["M9", 91.48, 94.68], ["M9", 91.48, 97.88],
   ["M9", 134.68, 85.08], ["M9", 134.68, 88.28], ["M9", 134.68, 91.48], ["M9", 134.68, 94.68], ["M9", 134.68, 97.88],
@@ -200,6 +209,8 @@ VSS = [
   ["M9", 739.48, 85.08], ["M9", 739.48, 88.28], ["M9", 739.48, 91.48], ["M9", 739.48, 94.68], ["M9", 739.48, 97.88],
   ["M9", 782.68, 85.08], ["M9", 782.68, 88.28], ["M9", 782.68, 91.48], ["M9", 782.68, 94.68], ["M9", 782.68, 97.88],
   ["M9", 825.88, 85.08], ["M9", 825.88, 88.28], ["M9", 825.88, 91.48], ["M9", 825.88, 94.68], ["M9", 825.88, 97.88],
+  ["M9", 847.48, 85.08], ["M9", 847.48, 88.28], ["M9", 847.48, 91.48], ["M9", 847.48, 94.68], ["M9", 847.48, 97.88],
+  ["M9", 5.08, 128.28], ["M9", 5.08, 131.48], ["M9", 5.08, 134.68], ["M9", 5.08, 137.88], ["M9", 5.08, 141.08],
   ["M9", 48.28, 128.28], ["M9", 48.28, 131.48], ["M9", 48.28, 134.68], ["M9", 48.28, 137.88], ["M9", 48.28, 141.08],
   ["M9", 91.48, 128.28], ["M9", 91.48, 131.48], ["M9", 91.48, 134.68], ["M9", 91.48, 137.88], ["M9", 91.48, 141.08],
   ["M9", 134.68, 128.28], ["M9", 134.68, 131.48], ["M9", 134.68, 134.68], ["M9", 134.68, 137.88], ["M9", 134.68, 141.08],
@@ -219,4 +230,5 @@ VSS = [
   ["M9", 739.48, 128.28], ["M9", 739.48, 131.48], ["M9", 739.48, 134.68], ["M9", 739.48, 137.88], ["M9", 739.48, 141.08],
   ["M9", 782.68, 128.28], ["M9", 782.68, 131.48], ["M9", 782.68, 134.68], ["M9", 782.68, 137.88], ["M9", 782.68, 141.08],
   ["M9", 825.88, 128.28], ["M9", 825.88, 131.48], ["M9", 825.88, 134.68], ["M9", 825.88, 137.88], ["M9", 825.88, 141.08],
+  ["M9", 847.48, 128.28], ["M9", 847.48, 131.48], ["M9", 847.48, 134.68], ["M9", 847.48, 137.88], ["M9", 847.48, 141.08],
 ]
