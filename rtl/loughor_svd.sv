@@ -277,6 +277,7 @@ module loughor_svd
   // settings and status
   logic run;
   logic [1:0] position;
+  logic [3:0] lead;
   logic chain_head;
   logic chain_middle;
   logic chain_tail;
@@ -312,6 +313,7 @@ module loughor_svd
     .rst_n(core_rst_n),
     .run(run),
     .position(position),
+    .lead(lead),
     .chain_head(chain_head),
     .chain_middle(chain_middle),
     .chain_tail(chain_tail),
@@ -758,6 +760,7 @@ module loughor_svd
     .test_mode(test_mode),
     .run(run),
     .position(position),
+    .lead(lead),
     .sweep_limit(sweep_limit),
     .group_agreed(group_agreed),
     .slots_used(slots_used),

@@ -62,6 +62,7 @@ package svd_pkg;
   localparam logic [4:0] THRESH_RESET = 5'd10;
   localparam logic [31:0] NULL_LEVEL_RESET = 32'd16;
   localparam logic [4:0] SWEEP_LIMIT_RESET = 5'd10;
+  localparam logic [3:0] LEAD_RESET = 4'd9;
 
   // cordic
   localparam int CORDIC_STEPS = 20;

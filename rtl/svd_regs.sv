@@ -20,6 +20,7 @@ module svd_regs
   input  logic rst_n,
   output logic run,
   output logic [1:0] position,
+  output logic [3:0] lead,
   output logic chain_head,
   output logic chain_middle,
   output logic chain_tail,
@@ -199,6 +200,7 @@ module svd_regs
     if (!rst_n) begin
       run <= 1'b0;
       position <= POS_SINGLE;
+      lead <= LEAD_RESET;
       chain_head <= 1'b0;
       chain_middle <= 1'b0;
       chain_tail <= 1'b0;
@@ -217,6 +219,7 @@ module svd_regs
         chain_head <= req_wdata[2:1] == POS_HEAD;
         chain_middle <= req_wdata[2:1] == POS_MIDDLE;
         chain_tail <= req_wdata[2:1] == POS_TAIL;
+        lead <= req_wdata[7:4];
       end
       if (settings_open && req_index == REG_THRESH) begin
         thresh <= req_wdata[4:0];
@@ -240,7 +243,7 @@ module svd_regs
 
   always_comb begin
     case (req_index)
-      REG_CTRL: read_value = {29'b0, position, run};
+      REG_CTRL: read_value = {24'b0, lead, 1'b0, position, run};
       REG_THRESH: read_value = {27'b0, thresh};
       REG_NULL_LEVEL: read_value = null_level;
       REG_SWEEP_LIMIT: read_value = {27'b0, sweep_limit};

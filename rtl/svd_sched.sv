@@ -7,6 +7,7 @@ module svd_sched
 
   input  logic run,
   input  logic [1:0] position,
+  input  logic [3:0] lead,
   input  logic [4:0] sweep_limit,
   output logic group_agreed,
   output logic [4:0] slots_used,
@@ -358,7 +359,7 @@ module svd_sched
   logic sync_take;
   logic start_take;
 
-  assign own_group = seen_group + GROUP_W'(2);
+  assign own_group = seen_group + GROUP_W'(lead);
   assign raised = seen_valid && later(own_group, rx_west_value) ? own_group : rx_west_value;
   assign sync_due = head && !quiet && seen_valid && !sync_sent && !group_agreed;
   assign sync_take = west_sync && !group_agreed;

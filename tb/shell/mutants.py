@@ -52,6 +52,10 @@ MUTANTS = [
     ("regs_tb", "rtl/svd_regs.sv", "apb_prdata <= (index == REG_ID) ? ID_VALUE : {31'b0, core_down};",
      "apb_prdata <= (index == REG_ID) ? ID_VALUE : 32'b0;"),
     ("regs_tb", "rtl/reset_sync.sv", "stage2 <= stage1;", "stage2 <= 1'b1;"),
+    ("regs_tb", "rtl/svd_regs.sv", "lead <= LEAD_RESET;", "lead <= 4'd2;"),
+    ("regs_tb", "rtl/svd_regs.sv", "{24'b0, lead, 1'b0, position, run}", "{28'b0, 1'b0, position, run}"),
+    ("regs_tb", "rtl/svd_regs.sv", "        lead <= req_wdata[7:4];\n      end\n",
+     "      end\n      if (write_access && req_index == REG_CTRL) begin\n        lead <= req_wdata[7:4];\n      end\n"),
 ]
 
 

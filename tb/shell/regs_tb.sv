@@ -39,6 +39,7 @@ module regs_tb;
   logic apb_pslverr;
   logic run;
   logic [1:0] position;
+  logic [3:0] lead;
   logic chain_head;
   logic chain_middle;
   logic chain_tail;
@@ -130,10 +131,11 @@ module regs_tb;
     watchdog = 1'b0;
   endtask
 
-  task automatic check_settings(input logic r, input logic [1:0] p, input logic [4:0] t, input logic [31:0] n, input logic [4:0] s);
-    if (run != r || position != p || thresh != t || null_level != n || sweep_limit != s)
-      fail($sformatf("settings run %0d position %0d thresh %0d null %h sweep %0d, expected %0d %0d %0d %h %0d",
-                     run, position, thresh, null_level, sweep_limit, r, p, t, n, s));
+  task automatic check_settings(input logic r, input logic [1:0] p, input logic [3:0] l, input logic [4:0] t,
+                                input logic [31:0] n, input logic [4:0] s);
+    if (run != r || position != p || lead != l || thresh != t || null_level != n || sweep_limit != s)
+      fail($sformatf("settings run %0d position %0d lead %0d thresh %0d null %h sweep %0d, expected %0d %0d %0d %0d %h %0d",
+                     run, position, lead, thresh, null_level, sweep_limit, r, p, l, t, n, s));
     if ({chain_head, chain_middle, chain_tail} != {p == POS_HEAD, p == POS_MIDDLE, p == POS_TAIL})
       fail($sformatf("position flags head %0d middle %0d tail %0d for position %0d",
                      chain_head, chain_middle, chain_tail, p));
@@ -204,7 +206,7 @@ module regs_tb;
     // map and reset values
     expect_read(12'h000, 32'h4C53_5644, 0);
     expect_read(12'h028, 32'h0, 0);
-    expect_read(12'h004, 32'h0, BRIDGE_WAITS);
+    expect_read(12'h004, {24'b0, LEAD_RESET, 4'b0}, BRIDGE_WAITS);
     expect_read(12'h008, 32'(THRESH_RESET), BRIDGE_WAITS);
     expect_read(12'h00C, NULL_LEVEL_RESET, BRIDGE_WAITS);
     expect_read(12'h010, 32'(SWEEP_LIMIT_RESET), BRIDGE_WAITS);
@@ -213,7 +215,7 @@ module regs_tb;
     expect_read(12'h01C, 32'd77, BRIDGE_WAITS);
     expect_read(12'h020, 32'h5678_1234, BRIDGE_WAITS);
     expect_read(12'h024, {16'hcafe, 6'b0, 5'd6, 5'd13}, BRIDGE_WAITS);
-    check_settings(1'b0, 2'd0, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
+    check_settings(1'b0, 2'd0, LEAD_RESET, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
     expect_error(1'b0, 12'h02C);
     expect_error(1'b1, 12'h030);
     expect_error(1'b0, 12'h040);
@@ -230,25 +232,29 @@ module regs_tb;
     expect_write(12'h008, 32'hffff_ffe5, BRIDGE_WAITS);
     expect_write(12'h00C, 32'h1234_5678, BRIDGE_WAITS);
     expect_write(12'h010, 32'h0, BRIDGE_WAITS);
-    expect_write(12'h004, 32'h4, BRIDGE_WAITS);
-    check_settings(1'b0, 2'd2, 5'd5, 32'h1234_5678, 5'd1);
+    expect_write(12'h004, 32'hffff_ff5c, BRIDGE_WAITS);
+    check_settings(1'b0, 2'd2, 4'd5, 5'd5, 32'h1234_5678, 5'd1);
     expect_read(12'h010, 32'd1, BRIDGE_WAITS);
-    expect_read(12'h004, 32'h4, BRIDGE_WAITS);
+    expect_read(12'h004, 32'h54, BRIDGE_WAITS);
     expect_write(12'h010, 32'd31, BRIDGE_WAITS);
 
     // RUN closes the settings, writes still complete without error
-    expect_write(12'h004, 32'h7, BRIDGE_WAITS);
-    check_settings(1'b1, 2'd3, 5'd5, 32'h1234_5678, 5'd31);
+    expect_write(12'h004, 32'ha7, BRIDGE_WAITS);
+    check_settings(1'b1, 2'd3, 4'd10, 5'd5, 32'h1234_5678, 5'd31);
+    expect_read(12'h004, 32'ha7, BRIDGE_WAITS);
     expect_write(12'h008, 32'd9, BRIDGE_WAITS);
     expect_write(12'h00C, 32'd9, BRIDGE_WAITS);
     expect_write(12'h010, 32'd9, BRIDGE_WAITS);
-    expect_write(12'h004, 32'h3, BRIDGE_WAITS);
-    check_settings(1'b1, 2'd3, 5'd5, 32'h1234_5678, 5'd31);
+    expect_write(12'h004, 32'h33, BRIDGE_WAITS);
+    check_settings(1'b1, 2'd3, 4'd10, 5'd5, 32'h1234_5678, 5'd31);
+    expect_read(12'h004, 32'ha7, BRIDGE_WAITS);
     expect_read(12'h014, {16'hbeef, 7'b0, 5'd21, 1'b0, 1'b1, 1'b0, 1'b1}, BRIDGE_WAITS);
-    expect_write(12'h004, 32'h2, BRIDGE_WAITS);
-    check_settings(1'b0, 2'd3, 5'd5, 32'h1234_5678, 5'd31);
-    expect_write(12'h004, 32'h2, BRIDGE_WAITS);
-    check_settings(1'b0, 2'd1, 5'd5, 32'h1234_5678, 5'd31);
+    expect_write(12'h004, 32'h22, BRIDGE_WAITS);
+    check_settings(1'b0, 2'd3, 4'd10, 5'd5, 32'h1234_5678, 5'd31);
+    expect_read(12'h004, 32'ha6, BRIDGE_WAITS);
+    expect_write(12'h004, 32'h22, BRIDGE_WAITS);
+    check_settings(1'b0, 2'd1, 4'd2, 5'd5, 32'h1234_5678, 5'd31);
+    expect_read(12'h004, 32'h22, BRIDGE_WAITS);
 
     // sticky errors, write one to clear
     core_pulse(0);
@@ -296,7 +302,7 @@ module regs_tb;
       repeat (3) @(negedge pclk);
       expect_read(12'h028, 32'h0, 0);
       expect_read(12'h008, 32'(THRESH_RESET), BRIDGE_WAITS);
-      check_settings(1'b0, 2'd0, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
+      check_settings(1'b0, 2'd0, LEAD_RESET, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
     end
 
     // core reset under an open write: it ends with pslverr and is not replayed
@@ -315,7 +321,7 @@ module regs_tb;
         fail($sformatf("first access after core reset (delay %0d): err %0d data %h waits %0d", delay, slverr, rdata, waits));
       repeat (3) @(negedge pclk);
       expect_read(12'h008, 32'(THRESH_RESET), BRIDGE_WAITS);
-      check_settings(1'b0, 2'd0, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
+      check_settings(1'b0, 2'd0, LEAD_RESET, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
     end
 
     // a core reset too short for the pclk side to see
@@ -347,11 +353,11 @@ module regs_tb;
       // first cycle after the APB reset ends
       expect_read(12'h008, 32'(THRESH_RESET), BRIDGE_WAITS);
       expect_read(12'h028, 32'h0, 0);
-      check_settings(1'b1, 2'd2, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
+      check_settings(1'b1, 2'd2, 4'd0, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
     end
     presetn = 1'b0;
     repeat (3) @(negedge pclk);
-    check_settings(1'b1, 2'd2, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
+    check_settings(1'b1, 2'd2, 4'd0, THRESH_RESET, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
     presetn = 1'b1;
     while (!apb_rst_n) @(negedge pclk);
     expect_read(12'h004, 32'h5, BRIDGE_WAITS);
@@ -364,7 +370,7 @@ module regs_tb;
     presetn = 1'b1;
     while (!apb_rst_n) @(negedge pclk);
     repeat (3) @(negedge pclk);
-    expect_read(12'h004, 32'h0, BRIDGE_WAITS);
+    expect_read(12'h004, {24'b0, LEAD_RESET, 4'b0}, BRIDGE_WAITS);
 
     // scan: resets follow the ports
     test_mode = 1'b1;
