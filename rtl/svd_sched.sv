@@ -354,13 +354,28 @@ module svd_sched
   // group agreement: sync is taken until the chip agrees, and start only while the chip has
   // sent or passed on a sync since its restart and has not agreed yet
   logic [GROUP_W-1:0] own_group;
+  logic [GROUP_W-1:0] lead_wide;
+  logic [GROUP_W-1:0] gap_sum;
+  logic [GROUP_W-1:0] gap_carry;
+  logic [GROUP_W-1:0] own_gap;
+  logic own_later;
   logic [GROUP_W-1:0] raised;
   logic syncing;
   logic sync_take;
   logic start_take;
 
-  assign own_group = seen_group + GROUP_W'(lead);
-  assign raised = seen_valid && later(own_group, rx_west_value) ? own_group : rx_west_value;
+  assign lead_wide = GROUP_W'(lead);
+  assign own_group = seen_group + lead_wide;
+
+  // own_group - rx_west_value as one carry-save step and one adder, so that the raise does not
+  // wait for own_group; the two's complement one enters as the low carry
+  assign gap_sum = seen_group ^ lead_wide ^ ~rx_west_value;
+  assign gap_carry = {(seen_group[GROUP_W-2:0] & lead_wide[GROUP_W-2:0])
+                      | (seen_group[GROUP_W-2:0] & ~rx_west_value[GROUP_W-2:0])
+                      | (lead_wide[GROUP_W-2:0] & ~rx_west_value[GROUP_W-2:0]), 1'b1};
+  assign own_gap = gap_sum + gap_carry;
+  assign own_later = !own_gap[GROUP_W-1] && own_gap != '0;
+  assign raised = seen_valid && own_later ? own_group : rx_west_value;
   assign sync_due = head && !quiet && seen_valid && !sync_sent && !group_agreed;
   assign sync_take = west_sync && !group_agreed;
   assign start_take = east_start && syncing;
