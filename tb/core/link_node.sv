@@ -10,6 +10,7 @@ module link_node
   input  logic rst_n,
   input  logic run,
   input  logic [1:0] position,
+  input  logic [3:0] lead,
   input  logic [4:0] sweep_limit,
   input  int log,
   input  int cycle,
@@ -209,7 +210,7 @@ module link_node
   );
 
   svd_sched u_sched (
-    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .run(run), .position(position), .sweep_limit(sweep_limit),
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .run(run), .position(position), .lead(lead), .sweep_limit(sweep_limit),
     .group_agreed(group_agreed), .slots_used(slots_used), .next_group(next_group),
     .matrices_in(matrices_in), .watchdog(watchdog),
     .drop(drop), .quiet(quiet), .restart_request(restart_request), .word_error(word_error),
@@ -272,6 +273,7 @@ module link_node
     void'($value$plusargs("frame_period=%d", frame_period));
     void'($value$plusargs("fast_period=%d", fast_period));
     void'($value$plusargs("fast_until=%d", fast_until));
+    void'($value$plusargs("frame_words=%d", frame_words));
   end
 
   function automatic logic [SUM_W-1:0] full_of(input int group, input int turn, input int p, input int q,
@@ -370,7 +372,7 @@ module link_node
       sum_valid_q <= '1;
       for (int part = 0; part < PARTS; part++) begin
         sum_data_q[part*PART_SUM_W+:PART_SUM_W] <= part_value(CHIP, part, cur_group, cur_turn, cur_p, cur_q, sum_field)
-                                                   ^ PART_SUM_W'(corrupt && cur_group == 115 && cur_turn == 2 && part == 3);
+                                                   ^ PART_SUM_W'(corrupt && cur_group == int'(group_base) + 4 && cur_turn == 2 && part == 3);
       end
       sum_field = sum_field == 3 ? -1 : sum_field + 1;
     end
@@ -487,8 +489,10 @@ module link_node
   endtask
 
   // estimator: a frame every frame_period cycles plus a chip offset, or when the chip takes it;
-  // +fast_period applies before cycle +fast_until
+  // +fast_period applies before cycle +fast_until; a frame takes frame_words cycles, so a period of
+  // frame_words + 1 is the full rate
   int frame_period = 700;
+  int frame_words = 520;
   int fast_period = 700;
   int fast_until = 0;
   int frame_group = 100;
@@ -526,12 +530,15 @@ module link_node
       if (run && !drop && slot_free[frame_matrix % SLOTS]) begin
         frame_wait = 1'b0;
         frame_loading = 1'b1;
-        frame_left = 520;
+        frame_left = frame_words;
         frame_group++;
       end
     end else if (cycle >= frame_next + CHIP * 37) begin
       seen_valid <= run && !drop;
       seen_group <= 16'(frame_group);
+      if (run && !drop) begin
+        $fdisplay(log, "frame %0d %0d %0d", CHIP, cycle, frame_group % 65536);
+      end
       frame_next = frame_next + (cycle < fast_until ? fast_period : frame_period);
       if (run && !drop && group_mode == 2'd1 && frame_group - int'(group_base) >= 0) begin
         frame_matrix = frame_group - int'(group_base);
@@ -544,10 +551,10 @@ module link_node
         base_group <= 16'(frame_group);
         frame_matrix = 0;
         frame_loading = 1'b1;
-        frame_left = 520;
+        frame_left = frame_words;
         frame_group++;
       end else begin
-        frame_left = 520;
+        frame_left = frame_words;
         frame_group++;
       end
     end
@@ -603,7 +610,24 @@ module link_node
       $fdisplay(log, "drop %0d %0d", CHIP, cycle);
     end
     if (rst_n && east_out_valid && east_out_data[63:61] == KIND_SYNC) begin
-      $fdisplay(log, "sync %0d %0d", CHIP, cycle);
+      $fdisplay(log, "sync %0d %0d %0d", CHIP, cycle, east_out_data[15:0]);
+    end
+    if (rst_n && west_out_valid && west_out_data[63:61] == KIND_START) begin
+      $fdisplay(log, "start %0d %0d %0d", CHIP, cycle, west_out_data[15:0]);
+    end
+
+    // the scheduler's inputs at its agreement steps, for the reference's own next group
+    if (rst_n && run && u_sched.sync_due) begin
+      $fdisplay(log, "sync_due %0d %0d %0d %0d", CHIP, cycle, seen_group, seen_valid);
+    end
+    if (rst_n && run && u_sched.sync_take) begin
+      $fdisplay(log, "sync_take %0d %0d %0d %0d %0d", CHIP, cycle, rx_west_value, seen_group, seen_valid);
+    end
+    if (rst_n && run && u_sched.start_take) begin
+      $fdisplay(log, "start_take %0d %0d %0d", CHIP, cycle, rx_east_value[15:0]);
+    end
+    if (rst_n && u_sched.late_start) begin
+      $fdisplay(log, "late %0d %0d", CHIP, cycle);
     end
     if (rst_n && watchdog) begin
       $fdisplay(log, "watchdog %0d %0d", CHIP, cycle);

@@ -9,6 +9,9 @@ module link_tb;
   logic [MAX_CHIPS-1:0] run = '0;
   logic [1:0] position [MAX_CHIPS];
   logic [4:0] sweep_limit = 5'd5;
+  logic [3:0] lead [MAX_CHIPS];
+  int lead_value = LEAD_RESET;
+  bit no_output = 1'b0;
   int chips = 3;
   int matrices = 24;
   int link_delay = 8;
@@ -70,6 +73,7 @@ module link_tb;
       .rst_n(rst_n),
       .run(run[c]),
       .position(position[c]),
+      .lead(lead[c]),
       .sweep_limit(sweep_limit),
       .log(log),
       .cycle(cycle),
@@ -151,11 +155,19 @@ module link_tb;
     void'($value$plusargs("lose_dir=%d", lose_dir));
     void'($value$plusargs("lose_after=%d", lose_after));
     void'($value$plusargs("lose_at=%d", lose_at));
+    void'($value$plusargs("lead=%d", lead_value));
+    // +no_output: the chain is expected never to start, so the run ends at +max_cycles and the
+    // reference checks why
+    no_output = $test$plusargs("no_output");
     if ($value$plusargs("limit=%d", limit)) begin
       sweep_limit = 5'(limit);
     end
     log = $fopen(name, "w");
     $fdisplay(log, "setup %0d %0d %0d", chips, sweep_limit, link_delay);
+    // +corrupt_lead gives chip 1 a lead one above the others'
+    for (int c = 0; c < MAX_CHIPS; c++) begin
+      lead[c] = 4'(lead_value + (c == 1 && $test$plusargs("corrupt_lead") ? 1 : 0));
+    end
     for (int c = 0; c < MAX_CHIPS; c++) begin
       west_in_valid[c] = 1'b0;
       east_in_valid[c] = 1'b0;
@@ -185,7 +197,7 @@ module link_tb;
       @(posedge clk);
       done = 1;
       for (int c = 0; c < chips; c++) begin
-        if (outputs[c] < matrices) begin
+        if (outputs[c] < matrices || no_output) begin
           done = 0;
         end
       end
@@ -197,7 +209,7 @@ module link_tb;
       $display("chip %0d: %0d matrices out, %0d restarts, %0d chain errors, %0d errors", c, outputs[c], restarts[c],
                chain_errors[c], errors[c]);
       done += errors[c];
-      if (outputs[c] < matrices) begin
+      if (outputs[c] < matrices && !no_output) begin
         done++;
       end
     end

@@ -78,6 +78,7 @@ build pending pending_tb "$rtl" pending_tb.sv || fail "build pending"
 build chain chain_tb "$rtl" chain_tb.sv || fail "build chain"
 build sched sched_tb "$rtl" sched_tb.sv || fail "build sched"
 build link link_tb "$rtl" link_node.sv link_tb.sv || fail "build link"
+build agree agree_tb "$rtl" agree_tb.sv || fail "build agree"
 
 expect pass pending "$work/pending/obj/Vpending_tb"
 expect fail pending_corrupt "$work/pending/obj/Vpending_tb" +corrupt
@@ -94,6 +95,10 @@ expect pass sched_drop sched_run "$s" "$work/sched_drop.log" "" +drop_at=150000 
 expect pass sched_watchdog sched_run "$s" "$work/sched_watchdog.log" --watchdog +lose_at=900
 expect fail sched_corrupt sched_run "$s" "$work/sched_corrupt.log" "" +corrupt
 
+a=$work/agree/obj/Vagree_tb
+expect pass agree sched_run "$a" "$work/agree.log" --agree
+expect fail agree_corrupt sched_run "$a" "$work/agree_corrupt.log" --agree +corrupt
+
 l=$work/link/obj/Vlink_tb
 expect pass link_three link_run "$l" "$work/link_three.log" ""
 expect pass link_two link_run "$l" "$work/link_two.log" "" +chips=2
@@ -108,12 +113,22 @@ crossed_sync=(+chips=2 +run0=20 +run1=4200 +link_delay=300)
 lost_start=(+lose_kind=7 +lose_chip=1 +lose_dir=1 +matrices=20 +max_cycles=1000000)
 lost_restart=(+chips=2 +frame_period=40000 +matrices=4 +max_cycles=1000000 +pause_chip=1 +pause_at=140000 +lose_kind=5 +lose_chip=1
               +lose_dir=1 +lose_after=140000)
-late_start=(+chips=2 +link_delay=1100 +frame_period=2800 +fast_period=530 +fast_until=9000 +matrices=8)
+late_start=(+chips=2 +link_delay=1100 +frame_period=2800 +fast_period=530 +fast_until=9000 +matrices=8 +lead=2)
 expect pass link_crossed_sync link_run "$l" "$work/link_crossed_sync.log" "" "${crossed_sync[@]}"
 expect pass link_lost_start link_run "$l" "$work/link_lost_start.log" "" "${lost_start[@]}"
 expect pass link_lost_restart link_run "$l" "$work/link_lost_restart.log" --errors "${lost_restart[@]}"
-expect pass link_late_start link_run "$l" "$work/link_late_start.log" "" "${late_start[@]}"
+expect pass link_late_start link_run "$l" "$work/link_late_start.log" --lead=2 "${late_start[@]}"
 expect fail link_corrupt link_run "$l" "$work/link_corrupt.log" "" +corrupt
+
+# the group lead at full estimator rate over a round trip of 3,500 cycles: the reset value agrees,
+# a lead of two ends every agreement in a late start; a chip with another lead must be found
+full_rate=(+link_delay=868 +frame_period=512 +frame_words=511 +matrices=16)
+short_lead=(+lead=2 +no_output +max_cycles=200000)
+expect pass link_full_rate link_run "$l" "$work/link_full_rate.log" "" "${full_rate[@]}"
+expect fail link_full_rate_corrupt link_run "$l" "$work/link_full_rate_corrupt.log" "" "${full_rate[@]}" +corrupt_lead
+expect pass link_short_lead link_run "$l" "$work/link_short_lead.log" "--late --lead=2" "${full_rate[@]}" "${short_lead[@]}"
+expect fail link_short_lead_corrupt link_run "$l" "$work/link_short_lead_corrupt.log" "--late --lead=2" "${full_rate[@]}" \
+  "${short_lead[@]}" +corrupt_lead
 
 # mutants: each is a small change that one of the tests above must catch; a mutant that does not
 # build counts as a failure of the run, not as caught; a link mutant names the link case's mode and
@@ -135,6 +150,7 @@ mutant() {
     chain) top=chain_tb; files=(chain_tb.sv) ;;
     sched) top=sched_tb; files=(sched_tb.sv) ;;
     link) top=link_tb; files=(link_node.sv link_tb.sv) ;;
+    agree) top=agree_tb; files=(agree_tb.sv) ;;
   esac
   if ! build "mutant_$name" "$top" "$copy" "${files[@]}"; then
     fail "mutant $name does not build"
@@ -143,6 +159,7 @@ mutant() {
   local binary=$work/mutant_$name/obj/V$top
   case $test in
     sched) expect fail "mutant_$name" sched_run "$binary" "$work/mutant_$name.log" "" ;;
+    agree) expect fail "mutant_$name" sched_run "$binary" "$work/mutant_$name.log" --agree ;;
     link) expect fail "mutant_$name" link_run "$binary" "$work/mutant_$name.log" "$@" ;;
     *) expect fail "mutant_$name" "$binary" ;;
   esac
@@ -161,8 +178,10 @@ if [[ $mutants == 1 ]]; then
     link "" "${lost_start[@]}"
   mutant drop_unexpected svd_chain.sv 's/restart_request || (chain_error \&\& !quiet)/restart_request/' \
     link --errors "${lost_restart[@]}"
+  mutant raise_carry svd_sched.sv "s/| (lead_wide\[GROUP_W-2:0\] \& ~rx_west_value\[GROUP_W-2:0\]), 1'b1};/| (lead_wide[GROUP_W-2:0] \& ~rx_west_value[GROUP_W-2:0]), 1'b0};/" agree
+  mutant fixed_lead svd_sched.sv "s/assign lead_wide = GROUP_W'(lead);/assign lead_wide = GROUP_W'(2);/" agree
   mutant late_start svd_sched.sv 's/late_start <= start_check \&\& seen_valid/late_start <= 1'"'"'b0 \&\& seen_valid/' \
-    link "" "${late_start[@]}"
+    link --lead=2 "${late_start[@]}"
 fi
 
 echo "core: $passed passed, $failed failed"

@@ -5,6 +5,25 @@ import sys
 from collections import defaultdict
 
 COLS = 16
+GROUP_MOD = 1 << 16
+LEAD_RESET = 9
+POS_HEAD, POS_MIDDLE, POS_TAIL = 1, 2, 3
+
+
+def later(value, reference):
+    """Serial number comparison over 16 bits: value comes after reference."""
+    difference = (value - reference) % GROUP_MOD
+    return 0 < difference < GROUP_MOD // 2
+
+
+def own_next_group(seen, lead=LEAD_RESET):
+    return (seen + lead) % GROUP_MOD
+
+
+def raise_group(received, seen, seen_valid, lead=LEAD_RESET):
+    """A middle chip's or the tail's value for a received sync."""
+    own = own_next_group(seen, lead)
+    return own if seen_valid and later(own, received) else received
 
 
 def round_pairs(r, n):
@@ -127,8 +146,40 @@ def expected_life(matrix, slot, threshold, rotate_turns, swap_turns, limit):
     return cmds, jobs, rank, sweeps, used
 
 
+def check_agreement(log):
+    """agree_tb: the head's sync, a middle chip's sync and the tail's start for each case."""
+    errors = []
+    cases = 0
+    with open(log) as f:
+        for line in f:
+            w = line.split()
+            if not w or w[0] != "agree":
+                continue
+            case, where, lead, seen, valid, received, sent, base = map(int, w[1:9])
+            cases += 1
+            if where == POS_HEAD:
+                want = own_next_group(seen, lead) if valid else -1
+            else:
+                want = raise_group(received, seen, valid, lead)
+            if sent != want:
+                errors.append(f"case {case}: position {where} lead {lead} seen {seen} ({valid}) received "
+                              f"{received} sent {sent}, want {want}")
+            if where == POS_TAIL and base != want:
+                errors.append(f"case {case}: tail took {base} as its first group, want {want}")
+    print(f"{log}: {cases} agreement cases")
+    if cases == 0:
+        errors.append("no agreement case in the log")
+    for e in errors[:20]:
+        print("FAIL", e)
+    if errors:
+        sys.exit(1)
+
+
 def main():
     log = sys.argv[1]
+    if "--agree" in sys.argv:
+        check_agreement(log)
+        return
     need_watchdog = "--watchdog" in sys.argv
     check_circle_order()
     limit = None

@@ -81,6 +81,7 @@ module sched_tb;
     .test_mode(1'b0),
     .run(run),
     .position(POS_SINGLE),
+    .lead(LEAD_RESET),
     .sweep_limit(sweep_limit),
     .group_agreed(group_agreed),
     .slots_used(slots_used),
