@@ -20,6 +20,12 @@ const
   WATCHDOG: 6;
   LOADED_REPEAT: 6;
 
+  -- the sync names the last frame start plus LEAD; with FRAME 0 frames start at any time, else a
+  -- frame is due at every chip every FRAME ticks and starts within SKEW_TICKS ticks
+  LEAD: 2;
+  FRAME: 0;
+  SKEW_TICKS: 0;
+
   -- fixes to the protocol as specified, each 0 for the specified behaviour
   START_ONLY_WHILE_SYNCING: 1;
   START_TIMEOUT: 1;
@@ -39,7 +45,9 @@ type
   pass_t: 0..MAX_PASS;
   visit_t: 0..SLOTS;
   -- group numbers count from the oldest frame start that any chip has seen
-  group_t: 0..SKEW+2;
+  group_t: 0..SKEW+LEAD;
+  clock_t: 0..FRAME;
+  jitter_t: 0..SKEW_TICKS;
   age_t: 0..DELAY_MAX;
   depth_t: 0..LINK_DEPTH;
   quiet_t: 0..QUIET;
@@ -92,6 +100,8 @@ type
     agreed: boolean;
     syncing: boolean;
     seen: group_t;
+    due: boolean;
+    due_age: jitter_t;
     next_group: group_t;
     loads: count_t;
     outputs: count_t;
@@ -111,6 +121,7 @@ var
   west: array [link_t] of link_rec;
   losses: 0..LOSSES;
   resets: 0..RESETS;
+  frame_clock: clock_t;
 
 function is_head(i: chip_t): boolean;
 begin
@@ -396,8 +407,8 @@ end;
 
 function raise(i: chip_t; g: group_t): group_t;
 begin
-  if g < chip[i].seen + 2 then
-    return chip[i].seen + 2;
+  if g < chip[i].seen + LEAD then
+    return chip[i].seen + LEAD;
   endif;
   return g;
 end;
@@ -494,6 +505,7 @@ begin
     endif;
     -- a chip that has already seen frame G begin cannot load it
     if RESTART_ON_PASSED_GROUP = 1 & w.group <= chip[i].seen then
+      assert FRAME = 0 "start after its group has begun";
       start_restart(i);
       return;
     endif;
@@ -605,6 +617,22 @@ begin
     chip[i].slot[slot_of(chip[i].loads)].state != FREE;
 end;
 
+-- a timed frame that is due and free to start must start within SKEW_TICKS ticks
+function frame_late(i: chip_t): boolean;
+begin
+  return chip[i].due & chip[i].due_age = SKEW_TICKS & !frame_blocked(i);
+end;
+
+function frame_pending(): boolean;
+begin
+  for i: chip_t do
+    if chip[i].due then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- rules
 
 ruleset i: chip_t do
@@ -628,11 +656,13 @@ ruleset i: chip_t do
 
   -- every chip sees the same frames, and one may run SKEW frames ahead
   rule "frame start"
-    chip[i].seen < lowest_seen() + SKEW & !frame_blocked(i)
+    chip[i].seen < lowest_seen() + SKEW & !frame_blocked(i) & (FRAME = 0 | chip[i].due)
   ==>
   var g: group_t;
   var low: group_t;
   begin
+    chip[i].due := false;
+    chip[i].due_age := 0;
     low := lowest_seen();
     g := chip[i].seen + 1;
     chip[i].seen := g;
@@ -720,7 +750,8 @@ rule "tick"
   forall l: link_t do
     (east[l].count = 0 | east[l].word[0].age < DELAY_MAX) &
     (west[l].count = 0 | west[l].word[0].age < DELAY_MAX)
-  end
+  end &
+  forall i: chip_t do !frame_late(i) end
 ==>
 begin
   for l: link_t do
@@ -738,12 +769,29 @@ begin
     endfor;
   endfor;
 
+  -- the frame clock waits for a chip whose estimator waits, so that the skew stays in bounds
+  if FRAME > 0 then
+    for i: chip_t do
+      if chip[i].due & chip[i].due_age < SKEW_TICKS then
+        chip[i].due_age := chip[i].due_age + 1;
+      endif;
+    endfor;
+    if frame_clock > 1 then
+      frame_clock := frame_clock - 1;
+    elsif !frame_pending() then
+      frame_clock := FRAME;
+      for i: chip_t do
+        chip[i].due := true;
+      endfor;
+    endif;
+  endif;
+
   for i: chip_t do
     if chip[i].run then
       if chip[i].quiet > 0 then
         chip[i].quiet := chip[i].quiet - 1;
         if chip[i].quiet = 0 & is_head(i) & !chip[i].agreed then
-          send_marker(i, SYNC, 0, 0, chip[i].seen + 2, true);
+          send_marker(i, SYNC, 0, 0, chip[i].seen + LEAD, true);
           chip[i].syncing := true;
           chip[i].wait := 0;
         endif;
@@ -791,7 +839,10 @@ begin
     drop_everything(i);
     chip[i].quiet := 0;
     chip[i].seen := 0;
+    chip[i].due := false;
+    chip[i].due_age := 0;
   endfor;
+  frame_clock := FRAME;
   for l: link_t do
     east[l].count := 0;
     west[l].count := 0;

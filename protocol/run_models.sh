@@ -83,12 +83,20 @@ variant chain3_reset chain.m 's/^  LOSSES: .*/  LOSSES: 0;/'
 run chain3_reset ""
 variant chain2 chain.m 's/^  CHIPS: .*/  CHIPS: 2;/; s/^  DELAY_MAX: .*/  DELAY_MAX: 2;/; s/^  MATRICES: .*/  MATRICES: 3;/; s/^  MAX_PASS: .*/  MAX_PASS: 14;/'
 run chain2 ""
+timed='s/^  FRAME: .*/  FRAME: 2;/; s/^  SKEW_TICKS: .*/  SKEW_TICKS: 1;/; s/^  LEAD: .*/  LEAD: 4;/'
+two='s/^  CHIPS: .*/  CHIPS: 2;/; s/^  DELAY_MAX: .*/  DELAY_MAX: 2;/'
+variant chain2_timed chain.m "$timed; $two"
+run chain2_timed ""
+variant chain3_timed chain.m "$timed"
+run chain3_timed ""
 
 # seeded bugs
 variant pending_no_bypass pending.m 's/^  BYPASS: .*/  BYPASS: 0;/'
 run pending_no_bypass "lookup misses the latest local field"
 variant chain3_join_now chain.m 's/^  JOIN_PASS_AHEAD: .*/  JOIN_PASS_AHEAD: 0;/; s/^  RESETS: .*/  RESETS: 0;/'
 run chain3_join_now "unexpected word"
+variant chain2_short_lead chain.m "$timed; $two; s/^  LEAD: .*/  LEAD: 2;/"
+run chain2_short_lead "start after its group has begun"
 
 # the specification as written
 if [ $spec -eq 0 ]; then
