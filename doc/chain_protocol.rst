@@ -78,7 +78,7 @@ join    head                    Takes the join pass for a slot that holds that m
 restart middle                  Restart event. The word is passed on in its direction.
 restart head, tail              Restart event.
 sync    middle                  Until the chip has agreed, raises the group to its own next group
-                                plus one and sends sync east. The chip is then syncing.
+                                and sends sync east. The chip is then syncing.
 sync    tail                    Until the chip has agreed, raises the group the same way, takes it
                                 as the first group ``G`` and sends start(``G``) west.
 start   middle                  While syncing, takes ``G`` and passes start west.
@@ -118,8 +118,8 @@ latest is dropped, where the model records it, and the head's repeat covers it.
 numbers matrices from 0 after every restart, and matrix ``m`` goes to slot ``m mod 16``, so the
 slot holds the latest loaded matrix with its slot number in the low four bits.
 
-"Own next group" is the group after the last frame start the chip has seen since its restart,
-plus one (the last seen group plus two). Raising uses serial number comparison over 16 bits. A
+"Own next group" is the group of the last frame start that the chip has seen since its
+restart, plus ``LEAD`` (``CTRL[7:4]``). Raising uses serial number comparison over 16 bits. A
 chip that has not seen a frame start passes the value on unchanged.
 
 Words sent
@@ -138,7 +138,7 @@ west   turned-around or pass-through full, restart, start, joins (lowest slot fi
 The head sends its partials in the cycle after its local sums leave ``svd_reduce``, and loaded
 markers after its own load of each matrix, repeated until the join returns. It sends sync once
 after each restart, when its quiet time has ended and it has seen a frame start. The value is
-its own next group plus one.
+its own next group.
 
 Slot states
 -----------
@@ -198,9 +198,9 @@ start, so that a frame starting in the same cycle as the start word is seen. If 
 start is at or after ``G``, the chip can no longer load ``G`` and restarts at once, without
 waiting for the group gap of its next frame.
 
-The agreed group is at least two frames ahead of the tail's last frame start, so the start's
-trip from the tail back to each chip, with the skew between the chips' frame starts, must stay
-below about two frame times (see the limits below).
+The agreed group is at least ``LEAD`` frames beyond the last frame start that the head had seen
+when it sent sync, so the start reaches every chip before the group begins when ``LEAD`` meets
+the rule of :doc:`specification` (group lead).
 
 Joining and leaving
 -------------------
@@ -268,10 +268,10 @@ Limits
 * The chips must run from one frequency reference. A chip whose clock is faster than its
   downstream neighbour's gains on it whenever the partitions are busy, and its partials then
   arrive before the neighbour's local sums.
-* The first group is agreed two frames ahead of the tail's last frame start, so the start's trip
-  from the tail to every chip, plus the skew between the chips' frame starts, must stay below
-  about two frame times (1,024 cycles at full estimator rate). On longer links every agreement
-  ends in a restart.
+* ``LEAD`` must meet the rule of :doc:`specification` (group lead) for the chain's round trip
+  and frame skew. With a smaller lead an agreement can end in a restart, and where the start's
+  trip from the tail back to a chip, plus the skew, is longer than ``LEAD`` frames, every
+  agreement does.
 
 The pending table has one write buffer for local sums and one for full sums. Each is written
 only when it holds all four fields of its entry, which in stream order means that its stream

@@ -14,9 +14,11 @@ Bring-up
 1. Hold ``rst_n`` and ``presetn`` low with both clocks running, then release them in
    either order. ``CORE`` (0x028) reads 0 once the core is out of reset.
 2. With ``CTRL.RUN`` at 0, write ``CTRL.POSITION`` (0 single, 1 head, 2 middle, 3 tail
-   from west to east), ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``. Every chip of a
-   chain must hold the same ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``, because the
-   decisions must agree bit for bit.
+   from west to east), ``CTRL.LEAD``, ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``. Every
+   chip of a chain must hold the same ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``, because
+   the decisions must agree bit for bit, and the same ``LEAD``. The reset value of ``LEAD``
+   (9) suits a chain whose round trip plus frame skew is at most 4,093 cycles at full
+   estimator rate. The rule for other chains is in :doc:`specification` (group lead).
 3. Set ``CTRL.RUN``. The chip sends restart, waits out its quiet time, takes part in the
    group agreement and then opens the estimator port. ``STATUS`` bit 3 shows the
    agreement.

@@ -92,7 +92,9 @@ an unmapped address completes with ``apb_pslverr``.
 address name            side access fields
 ======= =============== ==== ====== ====================================================================
 0x000   ``ID``          APB  RO     0x4C535644
-0x004   ``CTRL``        core RW     0 ``RUN``; 2:1 ``POSITION`` (0 single, 1 head, 2 middle, 3 tail)
+0x004   ``CTRL``        core RW     0 ``RUN``; 2:1 ``POSITION`` (0 single, 1 head, 2 middle, 3 tail);
+                                    7:4 ``LEAD``, group lead in frames, reset 9, written only while
+                                    ``RUN`` is 0
 0x008   ``THRESH``      core RW     4:0 rotate threshold shift t, reset 10
 0x00C   ``NULL_LEVEL``  core RW     31:0 null level L, reset 16
 0x010   ``SWEEP_LIMIT`` core RW     4:0 sweep limit, 1 to 31, reset 10 (0 is taken as 1)

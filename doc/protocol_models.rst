@@ -26,14 +26,19 @@ run                      configuration                                states    
 ``chain3_reset``         three chips, one core reset                  715,823    32 s    no error
 ``chain2``               two chips, delay 1 to 2 ticks, three         1,023,256  31 s    no error
                          matrices, one lost word and one core reset
+``chain2_timed``         ``chain2`` with timed frames and a lead of 4 347,550    7 s     no error
+                         (two matrices)
+``chain3_timed``         three chips, timed frames, lead 4, one lost  1,219,068  50 s    no error
+                         word and one core reset
 ``pending_no_bypass``    seeded bug: bypass removed                   16         0 s     lookup misses the latest local field
 ``chain3_join_now``      seeded bug: ``JOIN_PASS_AHEAD`` = 0          7,981      1 s     unexpected word
+``chain2_short_lead``    ``chain2_timed`` with a lead of 2            772        0 s     start after its group has begun
 ======================== ============================================ ========== ======= ==========================================
 
 The check times were taken on the shared 15-core machine with two threads. A run that
 fails stops at its first error, so its state count changes from run to run. The translation
-and compilation of a chain model take about one minute each, so the default script runs
-for about seven minutes and ``--spec`` for about twelve. The three-chip model with both
+and compilation of a chain model take 25 to 60 s each, so the default script runs for about
+six minutes and ``--spec`` for about eight. The three-chip model with both
 faults (``chain.m`` exactly as written) was run once by hand, with 3,198,383 states and no
 error in 160 s, and is left out of the script to keep every run well inside the limit.
 
@@ -68,7 +73,15 @@ start-up orders of ``RUN`` are part of every run.
 Every chip sees the same sequence of frames, and no chip may see a frame start more than
 ``SKEW`` = 1 frame ahead of the slowest chip. A frame is loaded in the step in which it
 starts, and a frame whose slot is still busy waits. Group numbers are kept relative to
-the oldest frame start that any chip has seen.
+the oldest frame start that any chip has seen. The head's sync carries its last frame start
+plus ``LEAD``, and a middle chip and the tail raise it to their own last frame start plus
+``LEAD``.
+
+Frames are untimed unless ``FRAME`` is set: a frame may then start between any two events, so
+every ordering of frames and words is checked, but no margin. With ``FRAME`` set, the timed
+runs, one frame clock makes a frame due at every chip every ``FRAME`` ticks, and each chip
+starts it within ``SKEW_TICKS`` ticks. A chip whose frame waits for a slot stops the clock,
+because the chips of a chain load the same matrices, so the skew stays within ``SKEW_TICKS``.
 
 The model follows a batch of ``MATRICES`` matrices from each group agreement. Each matrix
 takes ``TURNS`` = 2 turns (the first evaluates only, the second rotates and evaluates) and
@@ -92,6 +105,11 @@ round trip               4                      shorter than the quiet time
 ``LOADED_REPEAT``        6                      ``LOADED_REPEAT_CYCLES`` equal to the
                                                 watchdog
 ``JOIN_PASS_AHEAD``      2 passes               as specified
+``FRAME``                2 (timed runs)         frame time ``F``, below the round
+                                                trip as at full estimator rate
+``SKEW_TICKS``           1 (timed runs)         frame skew ``S``
+``LEAD``                 2 (untimed), 4 (timed) ``LEAD``, the smallest value that
+                                                meets the rule below
 ======================== ====================== ===================================
 
 Checks
@@ -113,6 +131,8 @@ ownership           An evaluation writes only empty entries. A full sum replaces
 unexpected words    Before the first fault, every word that a chip does not expect is an
                     error. After a fault it starts a restart (fix 3 below).
 watchdog            The watchdog must not fire before the first fault.
+late start          In the timed runs a head or middle chip must never take a start whose
+                    group has already begun there, faults included.
 deadlock            A liveness property: from every reachable state, a state can be
                     reached in which every chip has output its batch since its last
                     restart. rumur also reports any state without an enabled rule.
@@ -123,9 +143,9 @@ Choices made for the model
 
 The specification leaves the following open, and the model takes one reading.
 
-* The head's sync carries its last frame start plus 2 (the group that follows, plus one).
-  A middle chip and the tail raise the value to their own last frame start plus 2. The
-  model treats the last frame start as always known.
+* The model treats the last frame start as always known, so a middle chip and the tail always
+  raise the sync. In the chip a chip that has not seen a frame start since its restart passes
+  it on unchanged.
 * The head sends sync when its quiet time ends only if it has not taken a start during
   the quiet time.
 * A chip drops a sync word once it has taken a start. A middle chip passes a start word
@@ -146,7 +166,13 @@ Left out
 The single position, writes of ``RUN`` = 0, turn and load durations, the arithmetic and
 the sweep and convergence rules (every matrix takes two turns), more than one lost word
 or core reset per run, and the three-chip chain with a delay of one to two ticks (about
-5.9 million states without the liveness check) are not modelled.
+5.9 million states without the liveness check) are not modelled. Time is counted in ticks of
+the link delay, so the timed runs check the lead against link delays, frame time and skew of
+a few ticks, not against cycles, and the two cycles that a chip needs between taking start
+and loading are not modelled. The timed three-chip chain with a delay of one to two ticks
+has a round trip of 8 ticks, longer than the model's quiet time and watchdog, and would need
+every timer scaled; it was tried once with a lead of 6 and stopped at a watchdog without a
+fault for that reason, so it is not run.
 
 Findings
 ~~~~~~~~
@@ -227,10 +253,46 @@ passed on.
    frame ahead of another, so no further frame reaches H. The chain stays in this state.
 
 The fix: a chip that receives start(G) after it has seen frame G or a later frame begin
-starts a restart instead of taking G. The case also shows that a margin of one frame is
+starts a restart instead of taking G. The case also shows that a lead of two frames is
 small. During one sync and start round trip several frames can begin at full estimator
-rate, and then every agreement ends in a restart. The model does not time frames and
-cannot check a margin.
+rate, and then every agreement ends in a restart. The timed runs below check the margin.
+
+**Group lead: the start must return before its group begins.** Run ``chain2_short_lead``,
+a start after its group has begun, before any fault.
+
+#. Set ``RUN`` on H and T. Their restarts cross, and both quiet times end in the same tick.
+#. H's quiet time ends one tick after H's frame h began, and H sends sync(h + 2).
+#. Frame h + 1 is due a tick later and begins at H. The sync reaches T before T's frame
+   h + 1 begins (T trails by the skew), so T's own next group is also h + 2. T takes
+   G = h + 2 and answers start.
+#. The start takes the longest link delay of two ticks, and frame h + 2 is due in the tick
+   in which it arrives. It begins at H first.
+#. H takes start(h + 2) after it has seen frame h + 2 begin and restarts (fix 4). The next
+   agreement can meet the same timing.
+
+With ``FRAME`` = 2 and ``SKEW_TICKS`` = 1 the timed runs pass from a lead of 4, which meets the
+specification's rule (:doc:`specification`, group lead) with the model's round trip of 4 ticks
+(3 x 2 > 4 + 1), both faults included. A lead of 3 misses the rule (2 x 2 against 5), and it
+also passes, with two chips (346,782 states, 8 s) and with three (1,210,921 states, 46 s),
+run by hand with both faults. The reason is the raise: a middle chip and the tail raise ``G``
+to their own last frame start plus the lead, so in the model the start must beat only its
+trip back from the tail, 2 ticks, and the rule's full round trip leaves a margin. The rule
+keeps the full round trip because a chip that has not seen a frame start since its restart
+does not raise.
+
+The case is a unit test at full estimator rate. ``link_short_lead`` runs three chips with
+868-cycle links, a round trip of 3,500 cycles, frames every 512 cycles and ``LEAD`` = 2, and
+``link_ref.py --late`` requires at least three late starts, no agreement that holds and no
+matrix out. In 200,000 cycles 25 agreements ended that way, 21 at the middle chip and 4 at the
+head. ``link_full_rate`` is the same chain with the reset value 9, which agrees at its first
+sync (round trip 3,500 cycles, skew 73, 8 x 512 > 3,575) and outputs its matrices. In every
+link test ``link_ref.py`` checks the own next group in each sync and start against the lead,
+and that a chip restarts on a start exactly when its frame has begun (a frame start within
+three cycles of the check may fall either way). ``agree_tb`` checks the sync, the raise and
+the tail's first group for every lead from 0 to 15 around the wrap of the group numbers. Each
+has a corrupted run that must fail: chip 1 given a lead one above the others', or a wrong seen
+group in the log. The mutant ``fixed_lead``, which adds 2 in place of ``LEAD``, is rejected by
+``agree_tb``.
 
 **The fixes in the RTL.** Each fix is a flag and a comparison in ``svd_sched`` or
 ``svd_chain``, and each has a protocol unit test built from its counterexample and a mutant
@@ -257,8 +319,9 @@ therefore checks the rule itself: a head or middle chip must agree only after a 
 own since its last restart. Without the fix the head agrees on the crossed start. With it
 the head drops that start, the tail drops the head's second sync, and the start timeout
 restarts the chain, which then completes. Cases 2 and 3 fail on the RTL without their fix
-because the chain stops. In case 4 the head takes a group whose frame it has already
-discarded, and the test's estimator reports its next frame as a matrix ahead of its loads.
+because the chain stops. Case 4 runs with ``LEAD`` = 2, because at the reset value the start
+returns in time. In it the head takes a group whose frame it has already discarded, and the
+test's estimator reports its next frame as a matrix ahead of its loads.
 In the chip the group check of ``svd_load``, which the unit test leaves out, would restart
 at that next frame, a frame later than the fix, and only if another frame comes. In case 3
 the chip's own state is coarser than the model's (see :doc:`chain_protocol`), so "expected"

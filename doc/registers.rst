@@ -4,7 +4,7 @@ Registers and APB bridge
 ``svd_regs`` is the node's APB3 slave. It runs on ``pclk``, answers the two APB-side
 registers (``ID`` and ``CORE``) itself, and reaches the core-side registers through a
 toggle bridge into the ``clk`` domain. The core-side register flops sit in the ``clk``
-domain and drive the settings (``run``, ``position``, ``thresh``, ``null_level``,
+domain and drive the settings (``run``, ``position``, ``lead``, ``thresh``, ``null_level``,
 ``sweep_limit``) straight from flops. The register map is in :doc:`interface`.
 
 Transfers
@@ -62,10 +62,11 @@ them as bridge data paths rather than single-cycle paths.
 Core-side registers
 -------------------
 
-``CTRL.RUN`` takes every write. ``CTRL.POSITION``, ``THRESH``, ``NULL_LEVEL`` and
-``SWEEP_LIMIT`` take a write only while ``RUN`` is 0 before the write, so writing ``CTRL``
-with ``RUN`` = 0 while ``RUN`` is 1 clears ``RUN`` and keeps ``POSITION``. A write of 0 to
-``SWEEP_LIMIT`` stores 1, and the register reads back 1.
+``CTRL.RUN`` takes every write. ``CTRL.POSITION``, ``CTRL.LEAD``, ``THRESH``, ``NULL_LEVEL``
+and ``SWEEP_LIMIT`` take a write only while ``RUN`` is 0 before the write, so writing ``CTRL``
+with ``RUN`` = 0 while ``RUN`` is 1 clears ``RUN`` and keeps ``POSITION`` and ``LEAD``. Every
+value of ``LEAD`` is stored as written, 0 included. A write of 0 to ``SWEEP_LIMIT`` stores 1,
+and the register reads back 1.
 
 The ``ERROR`` bits are set by one-cycle pulses from the core (``chain_error``,
 ``group_gap``, ``watchdog``) and cleared by writing 1. A pulse in the cycle of a clearing
@@ -85,9 +86,9 @@ flops                  cleared by   reset value
 APB port registers,    ``presetn``  0, held request a read of ``ID``
 request toggle and
 held request
-core-side registers    ``rst_n``    ``RUN`` 0, ``POSITION`` 0, ``THRESH`` 10,
-                                    ``NULL_LEVEL`` 16, ``SWEEP_LIMIT`` 10,
-                                    ``ERROR`` 0
+core-side registers    ``rst_n``    ``RUN`` 0, ``POSITION`` 0, ``LEAD`` 9,
+                                    ``THRESH`` 10, ``NULL_LEVEL`` 16,
+                                    ``SWEEP_LIMIT`` 10, ``ERROR`` 0
 core side of the       ``rst_n``    toggle copy 0, read data 0, error flag 1
 bridge
 ====================== ============ ==========================================

@@ -261,10 +261,11 @@ restart, sync and start. Received restarts are passed on in their direction and 
 quiet time again.
 
 Group agreement. After its quiet time, and once it has seen a frame start since the restart,
-the head sends sync carrying the group of the last frame start it has seen plus two. Each
-middle chip raises the value to its own such group (serial number comparison over 16 bits)
-and passes it on. The tail raises it the same way and sends start(G) west. A chip takes sync
-until it has agreed and drops it afterwards. A head or middle chip takes start only while it
+the head sends sync carrying its own next group: the group of the last frame start it has seen
+since the restart plus ``LEAD`` (``CTRL[7:4]``). Each middle chip raises the value to its own
+next group (serial number comparison over 16 bits) and passes it on. The tail raises it the
+same way and sends start(G) west. A chip takes sync until it has agreed and drops it
+afterwards. A head or middle chip takes start only while it
 is syncing, that is after it has sent or passed on a sync since its last restart and before
 it has agreed, and drops every other start. A middle chip passes on only the start that it
 takes. The head restarts when no start has returned 8,192 to 16,383 cycles after its sync
@@ -275,9 +276,8 @@ then on each chip accepts only frames whose group is ``G`` or later, and numbers
 next expected one sets the error bit and causes a restart. A head or middle chip accepts
 frames of the agreed group from the second cycle after the start word has entered it, and
 the tail from the second cycle after the sync that it answers has entered it; a frame that
-starts earlier is discarded. The agreement has a margin of about two frames (see the open
-case below). A single chip takes the group of the first frame start after its quiet time as
-``G``.
+starts earlier is discarded. ``LEAD`` must be chosen by the rule in the group lead section
+below. A single chip takes the group of the first frame start after its quiet time as ``G``.
 
 Joining. A slot enters the turn order at the pass that its join names, at every chip, and
 its first turn only evaluates. A slot that converges leaves the turn order at the same pass
@@ -295,23 +295,41 @@ a matrix or pass that the chip cannot be waiting for (the cases are listed in
 :doc:`chain_protocol`). Each sets the sticky chain error bit, is not passed on, and starts a
 restart. The single position uses its local sums as full sums.
 
-Open cases of the protocol
---------------------------
+Group lead
+----------
 
-The agreed group is at least two frames ahead of the tail's last frame start. A chip
-therefore takes its start in time only if the start's trip from the tail back to that chip,
-plus the skew between the chips' frame starts, stays below about two frame times (1,024
-cycles at full estimator rate). On longer links every agreement ends in a restart. A larger
-lead would widen the margin at the cost of more frames discarded after each restart, and the
-lead is left at two frames until the link latency of a real chain is known.
+A head or middle chip that takes start(``G``) after frame ``G`` has begun there restarts, so the
+start must reach every chip before ``G`` begins. Every chip of a chain must hold the same
+``LEAD``, and it must meet::
+
+    (LEAD - 1) x F > T + S + 2
+
+where ``F`` is the shortest frame time in cycles (512 at full estimator rate), ``T`` the chain's
+round trip in cycles from the head's sync to the start's return to the head, and ``S`` the
+largest skew in cycles between two chips' starts of one frame group. The head's last frame
+start is at most one frame old when it sends sync, so frame ``G`` begins at least
+(``LEAD`` - 1) x ``F`` cycles after the sync at the head and at most ``S`` cycles earlier at
+another chip. The start reaches every chip within ``T`` cycles of the sync and must be in two
+cycles before ``G`` begins, which gives the rule. A downstream chip's raise can only move ``G``
+later, and the rule does not count on it, because a chip that has not seen a frame start since
+its restart passes the value on unchanged.
+
+The reset value 9 gives 4,096 cycles at full rate and so covers ``T`` + ``S`` up to 4,093
+cycles, nearly the quiet time of 4,096 cycles that bounds every round trip. At the
+requirements' round trip of 3,500 cycles it leaves 593 cycles for skew. The cost is up to
+``LEAD`` frames discarded after every restart, about 4,600 cycles at full rate with the reset
+value. A smaller ``LEAD`` is allowed. Where it does not meet the rule an agreement can end in
+a restart, and where ``LEAD`` frames are shorter than the start's trip from the tail back to a
+chip plus ``S``, every agreement does. A lead of two at the requirements' round trip is such a
+case.
 
 Resets and registers
 --------------------
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Every other flop that is reset is
-reset synchronously; datapath registers qualified by a valid need no reset. Settings that a decision depends on (chain position, thresholds, sweep limit) are
-core-domain flops that only ``rst_n`` clears, and they can be written only while ``RUN`` is 0.
+reset synchronously; datapath registers qualified by a valid need no reset. Settings that a decision depends on (chain position, group lead, thresholds, sweep limit)
+are core-domain flops that only ``rst_n`` clears, and they can be written only while ``RUN`` is 0.
 ``RUN`` is cleared by ``rst_n``. While it is 0, ``est_ready`` is low, the chain ports send
 nothing and every received chain word is dropped. Setting it starts a restart.
 

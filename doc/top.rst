@@ -400,10 +400,9 @@ Interpretations
 
 The specification leaves the following points open. The design reads them as stated here.
 
-* The head's sync carries the last frame start it has seen plus two: the group that follows
-  that frame start, plus one. Middle chips and the tail raise the value to their own such group.
-  The head sends sync once per restart, after its quiet time and once it has seen a frame
-  start.
+* The head's sync carries the last frame start it has seen plus ``LEAD``. Middle chips and the
+  tail raise the value to their own such group. The head sends sync once per restart, after
+  its quiet time and once it has seen a frame start.
 * The single position asks ``svd_load`` for mode 2 once its quiet time has ended, and after
   ``base_taken`` it uses mode 1 with ``base_group`` as the first group.
 * A head or middle chip asks ``svd_load`` for mode 1 from the second cycle after the start word
@@ -440,7 +439,7 @@ readings of ``svd_sched`` on random inputs.
 Unit tests
 ----------
 
-The tests live in ``tb/core`` and run with ``tb/core/run.sh`` (``--mutants`` adds ten altered
+The tests live in ``tb/core`` and run with ``tb/core/run.sh`` (``--mutants`` adds twelve altered
 copies of the RTL that must each be rejected). Every test also runs once on a corrupted input
 and must fail there.
 
@@ -458,9 +457,16 @@ test                            what it checks
 ``sched_tb`` + ``sched_ref.py`` command stream of 40 matrices against the circle order and the sweep
                                 rules in Python, at n = 2 to 16, odd and even, final passes, sweep
                                 limits 4 and 10, drop, watchdog, round trips of 5 to 3,500 cycles
+``agree_tb`` + ``sched_ref.py`` the head's sync, a middle chip's sync and the tail's start and first
+                                group for every ``LEAD`` from 0 to 15, with and without a frame
+                                seen, around the wrap of the group numbers
 ``link_tb`` + ``link_ref.py``   one to three chips with the top's protocol core and models of the
                                 partitions and angle unit: full sums checked in every job, identical
                                 command streams on every chip, group agreement, joins, RUN in any
                                 order, RUN cleared in traffic, a lost word, 1,500-cycle links, a
-                                crossed sync, a lost start, a lost restart word, a late start
+                                crossed sync, a lost start, a lost restart word, a late start; the
+                                own next group in every sync and start, and restart on a start
+                                exactly when its frame has begun; a 3,500-cycle round trip at full
+                                estimator rate, which agrees with ``LEAD`` = 9 and restarts on every
+                                agreement with ``LEAD`` = 2
 =============================== =====================================================================
