@@ -42,6 +42,7 @@ module bench_chain (
   bit own_restart_checked;
   longint forward_west_until;
   longint forward_east_until;
+  bit restart_forwarded;
 
   int slot_matrix [SLOTS];
   int slot_join [SLOTS];
@@ -93,6 +94,31 @@ module bench_chain (
   longint agree_at;
   logic [15:0] agree_group;
 
+  // Group agreement. Sync and start cross the chain at the run's round trip, from the head's sync
+  // to the start's return to it. The chips on either side of the dut share that side's trip
+  // evenly, and every chip the bench plays starts its frames in the cycle the dut does.
+  localparam int EVENT_SYNC = 0;
+  localparam int EVENT_START = 1;
+  localparam int EVENT_RESTART = 2;
+  localparam int START_VERDICT_CYCLES = 24;
+
+  typedef struct packed {
+    longint due;
+    int kind;
+    int chip;
+    logic [15:0] value;
+  } event_t;
+
+  event_t agreement_events[$];
+  int west_trip;
+  int east_trip;
+  logic [15:0] sync_in_value;
+  longint sync_in_at;
+  longint dut_start_at;
+  logic [15:0] dut_start_group;
+  int attempts;
+  int late_starts;
+
   initial begin
     repeat_matrix = -1;
     west_in_valid = 1'b0;
@@ -109,6 +135,7 @@ module bench_chain (
     own_restart_checked = 1;
     forward_west_until = -1;
     forward_east_until = -1;
+    restart_forwarded = 0;
     drop_armed = 0;
     drop_turn = 3;
     dropped = 0;
@@ -119,6 +146,12 @@ module bench_chain (
     east_sent_at = -1;
     agree_at = -1;
     agree_group = 16'd0;
+    west_trip = 0;
+    east_trip = 1750;
+    attempts = 0;
+    late_starts = 0;
+    dut_start_at = -1;
+    dut_start_group = 16'd0;
     clear_model();
   end
 
@@ -189,6 +222,9 @@ module bench_chain (
     sync_sent = 0;
     sync_due = -1;
     sync_value = 16'd0;
+    sync_in_at = -1;
+    sync_in_value = 16'd0;
+    agreement_events.delete();
     west_expect.delete();
     east_expect.delete();
     west_markers.delete();
@@ -202,6 +238,8 @@ module bench_chain (
     if (link < 16) begin
       link = 16;
     end
+    west_trip = position == POS_HEAD ? 0 : (position == POS_MIDDLE ? rtt / 4 : rtt / 2);
+    east_trip = position == POS_TAIL ? 0 : rtt / 2 - west_trip;
   endfunction
 
   function automatic void chain_restart();
@@ -211,7 +249,7 @@ module bench_chain (
     purge(east_queue);
     my_epoch = epoch;
     quiet_end = cycle + QUIET_CYCLES;
-    sync_due = cycle + 2 * link + QUIET_CYCLES + 64;
+    sync_due = cycle + west_trip + QUIET_CYCLES + 64;
   endfunction
 
   // a neighbour sends restart to the dut
@@ -219,6 +257,7 @@ module bench_chain (
     note_restart(east ? "restart from the east neighbour" : "restart from the west neighbour");
     chain_restart();
     push(east, cycle, marker_word(KIND_RESTART, 0, 40'd0));
+    restart_forwarded = 0;
     if (east) begin
       forward_west_until = cycle + 32;
     end else begin
@@ -227,10 +266,8 @@ module bench_chain (
   endfunction
 
   function automatic void dut_restart(bit east);
-    if (east && cycle <= forward_east_until) begin
-      return;
-    end
-    if (!east && cycle <= forward_west_until) begin
+    if ((east && cycle <= forward_east_until) || (!east && cycle <= forward_west_until)) begin
+      restart_forwarded = 1;
       return;
     end
     if (cycle - own_restart_at <= 8) begin
@@ -256,6 +293,131 @@ module bench_chain (
     end
     note_restart("sent by the dut");
     chain_restart();
+  endfunction
+
+  // group agreement
+
+  // place of a chip on the chain, in cycles from the head
+  function automatic int chip_place(int chip);
+    if (chip <= dut_chip) begin
+      return dut_chip == 0 ? 0 : west_trip * chip / dut_chip;
+    end
+    return west_trip + east_trip * (chip - dut_chip) / (model_chips - 1 - dut_chip);
+  endfunction
+
+  function automatic int trip(int from, int to);
+    int distance;
+    distance = chip_place(to) - chip_place(from);
+    return distance < 0 ? -distance : distance;
+  endfunction
+
+  function automatic void schedule(int kind, int chip, longint due, logic [15:0] value);
+    event_t item;
+    int place;
+    item.due = due;
+    item.kind = kind;
+    item.chip = chip;
+    item.value = value;
+    place = agreement_events.size();
+    while (place > 0 && agreement_events[place - 1].due > due) begin
+      place--;
+    end
+    agreement_events.insert(place, item);
+  endfunction
+
+  function automatic void sync_onward(int chip, logic [15:0] value);
+    if (chip + 1 == dut_chip) begin
+      push(0, cycle + trip(chip, dut_chip), marker_word(KIND_SYNC, 0, {24'd0, value}));
+    end else begin
+      schedule(EVENT_SYNC, chip + 1, cycle + trip(chip, chip + 1), value);
+    end
+  endfunction
+
+  function automatic void start_onward(int chip, logic [15:0] group);
+    if (chip == 0) begin
+      return;
+    end
+    if (chip - 1 == dut_chip) begin
+      push(1, cycle + trip(chip, dut_chip), marker_word(KIND_START, 0, {24'd0, group}));
+    end else begin
+      schedule(EVENT_START, chip - 1, cycle + trip(chip, chip - 1), group);
+    end
+  endfunction
+
+  function automatic void count_late(int chip, logic [15:0] group);
+    late_starts++;
+    if (lead_covers()) begin
+      fail($sformatf("chip %0d takes start(%h) after its frame began, with LEAD %0d and a round trip of %0d cycles",
+                     chip, group, lead, rtt));
+    end else begin
+      note($sformatf("chip %0d takes start(%h) after its frame began", chip, group));
+    end
+  endfunction
+
+  // a chip the bench plays raises the sync to its own next group, and the tail answers start
+  function automatic void chip_sync(int chip, logic [15:0] value);
+    logic [15:0] raised;
+    raised = group_max(value, own_next_group());
+    sync_done = 1;
+    if (chip < model_chips - 1) begin
+      sync_onward(chip, raised);
+      return;
+    end
+    attempts++;
+    note($sformatf("the bench's tail answers sync(%h) with start(%h)", value, raised));
+    start_onward(chip, raised);
+  endfunction
+
+  // A chip that has seen the frame of the agreed group begin restarts the chain instead. Only
+  // at full rate do the bench's chips keep to the frame times, because a paused estimator jumps
+  // to the agreed group once the dut has agreed.
+  function automatic void chip_start(int chip, logic [15:0] group);
+    if (full_rate && group_begun(group, cycle + 1)) begin
+      count_late(chip, group);
+      schedule(EVENT_RESTART, chip, cycle + trip(chip, dut_chip), group);
+      return;
+    end
+    start_onward(chip, group);
+  endfunction
+
+  // The dut must restart on a start whose frame it has seen begin, and take one that comes
+  // earlier. A frame start within a few cycles of the start word may go either way.
+  function automatic void start_verdict();
+    bit restarted;
+    if (dut_start_at < 0 || cycle < dut_start_at + START_VERDICT_CYCLES) begin
+      return;
+    end
+    restarted = own_restart_at >= dut_start_at;
+    if (group_begun(dut_start_group, dut_start_at - 4) && !restarted) begin
+      fail($sformatf("start(%h) taken at cycle %0d after that frame began, and no restart", dut_start_group,
+                     dut_start_at));
+    end else if (!group_begun(dut_start_group, dut_start_at + 8) && restarted) begin
+      fail($sformatf("restart after start(%h) at cycle %0d, before that frame began", dut_start_group,
+                     dut_start_at));
+    end else if (restarted) begin
+      count_late(dut_chip, dut_start_group);
+    end
+    dut_start_at = -1;
+  endfunction
+
+  function automatic void agreement_step();
+    event_t item;
+    while (agreement_events.size() > 0 && agreement_events[0].due <= cycle) begin
+      item = agreement_events.pop_front();
+      case (item.kind)
+        EVENT_SYNC: chip_sync(item.chip, item.value);
+        EVENT_START: chip_start(item.chip, item.value);
+        default: bench_restart(item.chip > dut_chip);
+      endcase
+    end
+    start_verdict();
+  endfunction
+
+  function automatic void check_raise(string what, logic [15:0] value, bit received, longint from);
+    if (!dut_raise_fits(value, received, sync_in_value, from, cycle)) begin
+      fail($sformatf("%s carries group %h; LEAD %0d, last frame start %h, received %0s", what, value, lead,
+                     group_last, received ? $sformatf("%h", sync_in_value) : "nothing"));
+    end
   endfunction
 
   function automatic void check_own_restart();
@@ -588,7 +750,7 @@ module bench_chain (
       sync_sent = 1;
       sync_done = 1;
       sync_value = own_next_group();
-      push(0, cycle, marker_word(KIND_SYNC, 0, {24'd0, sync_value}));
+      sync_onward(0, sync_value);
     end
     if (!agreed) begin
       return;
@@ -708,21 +870,19 @@ module bench_chain (
   endfunction
 
   function automatic void east_sync(logic [63:0] word);
-    logic [15:0] group;
-    logic [63:0] start_word;
-    if (cycle + 8 < quiet_end) begin
+    if (position == POS_HEAD && cycle + 8 < quiet_end) begin
       fail($sformatf("sync %0d cycles before the quiet time ends", quiet_end - cycle));
     end
     sync_done = 1;
-    if (position == POS_MIDDLE && (!sync_sent || group_later(sync_value, word[15:0]))) begin
-      fail($sformatf("sync passed on with group %h, sent %h", word[15:0], sync_value));
+    if (position == POS_HEAD) begin
+      check_raise("sync", word[15:0], 0, cycle - 16);
+    end else if (sync_in_at < 0) begin
+      fail($sformatf("sync passed on that was never sent: %s", word_text(word)));
+      return;
+    end else begin
+      check_raise("sync passed on", word[15:0], 1, sync_in_at - 2);
     end
-    group = group_max(word[15:0], own_next_group());
-    start_word = marker_word(KIND_START, 0, {24'd0, group});
-    push(1, cycle + marker_delay, start_word);
-    if (position == POS_MIDDLE) begin
-      west_markers.push_back('{cycle + marker_delay + MARKER_PASS_CYCLES, epoch, start_word});
-    end
+    schedule(EVENT_SYNC, dut_chip + 1, cycle + trip(dut_chip, dut_chip + 1), word[15:0]);
   endfunction
 
   function automatic void take_west(logic [63:0] word);
@@ -780,12 +940,16 @@ module bench_chain (
             return;
           end
           void'(west_markers.pop_front());
-        end else if (!sync_sent || group_later(sync_value, word[15:0])) begin
-          fail($sformatf("start with group %h answers sync %h", word[15:0], sync_value));
+        end else if (sync_in_at < 0) begin
+          fail($sformatf("start without a sync: %s", word_text(word)));
+        end else begin
+          attempts++;
+          check_raise("start", word[15:0], 1, sync_in_at - 2);
         end
         if (!agreed) begin
           agree(word[15:0]);
         end
+        schedule(EVENT_START, dut_chip - 1, cycle + trip(dut_chip, dut_chip - 1), word[15:0]);
       end
       default: begin
         fail($sformatf("wrong kind on west_out: %s", word_text(word)));
@@ -817,9 +981,15 @@ module bench_chain (
         end
         delivered_words[s]++;
       end
-    end else if (word[63:61] == KIND_START && position == POS_HEAD) begin
-      agree_at = cycle + 16;
-      agree_group = word[15:0];
+    end else if (word[63:61] == KIND_START) begin
+      dut_start_at = cycle;
+      dut_start_group = word[15:0];
+      if (position == POS_HEAD) begin
+        agree_at = cycle + 16;
+        agree_group = word[15:0];
+      end else begin
+        west_markers.push_back('{cycle + MARKER_PASS_CYCLES, epoch, word});
+      end
     end
   endfunction
 
@@ -830,6 +1000,10 @@ module bench_chain (
     int m;
     int t;
     word = item.data;
+    if (item.word_epoch == epoch && word[63:61] == KIND_SYNC) begin
+      sync_in_at = cycle;
+      sync_in_value = word[15:0];
+    end
     if (item.word_epoch != epoch || position != POS_MIDDLE || word[63:61] != KIND_PARTIAL) begin
       return;
     end
@@ -919,6 +1093,7 @@ module bench_chain (
           end
         end
         if (!chain_probe) begin
+          agreement_step();
           check_own_restart();
           expect_timeouts();
           if (position == POS_MIDDLE || position == POS_TAIL) begin

@@ -24,6 +24,7 @@ module bench_est (
   bit stream_started;
   int pause;
   bit offer;
+  longint frame_end;
 
   initial begin
     est_valid = 1'b0;
@@ -41,7 +42,53 @@ module bench_est (
     stream_started = 0;
     pause = 0;
     offer = 0;
+    frame_end = 0;
   end
+
+  // At full rate the frames follow one another without a gap, and their groups follow the air
+  // interface: after an idle time the next group is one more than the last plus the frames that
+  // were not sent.
+  function automatic void next_full_rate_frame();
+    logic [15:0] next;
+    logic [15:0] case_end;
+    if (!run_on || core_in_reset || epoch == 0) begin
+      return;
+    end
+    next = stream_started ? 16'(stream_group + 16'(int'(cycle - frame_end) / WORDS)) :
+                            16'(params[5][15:0] - 16'd16);
+
+    // After an idle time a frame waits until a restart has reached the dut, because one that
+    // came first would find it still agreed and with a gap in the groups.
+    if (stream_started && cycle > frame_end && cycle < restart_cycle + 2 * RESTART_GRACE) begin
+      return;
+    end
+
+    // A single chip takes the first frame after its quiet time, so no frame starts near its end.
+    // The restart is noted when the write of RUN completes, up to an access after the core saw it.
+    if (position == POS_SINGLE && !agreed) begin
+      if (cycle > restart_cycle + QUIET_CYCLES - 128 && cycle < restart_cycle + QUIET_CYCLES + 32) begin
+        return;
+      end
+      if (cycle >= restart_cycle + QUIET_CYCLES + 32) begin
+        agree(next);
+      end
+    end
+
+    // past the case the estimator falls silent, and its group count runs on
+    case_end = 16'(group_base + 16'(case_matrices));
+    if (agreed && !group_later(case_end, next)) begin
+      return;
+    end
+    if (agreed && !group_later(group_base, next)) begin
+      kind = FRAME_CASE;
+      matrix = int'(16'(next - group_base));
+      source = matrix;
+    end else begin
+      kind = FRAME_STREAM;
+      source = 0;
+    end
+    group = next;
+  endfunction
 
   // the next frame, chosen between frames only: the estimator always completes a frame it has
   // begun, whatever the node does meanwhile
@@ -50,7 +97,14 @@ module bench_est (
     if (my_epoch != epoch) begin
       my_epoch = epoch;
       matrix = 0;
-      stream_started = 0;
+      if (!full_rate) begin
+        stream_started = 0;
+      end
+    end
+    if (full_rate) begin
+      next_full_rate_frame();
+      frame_epoch = epoch;
+      return;
     end
     if (agreed) begin
       // Matrices 4 to 7 each wait for a turn on the bank of an earlier slot, so that their
@@ -121,6 +175,11 @@ module bench_est (
         if (word == 0) begin
           group_seen = 1;
           group_last = group;
+          frame_started(group);
+          if (full_rate) begin
+            stream_started = 1;
+            stream_group = 16'(group + 16'd1);
+          end
         end
         word++;
         if (kind == FRAME_CASE && frame_epoch == epoch && matrix < case_matrices) begin
@@ -134,9 +193,10 @@ module bench_est (
             end
             matrix++;
           end
-          if (kind == FRAME_STREAM) begin
+          if (kind == FRAME_STREAM && !full_rate) begin
             pause = 600;
           end
+          frame_end = cycle + 1;
           word = 0;
           kind = FRAME_NONE;
         end

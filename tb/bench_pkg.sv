@@ -18,6 +18,7 @@ package bench_pkg;
   localparam logic [31:0] THRESH_RESET = 32'd10;
   localparam logic [31:0] NULL_LEVEL_RESET = 32'd16;
   localparam logic [31:0] SWEEP_LIMIT_RESET = 32'd10;
+  localparam int LEAD_RESET = 9;
 
   localparam logic [2:0] KIND_PARTIAL = 3'd1;
   localparam logic [2:0] KIND_FULL = 3'd2;
@@ -71,6 +72,8 @@ package bench_pkg;
   int seed;
   int turn_limit;
   int matrix_limit;
+  int lead;
+  bit full_rate;
 
   // shared state of the run
   longint cycle = 0;
@@ -84,6 +87,7 @@ package bench_pkg;
   longint restart_cycle;
   int dut_restarts;
   bit agreed = 1'b0;
+  int agreements;
   bit sync_done;
   logic [15:0] group_base;
   bit group_seen;
@@ -101,6 +105,14 @@ package bench_pkg;
   bit load_on_busy_bank = 1'b0;
   int turn_slot;
   longint turn_started_at;
+
+  // frame starts the dut has taken, newest last
+  typedef struct packed {
+    longint at;
+    logic [15:0] group;
+  } frame_start_t;
+
+  frame_start_t frame_starts[$];
 
   // failures and notes
 
@@ -142,9 +154,64 @@ package bench_pkg;
     return group_later(a, b) ? a : b;
   endfunction
 
-  // the estimators of the chips the bench plays run at least as far as the case's first group
+  // The estimators of the chips the bench plays run at least as far as the case's first group,
+  // unless they run at full rate. There they start their frames with the dut's.
   function automatic logic [15:0] own_next_group();
-    return group_seen ? group_max(16'(group_last + 16'd2), params[5][15:0]) : params[5][15:0];
+    if (full_rate) begin
+      return 16'(group_last + 16'(lead));
+    end
+    return group_seen ? group_max(16'(group_last + 16'(lead)), params[5][15:0]) : params[5][15:0];
+  endfunction
+
+  function automatic void frame_started(logic [15:0] group);
+    frame_starts.push_back('{cycle, group});
+    while (frame_starts.size() > 64) begin
+      void'(frame_starts.pop_front());
+    end
+  endfunction
+
+  // The dut's own next group is the last group it has seen start since its restart plus LEAD,
+  // and a received sync is raised to it. The dut reads its last group a few cycles before the
+  // word is seen, so every frame start in the window from..to gives an allowed value.
+  function automatic bit dut_raise_fits(logic [15:0] value, bit received, logic [15:0] received_value,
+                                        longint from, longint to);
+    logic [15:0] own;
+    bit seen;
+    bit fits;
+    seen = 0;
+    fits = 0;
+    for (int i = frame_starts.size() - 1; i >= 0; i--) begin
+      if (frame_starts[i].at <= restart_cycle) begin
+        break;
+      end
+      if (frame_starts[i].at <= to) begin
+        seen = 1;
+        own = 16'(frame_starts[i].group + 16'(lead));
+        if (value == (received ? group_max(received_value, own) : own)) begin
+          fits = 1;
+        end
+        if (frame_starts[i].at <= from) begin
+          break;
+        end
+      end
+    end
+    return seen ? fits : received && value == received_value;
+  endfunction
+
+  // the frame of the group, or of a later one, has begun at the dut by the given cycle
+  function automatic bit group_begun(logic [15:0] group, longint at);
+    for (int i = frame_starts.size() - 1; i >= 0; i--) begin
+      if (frame_starts[i].at <= at) begin
+        return !group_later(group, frame_starts[i].group);
+      end
+    end
+    return 0;
+  endfunction
+
+  // (LEAD - 1) x F > T + S + 2, where S is 0 because the bench's chips start their frames with
+  // the dut's
+  function automatic bit lead_covers();
+    return (lead - 1) * WORDS > rtt + 2;
   endfunction
 
   // chain words
@@ -420,6 +487,7 @@ package bench_pkg;
   endfunction
 
   function automatic void agree(logic [15:0] group);
+    agreements++;
     agreed = 1;
     group_base = group;
     note($sformatf("first group agreed: %h", group));
@@ -437,6 +505,7 @@ package bench_pkg;
     restart_cycle = 0;
     dut_restarts = 0;
     agreed = 0;
+    agreements = 0;
     sync_done = 0;
     group_base = 16'd0;
     group_seen = 0;
@@ -466,6 +535,9 @@ package bench_pkg;
     turn_limit = 0;
     matrix_limit = 0;
     lfsr_state = 32'h1234_5679;
+    lead = LEAD_RESET;
+    full_rate = 0;
+    frame_starts.delete();
     case_chips = 1;
     case_matrices = 0;
     turn_stride = 16;

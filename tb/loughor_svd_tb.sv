@@ -124,6 +124,9 @@ module loughor_svd_tb;
   int max_errors;
   string case_list;
   string cases[$];
+  string position_list;
+  string positions[$];
+  bit lead_check;
   int requested_position;
   int requested_chip;
   realtime workload_from;
@@ -188,7 +191,7 @@ module loughor_svd_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     core_in_reset = 1;
-    core_reset_cycle = 0;
+    core_reset_cycle = cycle;
     repeat (4) @(negedge pclk);
     checks_on = 1;
     $asserton(0, dut);
@@ -229,9 +232,18 @@ module loughor_svd_tb;
       u_apb.expect_read(REG_NULL_LEVEL, 32'hFFFF_FFFF, params[3], "NULL_LEVEL");
       u_apb.expect_read(REG_SWEEP_LIMIT, 32'h1F, params[4], "SWEEP_LIMIT");
     end
-    u_apb.write(REG_CTRL, 32'(pos) << 1);
-    u_apb.expect_read(REG_CTRL, 32'h7, 32'(pos) << 1, "CTRL before RUN");
+    u_apb.write(REG_CTRL, ctrl_value(pos, 0));
+    u_apb.expect_read(REG_CTRL, ctrl_mask(), ctrl_value(pos, 0), "CTRL before RUN");
   endtask
+
+  // every CTRL write carries the run's LEAD, which the chips the bench plays use as well
+  function automatic logic [31:0] ctrl_value(int pos, bit run);
+    return (32'(lead) << 4) | (32'(pos) << 1) | 32'(run);
+  endfunction
+
+  function automatic logic [31:0] ctrl_mask();
+    return lead_check ? 32'hF7 : 32'h7;
+  endfunction
 
   task automatic wait_quiet_over();
     logic [31:0] status;
@@ -255,13 +267,16 @@ module loughor_svd_tb;
     position = pos;
     restarts_before = dut_restarts;
     run_on = 1;
-    u_apb.write(REG_CTRL, (32'(pos) << 1) | 32'd1);
-    u_apb.expect_read(REG_CTRL, 32'h7, (32'(pos) << 1) | 32'd1, "CTRL with RUN");
-    if (pos == POS_SINGLE) begin
+    u_apb.write(REG_CTRL, ctrl_value(pos, 1));
+    if (pos == POS_SINGLE && full_rate) begin
+      note_restart("RUN set");
+    end
+    u_apb.expect_read(REG_CTRL, ctrl_mask(), ctrl_value(pos, 1), "CTRL with RUN");
+    if (pos == POS_SINGLE && !full_rate) begin
       note_restart("RUN set");
       wait_quiet_over();
       agree(own_next_group());
-    end else begin
+    end else if (pos != POS_SINGLE) begin
       for (int i = 0; i < 2000 && dut_restarts == restarts_before; i++) begin
         @(negedge clk);
       end
@@ -272,7 +287,7 @@ module loughor_svd_tb;
   endtask
 
   task automatic stop_node(int pos);
-    u_apb.write(REG_CTRL, 32'(pos) << 1);
+    u_apb.write(REG_CTRL, ctrl_value(pos, 0));
     run_on = 0;
     note_restart("RUN cleared");
   endtask
@@ -288,11 +303,17 @@ module loughor_svd_tb;
     end
   endtask
 
-  task automatic wait_turns(int turns);
-    while (!u_chain.turns_done(turns) && cycle < max_cycles) begin
+  task automatic wait_turns(int turns, longint limit = 0);
+    longint deadline;
+    deadline = limit > 0 ? cycle + limit : max_cycles;
+    while (!u_chain.turns_done(turns) && cycle < deadline) begin
       @(negedge clk);
     end
-    note($sformatf("every matrix has finished %0d evaluating turns", turns));
+    if (!u_chain.turns_done(turns)) begin
+      fail($sformatf("the matrices have not finished %0d evaluating turns", turns));
+    end else begin
+      note($sformatf("every matrix has finished %0d evaluating turns", turns));
+    end
   endtask
 
   task automatic check_last();
@@ -313,20 +334,20 @@ module loughor_svd_tb;
     u_apb.expect_read(REG_MATRICES, 32'hFFFF_FFFF, {16'(case_matrices), 16'(case_matrices)}, "MATRICES");
   endtask
 
-  function automatic void split_cases();
+  function automatic void split_list(string list, ref string items[$]);
     string item;
     item = "";
-    cases.delete();
-    for (int i = 0; i < case_list.len(); i++) begin
-      if (case_list[i] == ",") begin
-        cases.push_back(item);
+    items.delete();
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        items.push_back(item);
         item = "";
       end else begin
-        item = {item, string'(case_list[i])};
+        item = {item, string'(list[i])};
       end
     end
     if (item.len() > 0) begin
-      cases.push_back(item);
+      items.push_back(item);
     end
   endfunction
 
@@ -395,7 +416,7 @@ module loughor_svd_tb;
     presetn = 1'b1;
     note("presetn released, access in the first cycle");
     u_apb.access(0, REG_CTRL, 32'd0, 1, 1);
-    if (u_apb.read_error || u_apb.read_data[2:0] != 3'((requested_position << 1) | 1)) begin
+    if (u_apb.read_error || (u_apb.read_data & 32'hF7) != ctrl_value(requested_position, 1)) begin
       fail($sformatf("CTRL after presetn: %h, pslverr %0d", u_apb.read_data, u_apb.read_error));
     end
     u_apb.expect_read(REG_THRESH, 32'h1F, params[2], "THRESH after presetn");
@@ -440,7 +461,7 @@ module loughor_svd_tb;
                      u_apb.read_error));
     end
     wait_core_ready();
-    u_apb.expect_read(REG_CTRL, 32'h7, 32'd0, "CTRL after core reset");
+    u_apb.expect_read(REG_CTRL, 32'hF7, 32'(LEAD_RESET) << 4, "CTRL after core reset");
     u_apb.expect_read(REG_THRESH, 32'h1F, THRESH_RESET, "THRESH after core reset");
     u_apb.expect_read(REG_NULL_LEVEL, 32'hFFFF_FFFF, NULL_LEVEL_RESET, "NULL_LEVEL after core reset");
     u_apb.expect_read(REG_SWEEP_LIMIT, 32'h1F, SWEEP_LIMIT_RESET, "SWEEP_LIMIT after core reset");
@@ -499,7 +520,7 @@ module loughor_svd_tb;
     chain_probe = 1;
     position = POS_MIDDLE;
     run_on = 1;
-    u_apb.write(REG_CTRL, (32'(POS_MIDDLE) << 1) | 32'd1);
+    u_apb.write(REG_CTRL, ctrl_value(POS_MIDDLE, 1));
     wait_cycles(400);
     if (!log_has(1, KIND_RESTART) || !log_has(0, KIND_RESTART)) begin
       fail("the middle chip did not send restart both ways after RUN");
@@ -656,12 +677,13 @@ module loughor_svd_tb;
   task automatic test_registers();
     logic [31:0] value;
     int restarts;
+    int lead_patterns[$] = '{15, 1, 10, 5, 12};
     set_chain(POS_SINGLE);
     reset_all();
 
     // reset values and the map
     u_apb.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
-    u_apb.expect_read(REG_CTRL, 32'h7, 32'd0, "CTRL reset value");
+    u_apb.expect_read(REG_CTRL, 32'hF7, 32'(LEAD_RESET) << 4, "CTRL reset value");
     u_apb.expect_read(REG_THRESH, 32'h1F, THRESH_RESET, "THRESH reset value");
     u_apb.expect_read(REG_NULL_LEVEL, 32'hFFFF_FFFF, NULL_LEVEL_RESET, "NULL_LEVEL reset value");
     u_apb.expect_read(REG_SWEEP_LIMIT, 32'h1F, SWEEP_LIMIT_RESET, "SWEEP_LIMIT reset value");
@@ -685,9 +707,33 @@ module loughor_svd_tb;
     u_apb.write(REG_SWEEP_LIMIT, 32'd3);
     u_apb.expect_read(REG_SWEEP_LIMIT, 32'h1F, 32'd3, "SWEEP_LIMIT written with RUN 0");
     u_apb.write(REG_SWEEP_LIMIT, params[4]);
-    u_apb.write(REG_CTRL, 32'd6);
-    u_apb.expect_read(REG_CTRL, 32'h7, 32'd6, "CTRL.POSITION written with RUN 0");
-    u_apb.write(REG_CTRL, 32'd0);
+    u_apb.write(REG_CTRL, ctrl_value(POS_TAIL, 0));
+    u_apb.expect_read(REG_CTRL, 32'hF7, ctrl_value(POS_TAIL, 0), "CTRL.POSITION written with RUN 0");
+    foreach (lead_patterns[i]) begin
+      u_apb.write(REG_CTRL, 32'(lead_patterns[i]) << 4);
+      u_apb.expect_read(REG_CTRL, 32'hF7, 32'(lead_patterns[i]) << 4, "CTRL.LEAD written with RUN 0");
+    end
+
+    // presetn leaves LEAD as written, and rst_n sets it back to its reset value
+    #3.3;
+    presetn = 1'b0;
+    repeat (5) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (2) @(negedge pclk);
+    u_apb.expect_read(REG_CTRL, 32'hF7, 32'(lead_patterns[lead_patterns.size() - 1]) << 4, "CTRL.LEAD after presetn");
+    #0.21;
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycle = cycle;
+    repeat (4) @(negedge pclk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    wait_core_ready();
+    u_apb.expect_read(REG_CTRL, 32'hF7, 32'(LEAD_RESET) << 4, "CTRL after rst_n");
+    u_apb.write(REG_THRESH, params[2]);
+    u_apb.write(REG_NULL_LEVEL, params[3]);
+    u_apb.write(REG_SWEEP_LIMIT, params[4]);
+    u_apb.write(REG_CTRL, ctrl_value(POS_SINGLE, 0));
     est_probe_cycles = 200;
     wait_cycles(220);
 
@@ -695,11 +741,11 @@ module loughor_svd_tb;
     u_apb.write(REG_THRESH, 32'd3);
     u_apb.write(REG_NULL_LEVEL, 32'd9);
     u_apb.write(REG_SWEEP_LIMIT, 32'd2);
-    u_apb.write(REG_CTRL, 32'd7);
+    u_apb.write(REG_CTRL, 32'h0000_0037);
     u_apb.expect_read(REG_THRESH, 32'h1F, params[2], "THRESH written with RUN 1");
     u_apb.expect_read(REG_NULL_LEVEL, 32'hFFFF_FFFF, params[3], "NULL_LEVEL written with RUN 1");
     u_apb.expect_read(REG_SWEEP_LIMIT, 32'h1F, params[4], "SWEEP_LIMIT written with RUN 1");
-    u_apb.expect_read(REG_CTRL, 32'h7, 32'd1, "CTRL.POSITION written with RUN 1");
+    u_apb.expect_read(REG_CTRL, 32'hF7, ctrl_value(POS_SINGLE, 1), "CTRL.POSITION and LEAD written with RUN 1");
     wait_output(max_cycles);
     check_last();
     check_errors(32'd0);
@@ -742,6 +788,108 @@ module loughor_svd_tb;
     check_errors(32'd0);
   endtask
 
+  // Each position in turn from reset, with the estimator at full rate: the agreement at the
+  // run's round trip, traffic, a restart in traffic, the agreement again and traffic once more.
+  task automatic test_agreement();
+    int errors_before;
+    full_rate = 1;
+    lead_check = 1;
+    for (int i = 0; i < positions.size(); i++) begin
+      if (i > 0) begin
+        run_on = 0;
+        note_restart("core reset before the next position");
+        errors_before = errors;
+        void'(load_case(cases[i < cases.size() ? i : cases.size() - 1]));
+        if (errors > errors_before) begin
+          return;
+        end
+      end
+      agreement_phase(positions[i].atoi());
+    end
+  endtask
+
+  task automatic agreement_phase(int pos);
+    logic [31:0] value;
+    int attempts_before;
+    int late_before;
+    int restarts_before;
+    set_chain(pos);
+    reset_all();
+    configure(pos, 1);
+    note($sformatf("position %0d, LEAD %0d, round trip %0d cycles, the rule %0s", pos, lead, rtt,
+                   lead_covers() ? "holds" : "fails"));
+    attempts_before = u_chain.attempts;
+    late_before = u_chain.late_starts;
+    restarts_before = dut_restarts;
+    run_node(pos);
+
+    if (pos == POS_SINGLE) begin
+      wait ((agreed && load_done_at[case_matrices - 1] >= 0) || errors > 0 || cycle >= max_cycles);
+      wait_cycles(2000);
+      note("RUN cleared and set in traffic");
+      stop_node(pos);
+      wait_cycles(200);
+      run_node(pos);
+      wait_output(400000);
+      check_last();
+    end else begin
+      wait_turns(turn_limit > 1 ? turn_limit / 2 : 1, 200000);
+      case (pos)
+        POS_HEAD: u_chain.bench_restart(1);
+        POS_MIDDLE: begin
+          u_chain.bench_restart(0);
+          wait_cycles(64);
+          if (!u_chain.restart_forwarded) begin
+            fail("restart from the west neighbour not passed on east");
+          end
+        end
+        default: begin
+          note("RUN cleared and set in traffic");
+          stop_node(pos);
+          wait_cycles(200);
+          run_node(pos);
+        end
+      endcase
+      wait_turns(turn_limit, 200000);
+      if (u_chain.attempts - attempts_before != 2 || u_chain.late_starts != late_before) begin
+        fail($sformatf("%0d agreements with %0d late starts, expected 2 agreements on time",
+                       u_chain.attempts - attempts_before, u_chain.late_starts - late_before));
+      end
+      if (dut_restarts - restarts_before != (pos == POS_TAIL ? 2 : 1)) begin
+        fail($sformatf("the dut sent %0d restarts", dut_restarts - restarts_before));
+      end
+    end
+    check_errors(32'd0);
+    u_apb.expect_read(REG_RESTARTS, 32'hFFFF, 32'd2, "RESTARTS after two agreements");
+  endtask
+
+  // With a LEAD that the rule rejects for the round trip, the start comes back after the frame
+  // of the agreed group has begun, and every agreement must end in a restart.
+  task automatic test_late_start();
+    longint deadline;
+    full_rate = 1;
+    lead_check = 1;
+    set_chain(requested_position);
+    reset_all();
+    configure(requested_position, 1);
+    if (lead_covers()) begin
+      fail($sformatf("LEAD %0d covers a round trip of %0d cycles", lead, rtt));
+      return;
+    end
+    run_node(requested_position);
+    deadline = cycle + 60000;
+    while (u_chain.late_starts < 3 && cycle < deadline) begin
+      @(negedge clk);
+    end
+    if (u_chain.late_starts < 3 || u_chain.attempts != u_chain.late_starts || agreements > 0) begin
+      fail($sformatf("%0d agreements, %0d late starts, %0d agreed", u_chain.attempts, u_chain.late_starts,
+                     agreements));
+    end
+    check_errors(32'd0);
+    u_apb.expect_read(REG_RESTARTS, 32'hFFFF, 32'(1 + u_chain.late_starts), "RESTARTS after the late starts");
+    u_apb.expect_read(REG_MATRICES, 32'hFFFF, 32'd0, "MATRICES after the late starts");
+  endtask
+
   task automatic unmapped(logic [11:0] address, bit write);
     u_apb.access(write, address, 32'hFFFF_FFFF, 0, 1);
     if (!u_apb.read_error) begin
@@ -767,6 +915,8 @@ module loughor_svd_tb;
     requested_position = POS_SINGLE;
     requested_chip = 0;
     case_list = "";
+    position_list = "";
+    lead_check = 0;
     workload_from = 0;
     workload_to = 0;
     #0;
@@ -776,7 +926,7 @@ module loughor_svd_tb;
     test_name = name;
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("case_dir=%s", case_dir));
-    void'($value$plusargs("position=%d", requested_position));
+    void'($value$plusargs("position=%s", position_list));
     void'($value$plusargs("chip=%d", requested_chip));
     void'($value$plusargs("rtt=%d", rtt));
     void'($value$plusargs("stall=%d", stall_percent));
@@ -785,14 +935,19 @@ module loughor_svd_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("turns=%d", turn_limit));
     void'($value$plusargs("matrices=%d", matrix_limit));
+    void'($value$plusargs("lead=%d", lead));
     wm_stall_percent = stall_percent;
     lfsr_state = 32'h9E37_79B9 ^ 32'(seed);
     if (case_list == "") begin
       case_list = test_name == "registers" ? "single_reset_values" : "single_sustained";
     end
-    split_cases();
-    $display("bench: test %s, cases %s, position %0d, round trip %0d cycles, stall %0d%%", test_name,
-             case_list, requested_position, rtt, stall_percent);
+    split_list(case_list, cases);
+    split_list(position_list, positions);
+    if (positions.size() > 0) begin
+      requested_position = positions[0].atoi();
+    end
+    $display("bench: test %s, cases %s, position %0s, round trip %0d cycles, stall %0d%%, LEAD %0d", test_name,
+             case_list, position_list, rtt, stall_percent, lead);
 
     if (!load_case(cases[0])) begin
       finish();
@@ -803,6 +958,8 @@ module loughor_svd_tb;
       "restart": test_restart();
       "single": test_single();
       "registers": test_registers();
+      "agreement": test_agreement();
+      "late_start": test_late_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

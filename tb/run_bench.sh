@@ -19,6 +19,8 @@ runs=(
   "+test=single +case=rank_deficient,sweep_limit,zero +stall=30 +seed=3"
   "+test=single +case=single_random,swap_no_rotation +matrices=1 +stall=50 +seed=7"
   "+test=registers +case=zero"
+  "+test=agreement +position=1,2,3,0 +case=chain4,chain4,chain4,single_random +rtt=3500 +stall=0 +turns=6 +matrices=3"
+  "+test=late_start +position=1 +case=chain2 +rtt=3500 +stall=0 +lead=2"
 )
 
 rtl=(rtl/svd_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/svd_pkg.sv$'))
