@@ -20,8 +20,10 @@ file                             content
 ``tb/bench_wm.sv``               weight memory and output checks
 ``tb/bench_chain.sv``            neighbour chips
 ``tb/run_bench.sh``              build with Verilator and run every entry
-``tb/pending``                   runs that are known to fail, with the reason
 ================================ ==============================================================
+
+Runs that are known to fail are listed with the project's other open items in
+``signoff/pending``, one row a run, with the message it fails on.
 
 The period of ``clk`` comes from ``+period_ns`` (0.9042 ns) and ``pclk`` runs at 10 ns. The
 bench drives every input and samples every output on the falling edge of the port's clock.
@@ -102,7 +104,8 @@ east side in the middle                     half the round trip
 link between the dut and the modelled head  (round trip - 450) / 2, or half of it in the middle
 head's angle job                            300 cycles
 first pair's sums after the head's turn     150 cycles
-answer to a marker                          256 cycles
+answer to a loaded marker                   256 cycles
+head's sync to the start's return to it     the round trip
 pass named in a join                        3 beyond the latest pass the dut is known to reach
 =========================================== =====================================================
 
@@ -118,10 +121,48 @@ in the dut's join must lie ahead of the head's pass.
 Before a first group is agreed the estimator streams frames with rising group numbers, which
 the node discards, and pauses once sync is on its way so that no streamed frame reaches the
 agreed group. Like a real estimator it always completes a frame it has begun, also across a
-restart or a reset, so that no frame is replaced by one of another group. The head's sync must not come before the quiet time has ended. The bench's
-chips answer with the later of the sync's group and their own next group, which is at least
-the case's first group. A single chip takes its first group from its first frame, which the
-bench offers once ``STATUS.quiet`` has cleared.
+restart or a reset, so that no frame is replaced by one of another group. A single chip takes
+its first group from its first frame, which the bench offers once ``STATUS.quiet`` has cleared.
+
+Group agreement
+---------------
+
+The bench's chips keep to the group agreement of :doc:`specification`. Each chip's own next
+group is the last group it has seen start plus ``LEAD``, which is the reset value 9 unless the
+run writes another value in ``CTRL[7:4]`` (``+lead``). Sync and start take the run's round
+trip from the head's sync to the start's return to the head. The dut stands at one end of it
+at the head and tail, and half way along in the middle, and the chips on either side of it
+share their side's trip evenly. A chip raises the sync when it reaches it, and the tail answers
+at once. The head's sync must not come before the quiet time has ended. Without full rate the
+bench's chips raise the value to at least the case's first group.
+
+The bench checks every group value the dut sends.
+
+=========================== ======================================================================
+word                        expected group
+=========================== ======================================================================
+sync at the head            the last group the dut has seen start since its restart, plus ``LEAD``
+sync passed on (middle)     the received group raised to the dut's own next group
+start at the tail           the received group raised to the dut's own next group
+start passed on (middle)    the group of the start the bench sent, within 64 cycles
+=========================== ======================================================================
+
+The dut's last group is taken from any frame start between 2 cycles before the word reached
+it (16 cycles before the head's sync) and the cycle in which its answer is seen.
+
+With ``+stall=0`` in the ``agreement`` and ``late_start`` runs the estimator runs at full rate:
+frames follow one another without a gap, one word a cycle, and before the agreement and after
+a restart their groups keep rising. Once the case's matrices have been offered it falls silent,
+and its next frame carries the group that the elapsed time gives, after a restart has reached
+the dut. The bench's chips then start their frames in the same cycles as the dut (a skew of
+0), and a chip that receives start(``G``) in or after the cycle in which frame ``G`` began
+restarts the chain, which reaches the dut where the start would have. The dut must restart
+within 24 cycles of a start whose frame began at least 4 cycles before it, and must not
+restart on one whose frame begins more than 8 cycles after it.
+
+The bench applies the rule for ``LEAD`` with ``F`` = 512, ``T`` = ``+rtt`` and ``S`` = 0. Where
+``(LEAD - 1) x F > T + S + 2`` holds, a late start anywhere on the chain is an error. Where it
+does not, each late start is reported and the run decides what it expects.
 
 Every restart, whether the dut sends it or a neighbour does, starts the model again: slots,
 passes and matrix numbers are cleared and the estimator offers the case again from matrix 0.
@@ -145,27 +186,33 @@ Runs
 At most twelve runs make up the bench. Each is named by its plusargs, and ``+period_ns`` is
 added last.
 
-=================================================================================== ===================================================
-plusargs                                                                            checks
-=================================================================================== ===================================================
-``+test=workload +case=single_sustained``                                           sixteen slots at the head with a 3,500-cycle round
-                                                                                    trip, exact partial sums, the figures, then ``RUN``
-                                                                                    cleared in traffic and the pass-through phase in
-                                                                                    the middle position
-``+test=chain +position=1 +case=chain4 +turns=12``                                  head of four chips, 12 turns of three matrices
-``+test=chain +position=2 +chip=1 +case=chain4 +turns=12``                          middle chip, pass-through latency and add
-``+test=chain +position=3 +case=full_scale``                                        tail, full-scale columns to the end of output
-``+test=apb_reset +position=3 +case=chain3 +turns=14``                              ``presetn`` alone in traffic, an access in the
-                                                                                    first ``pclk`` cycle after it, settings kept
-``+test=core_reset +position=2 +chip=2 +case=full_scale +rtt=1500``                 ``rst_n`` alone in traffic in the middle
-``+test=restart +position=1 +case=full_scale +rtt=600``                             lost full sum, watchdog restart, a neighbour's
-                                                                                    restart while a matrix leaves
-``+test=single +case=rank_deficient,sweep_limit,zero +stall=30 +seed=3``            ranks 2 to 5, sweep limit with odd ``n``, zero
-                                                                                    matrix, with estimator pauses and back-pressure
-``+test=single +case=single_random,swap_no_rotation +matrices=1 +stall=50 +seed=7`` full-scale random matrix and a sweep with swaps
-                                                                                    only, heavy back-pressure
-``+test=registers +case=zero``                                                      register map, ``RUN`` gating, group gap
-=================================================================================== ===================================================
+====================================================================================================================== ===================================================
+plusargs                                                                                                               checks
+====================================================================================================================== ===================================================
+``+test=workload +case=single_sustained``                                                                              sixteen slots at the head with a 3,500-cycle round
+                                                                                                                       trip, exact partial sums, the figures, then ``RUN``
+                                                                                                                       cleared in traffic and the pass-through phase in
+                                                                                                                       the middle position
+``+test=chain +position=1 +case=chain4 +turns=12``                                                                     head of four chips, 12 turns of three matrices
+``+test=chain +position=2 +chip=1 +case=chain4 +turns=12``                                                             middle chip, pass-through latency and add
+``+test=chain +position=3 +case=full_scale``                                                                           tail, full-scale columns to the end of output
+``+test=apb_reset +position=3 +case=chain3 +turns=14``                                                                 ``presetn`` alone in traffic, an access in the
+                                                                                                                       first ``pclk`` cycle after it, settings kept
+``+test=core_reset +position=2 +chip=2 +case=full_scale +rtt=1500``                                                    ``rst_n`` alone in traffic in the middle
+``+test=restart +position=1 +case=full_scale +rtt=600``                                                                lost full sum, watchdog restart, a neighbour's
+                                                                                                                       restart while a matrix leaves
+``+test=single +case=rank_deficient,sweep_limit,zero +stall=30 +seed=3``                                               ranks 2 to 5, sweep limit with odd ``n``, zero
+                                                                                                                       matrix, with estimator pauses and back-pressure
+``+test=single +case=single_random,swap_no_rotation +matrices=1 +stall=50 +seed=7``                                    full-scale random matrix and a sweep with swaps
+                                                                                                                       only, heavy back-pressure
+``+test=registers +case=zero``                                                                                         register map, ``RUN`` gating, ``LEAD``, group gap
+``+test=agreement +position=1,2,3,0 +case=chain4,chain4,chain4,single_random +rtt=3500 +stall=0 +turns=6 +matrices=3`` head, middle, tail and single chip, each from
+                                                                                                                       reset: agreement at the round trip with the
+                                                                                                                       estimator at full rate, traffic, a restart in
+                                                                                                                       traffic and the agreement again
+``+test=late_start +position=1 +case=chain2 +rtt=3500 +stall=0 +lead=2``                                               ``LEAD`` 2 at the head of two chips: every
+                                                                                                                       agreement ends in the dut's restart
+====================================================================================================================== ===================================================
 
 With ``+turns=N`` a chain run ends once every matrix has finished ``N`` evaluating turns and
 their full sums are back, without waiting for the output. A random matrix takes about 100
@@ -215,10 +262,31 @@ The directed parts of the runs are these.
 
 ``registers``
   Reset values of every register, ``pslverr`` for four unmapped addresses, settings that take
-  writes with ``RUN`` 0 and ignore them with ``RUN`` 1, ``est_ready`` low for 200 cycles of
+  writes with ``RUN`` 0 and ignore them with ``RUN`` 1, ``LEAD`` written with 15, 1, 10, 5 and 12
+  and read back, kept through a ``presetn`` pulse and back at 9 after a ``rst_n`` pulse, a ``CTRL``
+  write with ``RUN`` 1 that changes ``RUN`` alone, ``est_ready`` low for 200 cycles of
   offered words with ``RUN`` 0, ``LAST``, ``MATRICES`` and ``STATUS`` after the case. A frame whose
   group skips one must set ``ERROR[1]`` and raise ``RESTARTS`` by one, after which the case runs
   again, ``RUN`` is cleared 6,000 cycles into it and set again, and the case must complete.
+
+``agreement``
+  Each position of ``+position`` in turn, with the case of the same place in ``+case``, starts
+  from both resets and reads ``LEAD`` back with the position. The chain positions take half of
+  ``+turns`` on every matrix, restart in traffic and take ``+turns`` after the second
+  agreement. The restart comes from the east neighbour at the head, from the west neighbour in
+  the middle, where it must leave on ``east_out`` within 64 cycles, and from ``RUN`` cleared and
+  set at the tail. The bench's tail must answer exactly two syncs with no late start, and the
+  dut must send one restart (two at the tail). The single chip takes all of its matrices, has
+  ``RUN`` cleared and set 2,000 cycles after the last is loaded, and must output every matrix of
+  the case with the group of the first frame after its second quiet time. Each position ends
+  with ``ERROR`` 0 and ``RESTARTS`` 2.
+
+``late_start``
+  The rule rejects ``LEAD`` 2 at a 3,500-cycle round trip (512 against 3,502). The head's sync
+  raised at the tail 1,750 cycles later names a group that begins 512 to 1,024 cycles after
+  that, so the start returns after its frame began whatever the frame phase. Three agreements
+  must each end in the dut's restart, with no group agreed, ``ERROR`` 0, ``RESTARTS`` one more
+  than the late starts and ``MATRICES`` 0.
 
 At the end of each complete case the bench reads ``LAST`` (rank, sweeps and group of the last
 matrix) and expects ``ERROR`` and ``STATUS[1]`` to be 0. ``MATRICES`` is compared with the
@@ -304,13 +372,15 @@ figures, and the total time. A text argument selects the entries that contain it
 =============== ===================================================================
 plusarg         meaning
 =============== ===================================================================
-``+test``       workload, chain, apb_reset, core_reset, restart, single, registers
-``+case``       one case, or several separated by commas for ``single``
-``+position``   1 head, 2 middle, 3 tail
+``+test``       workload, chain, apb_reset, core_reset, restart, single, registers, agreement,
+                late_start
+``+case``       one case, or several separated by commas for ``single`` and ``agreement``
+``+position``   1 head, 2 middle, 3 tail, or for ``agreement`` a list with 0 for the single chip
 ``+chip``       the dut's chip in the middle position
 ``+rtt``        round trip of the chain in cycles
 ``+turns``      end a chain run after this many evaluating turns
 ``+matrices``   take only the first matrices of each case
+``+lead``       ``LEAD`` written with the position, 9 unless given
 ``+stall``      percentage of cycles without an estimator word or weight-memory ready,
                 with occasional long pauses
 ``+seed``       seed of the bench's own random generator
@@ -377,8 +447,15 @@ P106  ``part_ctrl``: ``out_first`` at 1          not caught, as for mutant P13
 What is not checked
 -------------------
 
-The bench does not check that ``est_ready`` is independent of ``est_valid``, the exact group
-that a middle chip or the tail raises a sync to (only that it is not earlier), the value of
+The bench does not check that ``est_ready`` is independent of ``est_valid``, the value of
 ``RESTARTS`` beyond the counts above, or the scan ports, which are held at 0. The chain runs
-other than ``full_scale`` and the workload end before their matrices leave. A restart from the
-west neighbour and a lost loaded marker are not exercised.
+other than ``full_scale`` and the workload end before their matrices leave, and so do the chain
+positions of ``agreement``. A lost loaded marker and the head's start timeout are not exercised.
+
+The bench's chips start their frames with the dut's, so no run has a skew between the chips'
+frame starts. Without full rate the estimator jumps to the agreed group once the dut has
+agreed, and the bench's chips then do not judge the start's timing. No run uses a ``LEAD``
+between 2 and the smallest value the rule accepts at its round trip (8 at 3,500 cycles).
+At full rate the tail, which the sync reaches last, raises it furthest, so the start only has
+to cover the trip from the tail back to the farthest chip, and such a value can agree on some
+frame phases and restart on others.
