@@ -178,7 +178,8 @@ ci-flow-selftest: ci-part-legal
 	$(step)
 
 ci-own-selftest: RUN = $(PYTHON) scripts/reset_xcheck.py --selftest --translate svd_partition --translate svd_sched_turn \
-  --out $(CI_OUT)/xcheck-selftest && $(PYTHON) scripts/slvt_share.py --selftest
+  --out $(CI_OUT)/xcheck-selftest && $(PYTHON) scripts/slvt_share.py --selftest \
+  && $(PYTHON) scripts/views_manifest.py --selftest
 ci-own-selftest:
 	$(step)
 
@@ -229,7 +230,7 @@ signoff:
 SIGNOFF_STEPS := ci-build ci-signoff-svd_partition ci-signoff-loughor_svd ci-flat-timing ci-clock-svd_partition \
                  ci-clock-loughor_svd ci-scan-svd_partition ci-scan-loughor_svd ci-reset ci-slvt-svd_partition \
                  ci-slvt-loughor_svd ci-withdrawn ci-floorplan-svd_partition ci-floorplan-loughor_svd \
-                 ci-ir-estimate
+                 ci-ir-estimate ci-views
 signoff-checks: $(SIGNOFF_STEPS)
 	$(track_passed)
 
@@ -335,6 +336,7 @@ check-scan:
 check-own-selftest:
 	$(PYTHON) scripts/reset_xcheck.py --selftest --translate svd_partition --translate svd_sched_turn
 	$(PYTHON) scripts/slvt_share.py --selftest
+	$(PYTHON) scripts/views_manifest.py --selftest
 	$(PYTHON) scripts/scan_shift.py --selftest --odb $(PLACED_ODB) --chains $(PART_REPORTS)/scan_chains.rpt
 
 # local testbench runs and the protocol models (outside CI)
@@ -366,3 +368,37 @@ top-ir-estimate:
 	  grep -q "^PASS top_ir_estimate" $(SIGNOFF_OUT)/ir_estimate/$$net.log || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views of both levels, written into build/views from the routed databases of the flow
+# folder VIEWS_WORK, which may be another build's and is only read. The partition's views come
+# first, because the top's Liberty is written against them.
+VIEWS_WORK ?= $(FLOW_WORK)
+VIEWS_OUT ?= $(CURDIR)/build/views
+.PHONY: views
+views:
+	rm -rf $(VIEWS_OUT)
+	mkdir -p $(VIEWS_OUT)
+	$(MAKE) --no-print-directory views-svd_partition
+	$(MAKE) --no-print-directory views-loughor_svd
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_OUT)
+
+# the hand-off views beside the sign-off runs of make signoff, from the same routed databases
+ci-views: RUN = $(MAKE) --no-print-directory views
+ci-views: ci-build
+	$(step)
+
+# The top's GDS from the flow already holds the partitions' layout.
+views-%:
+	cp $(VIEWS_WORK)/results/asap7/$*/base/6_final.gds $(VIEWS_OUT)/$*.gds
+	VIEW_ODB=$(VIEWS_WORK)/results/asap7/$*/base/6_final.odb VIEW_DIR=$(VIEWS_OUT) RUN_LOG_NAME_STEM=handoff_netlists \
+	  $(ORFS) DESIGN_CONFIG=flow/$*/config.mk PART_VIEWS=$(VIEWS_OUT) run RUN_SCRIPT=$(CURDIR)/flow/common/view_netlists.tcl
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_ODB=$(VIEWS_WORK)/results/asap7/$*/base/6_final.odb \
+	    VIEW_SPEF=$(VIEWS_OUT)/$*_$$corner.spef VIEW_DIR=$(VIEWS_OUT) RUN_LOG_NAME_STEM=handoff_views_$$corner \
+	    $(ORFS) DESIGN_CONFIG=flow/$*/config.mk PART_VIEWS=$(VIEWS_OUT) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/flow/$*/$$mode.sdc VIEW_ODB=$(VIEWS_WORK)/results/asap7/$*/base/6_final.odb \
+	    VIEW_DIR=$(VIEWS_OUT) RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    $(ORFS) DESIGN_CONFIG=flow/$*/config.mk PART_VIEWS=$(VIEWS_OUT) run RUN_SCRIPT=$(CURDIR)/flow/common/view_sdc.tcl || exit 1; \
+	done

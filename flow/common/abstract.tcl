@@ -3,7 +3,15 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+
+# VIEW_ODB and VIEW_SPEF name another build's database and parasitics, and VIEW_DIR the folder
+# for the views, which is the results folder by default.
+set stem $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
+set odb $stem.odb
+if {[info exists ::env(VIEW_ODB)]} {
+  set odb $::env(VIEW_ODB)
+}
+read_db $odb
 set ::env(ABSTRACT_VIEW) 1
 read_sdc $::env(FLOW_SDC)
 # The views are functional, with scan_en left free so that they keep the scan arcs; test mode
@@ -11,9 +19,10 @@ read_sdc $::env(FLOW_SDC)
 set_case_analysis 0 [get_ports test_mode]
 source $::env(LAYER_PARASITICS_FILE)
 
-set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
-if {[file exists $spef]} {
-  read_spef $spef
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $stem.spef]} {
+  read_spef $stem.spef
 } else {
   estimate_parasitics -placement
 }
@@ -23,5 +32,9 @@ if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
 
 # write_timing_model counts the source latency into the model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set out $::env(RESULTS_DIR)
+if {[info exists ::env(VIEW_DIR)]} {
+  set out $::env(VIEW_DIR)
+}
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef

@@ -13,6 +13,7 @@ PART_VIEWS ?= $(WORK_HOME)/results/asap7/svd_partition/base
 PART_LEF = $(PART_VIEWS)/svd_partition.lef
 PART_SLOW_LIB = $(PART_VIEWS)/svd_partition_slow.lib
 PART_FAST_LIB = $(PART_VIEWS)/svd_partition_fast.lib
+PART_TYP_LIB = $(PART_VIEWS)/svd_partition_typ.lib
 
 # sources and constraints; the partition comes from its Liberty view, read before the RTL,
 # because slang blackboxing its RTL gives the black box a stray parameter
@@ -32,6 +33,7 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PART_SLOW_LIB)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_FAST_LIB)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_TYP_LIB)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -26,7 +26,11 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the drivers out, because write_timing_model adds a driver's delay to
+# every arc, and the chip gives the ports its own drivers.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation
