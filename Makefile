@@ -178,7 +178,7 @@ ci-flow-selftest: ci-part-legal
 	$(step)
 
 ci-own-selftest: RUN = $(PYTHON) scripts/reset_xcheck.py --selftest --translate svd_partition --translate svd_sched_turn \
-  --out $(CI_OUT)/xcheck-selftest && $(PYTHON) scripts/slvt_share.py --selftest \
+  --out $(CI_OUT)/xcheck-selftest && $(PYTHON) scripts/slvt_share.py --selftest && $(PYTHON) scripts/bank_record.py --selftest \
   && $(PYTHON) scripts/views_manifest.py --selftest
 ci-own-selftest:
 	$(step)
@@ -336,6 +336,7 @@ check-scan:
 check-own-selftest:
 	$(PYTHON) scripts/reset_xcheck.py --selftest --translate svd_partition --translate svd_sched_turn
 	$(PYTHON) scripts/slvt_share.py --selftest
+	$(PYTHON) scripts/bank_record.py --selftest
 	$(PYTHON) scripts/views_manifest.py --selftest
 	$(PYTHON) scripts/scan_shift.py --selftest --odb $(PLACED_ODB) --chains $(PART_REPORTS)/scan_chains.rpt
 
@@ -402,3 +403,11 @@ views-%:
 	    VIEW_DIR=$(VIEWS_OUT) RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
 	    $(ORFS) DESIGN_CONFIG=flow/$*/config.mk PART_VIEWS=$(VIEWS_OUT) run RUN_SCRIPT=$(CURDIR)/flow/common/view_sdc.tcl || exit 1; \
 	done
+
+# The bank-to-macro record from the routed databases of both levels, committed as doc/bank_record.rst
+# with the macro dumps that it was made from, which the self-test reads again.
+.PHONY: bank-record
+bank-record:
+	$(PYTHON) scripts/bank_record.py --part-odb $(VIEWS_WORK)/results/asap7/svd_partition/base/6_final.odb \
+	  --top-odb $(VIEWS_WORK)/results/asap7/loughor_svd/base/6_final.odb --dumps tests/cases/bank_record \
+	  --out doc/bank_record.rst
