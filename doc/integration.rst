@@ -1,50 +1,375 @@
 Integration notes
 =================
 
-The node is one block, ``loughor_svd``, 862.8 x 148.4 um, with its chain ports on the
-west and east edges, the estimator, APB, clock, reset and test ports on the north edge and
-the weight memory port on the south edge (see :doc:`floorplan`). Every port is registered
-at its edge. Timing budgets are those of :doc:`constraints`: chain ports 500 ps in and
-out, estimator 320 ps, weight memory 360 ps, APB 4 ns against ``pclk``, scan ports 40% of
-their clock, each counted from the mean clock arrival at the port registers.
+The node is delivered as one hardened block, ``loughor_svd``, of 862.719 x 148.36 um. It
+holds four placed copies of the hardened partition ``svd_partition`` and four SRAM macros of
+its own, routes its signals on M2 to M7 and carries its supply on M8 and M9. Every functional
+port is registered at its die edge. The figures and views in these notes come from the routed
+databases of the run record release-2 (``make signoff`` at aa469f8, RTL e0d6f6a), unless a
+row names another source. Timing that rests on the SRAMs' typical-only views or on the
+partition's abstract is marked as an estimate.
 
-Bring-up
---------
+Outline and pins
+----------------
 
-1. Hold ``rst_n`` and ``presetn`` low with both clocks running, then release them in
-   either order. ``CORE`` (0x028) reads 0 once the core is out of reset.
-2. With ``CTRL.RUN`` at 0, write ``CTRL.POSITION`` (0 single, 1 head, 2 middle, 3 tail
-   from west to east), ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``. Every chip of a
-   chain must hold the same ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``, because the
-   decisions must agree bit for bit.
-3. Set ``CTRL.RUN``. The chip sends restart, waits out its quiet time, takes part in the
-   group agreement and then opens the estimator port. ``STATUS`` bit 3 shows the
-   agreement.
+The die spans (0, 0) to (862.719, 148.36) um and the core (1.08, 1.08) to (861.624, 147.15)
+um. Pins sit on the die edge. The table gives the span of each group's pin centres in the
+routed database.
 
-The chips of a chain run from one frequency reference. A chip that is reset alone, or
-whose ``RUN`` is cleared, drops the matrices of the whole chain; every chip restarts and the
-weight memory must discard an incomplete matrix (a new ``wm_first`` starts the next one).
+======= ====================================================== ====== ==========================
+edge    ports                                                  layer  span (um)
+======= ====================================================== ====== ==========================
+west    ``west_in_*``, ``west_out_*``                          M4     y = 67.596 to 97.260
+east    ``east_in_*``, ``east_out_*``                          M4     y = 67.404 to 95.916
+north   ``clk``                                                M5     x = 431.340
+north   ``pclk``, ``rst_n``, ``presetn``, ``est_*``,           M5     x = 367.020 to 495.948
+        ``apb_*``, ``scan_en``, ``test_mode``, ``scan_in``,
+        ``scan_out``
+south   ``wm_*``                                               M5     x = 391.404 to 462.732
+======= ====================================================== ====== ==========================
 
-Estimator and weight memory
----------------------------
+``clk`` enters at the middle of the north edge. The other north pins lie over the top region
+between ``u_part1`` and ``u_part2``, and the weight memory pins within 40 um of the middle of
+the south edge. No signal is routed above M7, and M8 and M9 carry only the supply. The
+placement of the partitions and SRAMs inside the block is given in :doc:`floorplan` and in the
+bank record below.
 
-Matrices must arrive with group numbers that increase by one. The node returns them in
-the same order, each marked by ``wm_first`` and its ``wm_group``. After a restart the
-first matrix out is the first one of the agreed group.
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 straps.
+
+========= ===== ======================================================================
+rail      layer pins
+========= ===== ======================================================================
+``VDD``   M9    40 straps of 1.6 um, from y = 1.071 to 147.159 um, centres at
+                x = 7.48 + 21.6 k um (k = 0 to 39)
+``VSS``   M9    40 straps of 1.6 um, the same length, centres at x = 5.08 + 21.6 k um
+========= ===== ======================================================================
+
+Beneath the pins, M8 straps of the same width and pitch form a mesh with the M9 straps, and
+M7 straps of 0.544 um at a 10.8 um pitch cross the whole die from south to north. Over each
+partition the M7 straps meet the partition's own supply pins, 23 M6 straps a rail of 0.288 um
+at a 5.4 um pitch across the partition's core, through vias at a cut pitch of 0.34 by 0.08 um. The top's
+standard cells have the partition's grid of M1, M2, M5 and M6, and each SRAM a macro grid of
+M5 straps over its M4 rails (see :doc:`floorplan`).
+
+The chip's grid must land on the M9 straps. The drop figures of the design assume micro-bumps
+with 16 um pads on a 43.2 um lattice for each rail, on every second M9 strap of the rail:
+
+========= ========================================= ======================== =======
+rail      bump columns                              bump rows (y, um)        bumps
+========= ========================================= ======================== =======
+``VDD``   x = 29.08 + 43.2 k um (k = 0 to 18)       29.08, 72.28, 115.48     57
+``VSS``   x = 48.28 + 43.2 k um (k = 0 to 18)       48.28, 91.48, 134.68     57
+========= ========================================= ======================== =======
+
+The nearest bumps of the two rails are 27 um apart. A coarser array misses the top's share of
+2% of the supply, because M9 is thin. On this lattice the project's estimate of the static drop
+(``make top-ir-estimate``, release-2) gives 1.79% (12.5 mV) on ``VDD`` and 1.61% (11.3 mV) on
+``VSS``, with each partition at 37.4 mW from its own sign-off run and the top's logic assumed at
+20 mW. Sign-off's own drop check reads 3.38% on ``VDD`` and 3.30% on ``VSS``, because its solver
+feeds a block's current in at one node for each supply pin (an open item). Sign-off gives the
+block 177.7 mW at TT over the steady state of the bench's workload run, 161.9 mW of it in the
+partitions and SRAMs, an estimate that rests on the SRAMs' typical-only views.
+
+Clocks
+------
+
+============ =========== =============================================== ==============================
+clock        pin         period                                          relation
+============ =========== =============================================== ==============================
+``clk``      north, M5   904.2 ps (1105.92 MHz) in func, 10 ns in shift  core clock of every chip of
+                                                                         a chain, one frequency
+                                                                         reference
+``pclk``     north, M5   10 ns (100 MHz)                                 asynchronous to ``clk``
+============ =========== =============================================== ==============================
+
+The port budgets below count from the mean clock arrival at the port registers, so a parent
+sees them shifted by the block's insertion delay. The partitions' clock pins count among the
+top's port registers with the insertion of the partition's view.
+
+========== ============================== ======== ======== ======== ===================================
+clock      registers                      SS (ps)  TT (ps)  FF (ps)  source
+========== ============================== ======== ======== ======== ===================================
+``clk``    top, all registers (mean)      677.8    505.8    409.2    sign-off report, release-2
+``clk``    top, port registers (mean)     674.6             414.4    clock report, release-2
+``pclk``   top, all registers (mean)      68.3     51.1     41.2     sign-off report, release-2
+``pclk``   top, port registers (mean)     68.3              41.1     clock report, release-2
+``clk``    partition, all registers       309.0    231.5    187.8    sign-off report, release-2
+``clk``    partition, port registers      306.5             183.9    clock report, release-2
+========== ============================== ======== ======== ======== ===================================
+
+The SRAMs' clock pins load the ``clk`` trees with their typical-only view, so the ``clk``
+figures are estimates at SS and FF. At the port the same insertion appears in the block's Liberty view. The
+table gives the range over each interface's ports in the hand-off Liberty at SS and FF, for
+clock-to-output at a load of 10 fF, referred to the edge at the clock pin.
+
+=================== ======== ================ ================ =============================
+interface           clock    setup (ps),      hold (ps),       clock to output (ps),
+                             SS / FF          SS / FF          SS / FF
+=================== ======== ================ ================ =============================
+chain inputs        ``clk``  -368.4 / -267.6  522.4 / 343.9
+chain outputs       ``clk``                                    760.7-798.8 / 462.5-484.5
+estimator inputs    ``clk``  -446.8 / -295.4  559.9 / 349.3
+``est_ready``       ``clk``                                    861.4-867.8 / 508.6-509.8
+``wm_ready``        ``clk``  -270.0 / -201.4  511.2 / 323.4
+``wm_*`` outputs    ``clk``                                    775.4-847.3 / 474.6-504.8
+APB inputs          ``pclk`` 362.4 / 213.1    19.4 / 17.9
+APB outputs         ``pclk``                                   192.6-237.5 / 106.5-123.9
+=================== ======== ================ ================ =============================
+
+The setup column gives the largest setup time of the group and the hold column the largest hold
+time. A negative setup time means that the data may arrive after the edge at the pin. The
+Liberty view rests on the partition's abstract and the SRAMs' typical-only views, so every figure
+of this table is an estimate.
+
+Port budgets
+------------
+
+The reference edge is the mean clock arrival at the port registers. The input figure is the
+latest time after it at which an input may arrive, and the output figure is the time that the
+receiver needs before the next edge. Every ``-min`` delay is 0, so an input may change from the
+reference edge on, and an output changes no earlier than that edge. The budgets assume inputs
+driven by ``BUFx4_ASAP7_75t_L`` and 10 fF on every output, and are derived in :doc:`constraints`.
+
+=================================================== ======== ============ =============
+interface                                           clock    input (ps)   output (ps)
+=================================================== ======== ============ =============
+chain (``west_*``, ``east_*``)                      ``clk``  500          500
+estimator (``est_*``)                               ``clk``  320          320
+weight memory (``wm_*``)                            ``clk``  360          360
+APB (``apb_*``)                                     ``pclk`` 4000         4000
+scan chains 0 to 18, ``scan_en``, ``test_mode``     ``clk``  361.7        361.7
+scan chain 19                                       ``pclk`` 4000         4000
+every port, shift mode                              either   4000         4000
+=================================================== ======== ============ =============
+
+Paths from ``rst_n`` and ``presetn``, which are asserted asynchronously, are bounded to one
+``clk`` period (904.2 ps) with no hold check. Paths between ``clk`` and ``pclk`` meet
+only in the register bridge and carry the same bound. The chain links have no back-pressure,
+and each chip passes a partial or full word on four cycles after it arrives.
+
+Bring-up and reset
+------------------
+
+The core-side settings are flops of the ``clk`` domain that only ``rst_n`` clears. Every setting
+except ``RUN`` takes a write only while ``RUN`` is 0, and a ``CTRL`` write while ``RUN`` is 1
+changes ``RUN`` alone.
+
+=============== ============= ======= ================================================================
+setting         field         reset   rule
+=============== ============= ======= ================================================================
+``RUN``         ``CTRL[0]``   0       set last; setting it starts a restart, clearing it drops every
+                                      slot and stops the ports
+``POSITION``    ``CTRL[2:1]`` 0       0 single, 1 head, 2 middle, 3 tail, from west to east
+``LEAD``        ``CTRL[7:4]`` 9       (LEAD - 1) x F > T + S + 2, and the same on every chip of a
+                                      chain
+``THRESH``      0x008 [4:0]   10      the same on every chip of a chain
+``NULL_LEVEL``  0x00C [31:0]  16      the same on every chip of a chain
+``SWEEP_LIMIT`` 0x010 [4:0]   10      1 to 31 (a write of 0 stores 1), the same on every chip
+=============== ============= ======= ================================================================
+
+The chips of a chain must hold the same ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``,
+because their decisions must agree bit for bit, and the same ``LEAD``.
+
+1. Run ``clk`` and ``pclk``, hold ``rst_n`` and ``presetn`` low, then release them in either
+   order. Both are released through a two-stage synchronizer in their own domain. The top-level
+   testbench holds both for eight ``pclk`` cycles and releases ``presetn`` first.
+2. Poll ``CORE`` (0x028) until bit 0 reads 0. Until then a core-side access completes in its
+   first access cycle with ``apb_pslverr`` and reads 0.
+3. Write ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``, then ``CTRL`` with ``RUN`` at 0 and
+   the chip's ``POSITION`` and ``LEAD``. Read them back.
+4. Write ``CTRL`` with ``RUN`` at 1 and the same ``POSITION`` and ``LEAD``, since a write while
+   ``RUN`` is 0 also takes those fields. The chip sends restart both ways, waits out its quiet
+   time of 4,096 cycles, takes part in the group agreement and then loads frames. ``STATUS``
+   bit 2 shows the quiet time and bit 3 the agreement.
+
+A chip whose ``RUN`` is 0 sends nothing and drops every word it receives. Setting ``RUN``
+sends restart to both neighbours, and every chip that receives restart starts its quiet time
+again, so a chain agrees after the last of its chips has set ``RUN``. ``presetn`` alone clears
+the APB side and leaves the core running with its settings. ``rst_n`` alone returns the
+settings to their reset values, so ``RUN`` is 0 and the chip must be brought up again from
+step 2. Its ``RUN`` rise then restarts the chain. An APB access whose setup phase is in the
+first ``pclk`` cycle after ``presetn`` rises completes normally.
+
+Group lead
+~~~~~~~~~~
+
+After a restart the chips of a chain agree on the first frame group ``G``. Each chip's own next
+group is the last group it has seen start since its restart plus ``LEAD``. The head sends sync
+with that value, each middle chip and the tail raise the received value to their own next
+group (serial number comparison over 16 bits), and the tail takes the result as ``G`` and
+answers start(``G``). A chip that takes start(``G``) after the frame of ``G`` has begun there
+restarts, so the start must return to every chip within ``LEAD`` - 1 frames. ``LEAD`` must meet
+
+    (LEAD - 1) x F > T + S + 2
+
+where F is the shortest frame time in cycles (512 at full estimator rate, a 512-word frame at
+one word a cycle), T the chain's round trip in cycles from the head's sync to the start's return
+to the head, and S the largest skew in cycles between two chips' starts of one frame group.
+
+The reset value 9 gives 8 x 512 = 4,096 cycles, so it covers T + S up to 4,093 cycles. That is
+every round trip below the quiet time of 4,096 cycles with some skew left. At the 3,500-cycle
+round trip of the requirements it leaves 593 cycles for frame skew. The cost is up to ``LEAD``
+frames discarded after every restart, about 4,600 cycles at full rate with the reset value. A
+smaller value is allowed, but every agreement of a chain whose T + S is too long for it ends in
+a restart, as with the fixed lead of two of RTL e0d6f6a (at most 1,024 cycles at full rate,
+which a four-chip chain with the 3,500-cycle round trip never meets). A single chip
+takes the first frame after its quiet time as ``G`` and does not use ``LEAD``. The rest of the
+agreement is described in :doc:`chain_protocol`.
+
+The views and the bank record in these notes were made from RTL e0d6f6a, which has the fixed
+lead of two. In that layout ``CTRL[7:4]`` is not implemented and reads 0.
+
+Restarts and the streams
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restart drops every matrix in the node on every chip of the chain. It follows a ``RUN`` rise,
+a watchdog, a group gap, an unexpected chain word, the head's start timeout, a late start or a
+received restart word, and each restart event counts once in ``RESTARTS``.
+
+=============== ==================================================================================
+stream          effect of a restart
+=============== ==================================================================================
+estimator       The frame in progress is dropped, and frames are accepted and discarded until
+                the agreed group ``G``, which is loaded as matrix 0. Group numbers of
+                consecutive frames must increase by one, because a group gap restarts the
+                chain.
+weight memory   The word on offer is held until it is taken, and no further word of that matrix is
+                sent. The next word with ``wm_first`` starts a new matrix, so the weight memory must
+                discard an incomplete one. The first matrix out after the restart is that of
+                group ``G``.
+=============== ==================================================================================
+
+Kit set-up
+----------
+
+``scripts/kit_setup.py`` writes the run-time memory kit. It reads every ``*.sv`` and ``*.v``
+file of the RTL folder (``--rtl``, default ``rtl``), line comments removed, and lists the
+``fakeram`` macros instantiated there, which are ``fakeram7_128x64`` and ``fakeram_256x64``. It stops with an
+error if the RTL instantiates the withdrawn ``fakeram_256x128``, if it finds no macro, if the
+platform (``--platform``, default ``$FLOW_HOME/platforms/asap7``) has no LEF or NLDM Liberty for
+one, or if a copied view names the withdrawn macro.
+
+Of the 18 memories installed with the platform, only the two instantiated macros enter the list,
+so the withdrawn ``fakeram_256x128`` and every other installed memory are left out. The script
+copies their LEF and Liberty into ``lef/`` and ``lib/`` of its output folder (``--out``, default
+``build/flow/kit``), leaves a copy whose content is unchanged alone so that its time stamp holds,
+and removes every other file from those two folders. It writes ``memories.txt`` (macro, LEF,
+Liberty) and ``memories.mk`` (``KIT_MACROS``, ``KIT_LEF_<macro>``, ``KIT_LIB_<macro>``).
+
+Each level's ``config.mk`` includes ``$(KIT_DIR)/memories.mk``, so the flow reads only those
+copies. ``make flow-kit`` runs the script with ``--out $(FLOW_KIT)`` and passes ``KIT_DIR`` to the
+flow, and both levels' synthesis depends on it. An integration that runs its own flow runs the
+script first with ``--out`` naming its kit folder, and points ``KIT_DIR`` at that folder.
 
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, netlists and parasitics of both levels come from the routed
-databases, which do not exist yet: the flow currently ends at placement. The kit set-up
-script (``scripts/kit_setup.py``) writes the run-time memory list without the withdrawn
-``fakeram_256x128``. The logical banks map to macros as follows.
+``make views`` writes the views of both levels into ``build/views`` from the final routed
+databases of the flow folder ``VIEWS_WORK`` (default the project's own), and ``make signoff`` runs
+it beside the sign-off runs. Each tool step runs in its own OpenROAD session.
 
-==================== ============================================== ===============================
-logical bank         macros                                         content
-==================== ============================================== ===============================
-partition bank b     ``u_partP/g_bank[b].u_bank/g_macro[0].u_sram`` rows 0-7 of slots s with s mod 4 = b
-(b = 0 to 3)         ``u_partP/g_bank[b].u_bank/g_macro[1].u_sram`` rows 8-15 of the same slots
-pending table        ``u_pending/g_macro[0..2].u_sram``             the three words of each entry
-norm table           ``u_normtab/u_sram``                           norms and null flags, slot x column
-==================== ============================================== ===============================
+=================================== ============================================================
+view                                made by
+=================================== ============================================================
+``LEVEL.gds``                       the flow's final GDS. The top's already holds the partitions'
+                                    layout merged by the flow. The kit's SRAMs have no layout, so
+                                    their cells are empty in both files.
+``LEVEL.lef``                       ``write_abstract_lef -bloat_occupied_layers`` on the routed
+                                    database
+``LEVEL_slow.lib``, typ, fast       ``write_timing_model``, one corner a session, from the func
+                                    SDC without drivers (``ABSTRACT_VIEW``), with ``test_mode``
+                                    held at 0, ``scan_en`` free, propagated clocks and the
+                                    hand-off SPEF. The top's is written against the partition's
+                                    hand-off Liberty, and keeps only hold arcs on ``scan_en``,
+                                    whose setup the flow's SDC leaves untimed.
+``LEVEL.v``, ``LEVEL.pg.v``         ``write_verilog`` without and with supply pins, physical-only
+                                    cells removed
+``LEVEL_slow.spef``, typ, fast      one extraction with the kit's rules, written once for each
+                                    corner, since ASAP7 has a single set of extraction rules
+``LEVEL_func.sdc``, shift           the mode's SDC as sign-off reads it, written by ``write_sdc`` on
+                                    the routed database with the slow and fast corners and the
+                                    hand-off SPEF, so that each port delay names its reference pin
+``manifest.txt``                    every file with its size in bytes; the target fails if an
+                                    expected view is missing or empty
+=================================== ============================================================
+
+The corners are SS (slow), TT (typ) and FF (fast). Made from release-2's databases, ``make views``
+took 8.0 minutes and wrote 24 views. The partition's Liberty and LEF are the same, byte for byte,
+as the views that the top was built and signed off with. Both levels' netlists without supply
+pins equal the flow's, and the top's with supply pins equals sign-off's. The SPEF equals the
+flow's final extraction but for its date. Timed in ``sta`` from the hand-off netlist,
+SPEF, func SDC and, for the top, the partition's hand-off Liberty, the views give these slacks.
+
+=============== ============ ===================== =====================
+level           check        hand-off views (ps)   sign-off (ps)
+=============== ============ ===================== =====================
+``loughor_svd`` setup, SS    -51.34                -51.339
+``loughor_svd`` hold, SS     -12.35                -12.353
+``loughor_svd`` setup, FF    +189.45               +189.767
+``loughor_svd`` hold, FF     -5.58                 -5.347
+partition       setup, SS    +6.57                 +6.573
+partition       setup, FF    +208.63               +209.402
+partition       hold, FF     -0.63                 +0.020
+=============== ============ ===================== =====================
+
+The written SDC has one reference pin for each port delay, the register nearest the mean at
+both corners, where sign-off picks one for each corner. With the source SDC read in the same
+``sta`` run at FF, the partition's worst setup path, a port path, reads +209.83 ps, 1.2 ps more
+than with the written one. Its worst hold path at FF, a scan input path between two registers,
+reads -0.54 ps with the source SDC, so the rest of that difference lies between ``sta`` on the
+netlist and sign-off's own run. It was not traced further. The top's figures rest on the
+partition's abstract and every figure on the SRAMs' typical-only views, so all of them are
+estimates.
+
+Bank record
+-----------
+
+Slot ``s`` of a partition lives in bank ``s mod 4``. Each bank has macro A (``g_macro[0]``),
+which holds row pairs 0 to 3 (rows 0 to 7 of the partition's 16), and macro B (``g_macro[1]``),
+which holds row pairs 4 to 7 (rows 8 to 15), for every column of the bank's four slots, at
+address ``{s[3:2], column, row_pair[1:0]}``. Partition ``P`` holds rows ``16P`` to ``16P + 15``
+of the chip's 64. The pending table spreads each of its 128 entries, one for each slot and pair
+index (entry 8 x slot + pair), over the three ``fakeram7_128x64``. An entry holds four 40-bit
+fields (alpha, beta, gamma re, gamma im), and macro ``m`` holds bits ``64m + 63`` to ``64m`` of
+the line. The norm table holds the norm and null flag of every column of every slot in one
+``fakeram_256x64`` at address ``{slot[3:0], column}``.
+
+The table is generated by ``make bank-record`` from the routed databases of both levels. It
+gives each macro's lower-left corner and orientation in the top's coordinates, the partitions'
+macros as their placed copies in ``u_part0`` to ``u_part3``. The generator fails when a bank has
+a missing or extra macro, or one of the wrong master. These positions and orientations agree
+with the macro instances in the top's merged GDS. ``u_part2`` and ``u_part3`` are mirrored (MY),
+so their macros A are R0 and their macros B MY.
+
+.. include:: bank_record.rst
+
+Open items
+----------
+
+The items of sign-off that are not met stand in ``signoff/pending``. For release-2 they are:
+
+==================== ===========================================================================
+item                 state in release-2
+==================== ===========================================================================
+top slack            setup -51.3 ps at SS after the threshold swaps (102 endpoints, a clock-gate
+                     enable in the pending table at the end of a wire across half the die), hold
+                     -12.4 ps at SS and -5.3 ps at FF
+top electrical       56 pins over the 320 ps slew limit at SS, the worst on a 97-pin reset net
+                     in the pending table
+top IR drop          3.38% in sign-off's solver, with the project's estimate of 1.79% in its place
+flat timing          setup -51.3 ps at SS and hold -10.7 ps at FF across both levels
+clock skew           one of the top's port registers, ``u_part0/clk``, 46.3 ps from the mean at
+                     SS against 45.2 ps
+protocol agreement   the fixed lead of two of RTL e0d6f6a, which ``LEAD`` replaces
+==================== ===========================================================================
+
+Several changes are not yet in the layout of these notes. The RTL after the freeze opens the
+pending table's slot-state clock gate on a complete write buffer, to remove the top's worst setup
+path, and ``LEAD`` is being added to ``CTRL``. The flow fixes of top-route-5, which hold the clock
+buffers through the repairs and aim the repair at global route under the slew limit, were
+committed after release-2. None of them has been routed, so the views and the bank record must be
+made again once they are. The SRAMs of the kit have no layout and typical-only timing, so
+their GDS cells are empty and every slack is an estimate.
