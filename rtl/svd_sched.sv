@@ -388,10 +388,12 @@ module svd_sched
       send_start <= 1'b0;
       group_agreed <= 1'b0;
     end else begin
-      if (sync_due || (sync_take && middle)) begin
-        syncing <= 1'b1;
-      end else if (start_take) begin
+      // a start ends the syncing even beside a second sync, which is then passed on but can
+      // no longer make the chip take a later start
+      if (start_take) begin
         syncing <= 1'b0;
+      end else if (sync_due || (sync_take && middle)) begin
+        syncing <= 1'b1;
       end
       if (sync_due) begin
         sync_sent <= 1'b1;

@@ -142,3 +142,30 @@ top's model leaves out the partition's M5 straps between its pins. The SRAMs' po
 their typical-only views, so every figure here is an estimate. The proposed M8 was not built,
 and the DRC of its wider via arrays is not known. Each top solve took about a minute a rail,
 the partition's under half a minute.
+
+Bump map to the die's ends
+--------------------------
+
+The profile run put the worst drop past the ends of the bump lattice, whose last VDD column
+stood 56 um from the east edge and first VSS column 48 um from the west edge. The proposed
+4.8 um M8 cannot be built: pdngen stops on the layer's width limit::
+
+    [ERROR PDN-0107] Width (4.8000 um) specified for layer M8 is greater than maximum width (2.0000 um).
+
+At the largest width, 2.0 um, the estimate read 2.50% VDD and 2.16% VSS, still over. M8 stays
+at 1.6 um, and ``bump_sources.py`` instead adds a VDD column at the west edge and a VSS column
+at the east edge, on the straps of their own rail and 21.6 um from the other rail's end bumps,
+so that each rail's bumps reach both ends of the die (60 bumps a rail, from 57). On release-2's
+routed top and power run, with the new ``[power.sources]``:
+
+=================================== ============ ============
+model                               VDD          VSS
+=================================== ============ ============
+pins whole (sign-off's model)       3.37%        3.29%
+pins cut into 10.8 um pieces        1.77%        1.56%
+partitions by their current profile 1.77%        1.55%
+=================================== ============ ============
+
+The worst point moved to the pending table's SRAMs in the top region. The new map has not been
+through a sign-off run, and the row ``loughor_svd:ir`` in ``signoff/pending`` is a 'tool:' row
+again, with these figures.

@@ -26,9 +26,10 @@ The partition (`svd_partition`) signs off at its own level: `signoff run
 signoff/svd_partition.toml` gave SIGNOFF PASS on its routed database after the clock repair
 stage in every rebuild from the committed flow (part-rebuild-2 in `runs/top-route-4.rst`,
 release-1, release-2). The top (`loughor_svd`) is routed with no marker and has a GDS with
-the partitions merged. Its IR drop misses the top's 2.0% share in sign-off (3.38% VDD, 3.30% VSS)
-and in the project's estimate too (2.77%, 2.29%), at the ends of the die; a wider M8 that the
-estimate puts at 1.70% and 1.75% is proposed and not yet built (ir-estimate-2). On an earlier routed top (top-route-4), the threshold-swap ECO that
+the partitions merged. Its IR drop misses the top's 2.0% share in sign-off (3.38% VDD, 3.30% VSS), which takes each
+partition's current at one node a pin; with the bump map now reaching the die's ends, the project's
+estimate, which draws each partition by its own current profile, gives 1.77% and 1.55% on release-2's
+layout (ir-estimate-2). On an earlier routed top (top-route-4), the threshold-swap ECO that
 `flow-top-final` runs (`flow/common/vt_eco.tcl`) reached -1.1 ps of setup and -3.0 ps of hold
 in sign-off (top-eco-1); on release-2's it reaches -51.3 ps.
 
@@ -74,7 +75,7 @@ on the partition's abstract, so every slack below is an estimate.
 | cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,884 synthesized (6,576 um2), 50,880 counted by sign-off's size check, which passes; 59,087 after the global-route repair | top-route-4, size-check-1 |
 | clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top -46.3 ps at SS (`u_part0/clk`, FAIL), +39.7 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`) | release-1, release-2 |
 | layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers in 12 iterations; LVS and DRC pass in sign-off | release-1, release-2 |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 3.38% VDD, 3.30% VSS in sign-off, the same node for node in `make top-ir-estimate IR_PINS=whole`, and 2.77% VDD, 2.29% VSS in `make top-ir-estimate` with each partition drawn by its own current profile (FAIL, the east end of the die); 1.70% and 1.75% in the estimate with the proposed 4.8 um M8, not yet built (see `signoff/pending`) | part-signoff-3, release-2, ir-estimate-2 |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS, each SRAM at its Liberty 3.11 mW; top 3.38% VDD, 3.30% VSS in sign-off (FAIL, a 'tool:' row in `signoff/pending`), reproduced node for node by `make top-ir-estimate IR_PINS=whole`; with the bump map reaching the die's ends (c33ee4a) and each partition drawn by its own current profile, `make top-ir-estimate` gives 1.77% VDD, 1.55% VSS (estimate, on release-2's layout; the new map not yet signed off) | part-signoff-3, release-2, ir-estimate-2 |
 
 ## Tools
 
