@@ -200,6 +200,4 @@ norm-table read accepted in the cycle before a write of its address The read ret
 =================================================================== ==================================================================
 
 Every row is checked by a case of the unit benches ``meet_tb`` of the port units and of the
-protocol core, and each case must also fail once on a corrupted input. The design does not
-yet meet the row of a second sync and the start in one cycle. The chip stays syncing after it
-has agreed, so it takes and passes on a later start, and the miss is on the pending list.
+protocol core, and each case must also fail once on a corrupted input.
