@@ -469,4 +469,6 @@ test                            what it checks
                                 exactly when its frame has begun; a 3,500-cycle round trip at full
                                 estimator rate, which agrees with ``LEAD`` = 9 and restarts on every
                                 agreement with ``LEAD`` = 2
+``meet_tb``                     the protocol core's cases of requests that meet in one cycle, one
+                                run a case (:doc:`interface`)
 =============================== =====================================================================
