@@ -55,6 +55,7 @@ release-2           both       make signoff      -51.3 (ext) -2,281     -12.4 (S
 ci-trial-16         both       CI, 7.7 min       29 of 29
 ci-trial-17         both       CI, 7.0 min       29 of 29
 size-check-1        top        size check        pass                                                      50,880 synthesized
+ci-trial-18         both       CI, 7 min         29 of 29
 ir-estimate-2       top        IR estimate       see record
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
