@@ -304,7 +304,7 @@ chain ports' trunks. The target of a trunk is the registers' mean less the parti
 latest insertion (``max_clock_tree_path``, 351.4 ps at SS and 212.9 ps at FF), so that the
 partition's flops meet the mean. The tree builder had left the four pins 60 ps apart at SS, and
 ``u_part0/clk`` 46.3 ps from the port registers' mean against the 45.2 ps allowed (release-2).
-In top-cts-2 the trunks took 2 to 8 delay buffers and left every pin within 13 ps of its target
+In top-route-6 the trunks took 4 to 9 delay buffers and left every pin within 10.1 ps of its target
 at both corners. Tree buffers that drove only a partition pin are removed.
 
 Routing and final report

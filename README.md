@@ -16,8 +16,14 @@ The specification is in `doc/` (reStructuredText, start at `doc/specification.rs
 
 The design is **not signed off**.
 
-**RTL freeze.** The RTL is frozen at e0d6f6a, the last commit that changed `rtl/`; every
-layout figure below was made from it. The final outlines are the top's die of
+**RTL freeze.** The freeze moved from e0d6f6a to c262d83, the last commit that changed `rtl/`,
+for three changes that the closure runs called for: the pending table's slot-state clock gate
+opens on a complete write buffer, which removes the top's worst setup path from the far chain
+port (fb93d39); `CTRL.LEAD` sets the lead of the group agreement, whose fixed two frames made
+every agreement of a four-chip chain at the requirements' 3,500-cycle round trip end in a
+restart (659eab5, 898636d); and a start taken beside a second sync ends the syncing (c262d83).
+The partition's RTL is unchanged. The layout figures below come from e0d6f6a's layout unless a
+row names run top-route-6, which is the first layout of c262d83. The final outlines are the top's die of
 862.72 x 148.36 um (127,993 um2) and the partition's of 170.86 x 126.36 um (21,589 um2), as
 `flow/common/die_size.py` derives them from the synthesized cell counts; from this freeze
 they stand as the goal on `die_area_um2` at each level.
