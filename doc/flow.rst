@@ -311,9 +311,11 @@ Routing and final report
 ------------------------
 
 Global routing keeps the platform's settings: a 0.25 adjustment on M2 to M6 and clock
-nets on M4 to M6. At the top, the repair there keeps 25 ps of hold
-(``GRT_HOLD_SLACK_MARGIN``), because hold fell by 22.4 ps at SS and 14.4 ps at FF from global
-route (+10.0 and +9.1 ps) to sign-off (-12.4 and -5.3 ps) in release-2. ``gated_ndr.tcl`` takes
+nets on M4 to M6. At the top, hold fell by 22.4 ps at SS and 14.4 ps at FF from global route
+(+10.0 and +9.1 ps) to sign-off (-12.4 and -5.3 ps) in release-2, which asks for a margin of
+about 25 ps there. With 25 ps (``GRT_HOLD_SLACK_MARGIN``) the repair found 9,178 endpoints and
+had placed 1,415 buffers after 30 minutes, at under one endpoint a second, and was stopped
+(top-route-6a). The margin stays at 10 ps, and the routed top's hold ECO takes the shift. ``gated_ndr.tcl`` takes
 the tree builder's double-spacing rule off every net at or below a clock gate before the top's
 global route. Release-2's first detailed-route iteration left 24,724 markers, 13,377 on M2, almost
 all in the top region and 5,400 of them in the 50 um square of the output buffer, whose 32 entry

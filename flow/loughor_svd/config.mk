@@ -100,10 +100,11 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # global route: layer reserve for the channels; repair on its parasitics, then the Vt cap again.
-# Hold fell by 22.4 ps at SS and 14.4 ps at FF from global route to sign-off (release-2), so the
-# repair there keeps 25 ps of hold.
+# Hold fell by 22.4 ps at SS and 14.4 ps at FF from global route to sign-off (release-2), but a
+# 25 ps margin there found 9,178 endpoints and had placed 1,415 of their buffers after 30 minutes
+# (top-route-6a), so the repair keeps 10 ps and the routed top's hold ECO takes the rest.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_layers.tcl
-export GRT_HOLD_SLACK_MARGIN = 25
+export GRT_HOLD_SLACK_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 
 # detailed route: a top that has not converged after 20 iterations needs a new placement, not more
