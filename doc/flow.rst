@@ -296,7 +296,7 @@ comes from the west port's word register at the far die edge, and it missed setu
 with the 50 ps lead (top-place-5), while their read data had 104 to 142 ps to spare into the
 chain's add. Their target is taken at SS, where that path binds. Taps high in the tree scale
 differently between the corners, and with the target at FF the three SRAMs came 75 ps ahead of
-the mean at SS and missed setup by 59.8 ps after the tree (top-cts-2).
+the mean at SS and missed setup by 59.8 ps after the tree (top-cts-3).
 
 The four partition clock pins leave the tree builder's nets once the tree is built, and each
 gets a trunk of its own from the clock pin along the north channel, built and tuned like the
@@ -315,7 +315,10 @@ nets on M4 to M6. At the top, hold fell by 22.4 ps at SS and 14.4 ps at FF from 
 (+10.0 and +9.1 ps) to sign-off (-12.4 and -5.3 ps) in release-2, which asks for a margin of
 about 25 ps there. With 25 ps (``GRT_HOLD_SLACK_MARGIN``) the repair found 9,178 endpoints and
 had placed 1,415 buffers after 30 minutes, at under one endpoint a second, and was stopped
-(top-route-6a). The margin stays at 10 ps, and the routed top's hold ECO takes the shift. ``gated_ndr.tcl`` takes
+(top-route-6a). The margin stays at 10 ps, and the routed top's hold ECO takes the shift.
+Setup moved the other way in release-2, from -143.8 ps at global route to -83.2 ps routed
+before the threshold swaps, so a top at -60 ps or better at global route is expected to route
+with setup met; top-route-6 reads -17.5 ps there. ``gated_ndr.tcl`` takes
 the tree builder's double-spacing rule off every net at or below a clock gate before the top's
 global route. Release-2's first detailed-route iteration left 24,724 markers, 13,377 on M2, almost
 all in the top region and 5,400 of them in the 50 um square of the output buffer, whose 32 entry

@@ -56,6 +56,10 @@ ci-trial-16         both       CI, 7.7 min       29 of 29
 ci-trial-17         both       CI, 7.0 min       29 of 29
 size-check-1        top        size check        pass                                                      50,880 synthesized
 ci-trial-18         both       CI, 7 min         29 of 29
+top-cts-3           top        clock tree, stop  -59.8
+top-route-6a        top        grt repair, stop
+top-route-6         top        global route      -17.5       -420       +9.1 (FF)    0                     59,983
+ci-trial-19         both       CI, 7 min         29 of 29
 ir-estimate-2       top        IR estimate       see record
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
@@ -94,6 +98,9 @@ Records:
   release-1; CI trials 15 and 16; a hold ECO trial stopped with DRT-1231
 * ``top-route-5.rst``: clock buffers held dont-touch through the repair at global route, and
   a slew margin there (top-route-5b)
+* ``top-route-6.rst``: the top of RTL c262d83 to global route with partition clock trunks,
+  the pending SRAMs' clock target at SS and the gated subtrees' rules off (-17.5 ps at global
+  route, from -79.0); the 25 ps hold margin that was stopped (top-route-6a)
 * ``ir-estimate-2.rst``: the top's IR estimate on sign-off's own inputs, the partitions drawn
   by their own current profile, and a wider M8
 

@@ -85,7 +85,7 @@ proc sram_clock_attach {corner lead slow_corner window} {
   # that SRAM_CLOCK_LATE gives for its instance pattern, since its read path has time to spare.
   # Its target is set at the slow corner, where its address path binds: taps high in the tree
   # scale differently between corners, and the pending table's SRAMs, placed at the registers'
-  # mean at FF, came 75 ps ahead of it at SS and missed setup by 60 ps after the tree (top-cts-2).
+  # mean at FF, came 75 ps ahead of it at SS and missed setup by 60 ps after the tree (top-cts-3).
   set late {}
   if {[info exists ::env(SRAM_CLOCK_LATE)]} {
     set late $::env(SRAM_CLOCK_LATE)

@@ -48,10 +48,14 @@ holds its figures. The top misses setup by 51.3 ps at SS (a clock-gate enable at
 wire across half the die), hold by 12.4 ps at SS and 5.3 ps at FF (leaf skew on paths whose
 cells are RVT already), and has 56 pins over the slew limit; LVS, DRC, routing, gate-level
 simulation, clocks and power pass. Of the own checks, the top's clock report (one port register
-46.3 ps from the mean against 45.2) and flat timing fail. Two flow fixes found on release-2's
-databases are committed after it and not yet routed: the tree's buffers are held through the
-repairs, which took global-route setup from -143.8 to -79.0 ps, and the repair at global route
-aims 20% under the slew limit (top-route-5). Every known miss is listed in `signoff/pending`.
+46.3 ps from the mean against 45.2) and flat timing fail. Fixes found since are committed and not yet routed: the tree's buffers are held through the
+repairs and the repair at global route aims 20% under the slew limit (top-route-5); the RTL of
+c262d83 drops the clock-gate enable path, the partitions' clock pins have trunks of their own,
+the pending SRAMs are clocked for their address path at SS, and the gated subtrees lose their
+non-default rules. With all of them the top reaches global route at -17.5 ps of setup at SS
+(TNS -0.42 ns), +11.0 ps of hold at SS and +9.1 ps at FF, with no overflow (top-route-6, against
+-143.8 ps in release-2). It has not been routed or signed off; the next `make signoff` is the
+next step. Every known miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
