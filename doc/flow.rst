@@ -31,12 +31,13 @@ file                                   content
                                        far leaf registers, SRAM clock buffers off row ends
 ``flow/common/slew_swap.tcl``          SLVT drivers for pins over the slew limit after routing
 ``flow/common/vt_eco.tcl``             threshold swaps on setup and hold paths of the routed top
-``flow/common/hold_eco.tcl``           delay cells on the routed top's hold misses (trial)
+``flow/common/hold_eco.tcl``           delay cells on the routed top's hold misses
 ``flow/common/final_timing.tcl``       final timing with the SPEF read for each corner
 ``flow/common/clock_report.tcl``       clock arrival and slack reports of the stages
 ``flow/common/abstract.tcl``           timing view and abstract of the partition
 ``flow/common/placed_timing.tcl``      slow-corner timing report of a placed level
 ``flow/common/picture.*``              placement picture
+``scripts/layout_picture.py``          routed picture from the GDS, M2 to M5 (``make flow-top-routed-picture``)
 ``flow/common/withdrawn_odb.tcl``      bad input for the withdrawn-macro check
 ``scripts/kit_setup.py``               memory views and list for the flow
 ``scripts/check_floorplan.py``         floorplan and scan targets

@@ -1,5 +1,5 @@
 .PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-hold-eco flow-top-final \
-        flow-top-timing flow-top-groups flow-top-picture flow-top-check flow-top-clean
+        flow-top-timing flow-top-groups flow-top-picture flow-top-routed-picture flow-top-check flow-top-clean
 
 # The top reads the partition's views (flow-part-views); PART_VIEWS names a frozen copy of them.
 PART_VIEWS ?= $(PART_RESULTS)
@@ -82,6 +82,13 @@ flow-top-picture:
 	LEVEL_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DATA=$(TOP_REPORTS)/placed_outlines.txt \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	python3 flow/common/picture.py $(TOP_REPORTS)/placed_outlines.txt $(TOP_REPORTS)/placed.png 4000
+
+# The routed top from its GDS, M2 to M5 only (scripts/layout_picture.py), for the README; needs
+# the klayout module, which the machine's $$PYTHON_EXE has.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+flow-top-routed-picture:
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $(TOP_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(TOP_REPORTS)/routed.png 1400
 
 flow-top-check:
 	python3 scripts/check_floorplan.py --level loughor_svd --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/3_place.odb \
