@@ -42,14 +42,17 @@ flow-top-eco:
 # Hold misses left after the swaps get a delay cell each, and only their nets are routed again
 # (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. A pin that
 # stops the router without an access point (DRT-1231) has its net's wires taken up too in the
-# next attempt, up to three. An attempt that fails leaves 5_route.odb as it was, so a failed
-# ECO is reported and the final stages go on; sign-off's slack check then shows the misses.
+# next attempt; the third takes up every signal wire and routes the top again from its guides
+# (the top's whole detailed route took 32 minutes on 12 threads in release-3). An attempt that
+# fails leaves 5_route.odb as it was, so a failed ECO is reported and the final stages go on;
+# sign-off's slack check then shows the misses.
 HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
   RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl
 flow-top-hold-eco:
 	HOLD_ECO_STEP=find RUN_LOG_NAME_STEM=5_6_hold_eco_find $(HOLD_ECO_RUN)
 	rm -f $(TOP_RESULTS)/5_6_hold_eco_blocked.txt
 	for attempt in 1 2 3; do \
+	  HOLD_ECO_ALL_WIRES=$$([ $$attempt = 3 ] && echo 1 || echo 0) \
 	  HOLD_ECO_STEP=apply RUN_LOG_NAME_STEM=5_6_hold_eco_apply_$$attempt $(HOLD_ECO_RUN) && exit 0; \
 	  python3 flow/common/blocked_pins.py $(TOP_LOGS)/5_6_hold_eco_apply_$$attempt.log \
 	    >> $(TOP_RESULTS)/5_6_hold_eco_blocked.txt || exit 1; \

@@ -161,6 +161,18 @@ if {[file exists $blocked_file]} {
   }
   close $in
 }
+# The last attempt (HOLD_ECO_ALL_WIRES = 1) takes up every signal wire and routes the whole top
+# again from the new guides: on release-2's top, attempts that took up only the touched nets
+# stopped on a new pin without an access point in each round (DRT-1231, a scan pin of u_out,
+# then of u_chain, none of them near a new cell).
+if {[info exists ::env(HOLD_ECO_ALL_WIRES)] && $::env(HOLD_ECO_ALL_WIRES)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "hold_eco: every signal wire taken up"
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

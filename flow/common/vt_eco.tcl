@@ -9,8 +9,12 @@
 # setup: each combinational cell on a path that ends within VT_ECO_SETUP_MARGIN ps of a miss goes
 #   to its SLVT twin, and so does the path's launching register where its output keeps
 #   VT_ECO_KEEP ps of hold slack (scan hops included).
-# hold: each combinational cell on a path that misses hold goes to its RVT twin, where the worst
-#   setup slack through the path's pin on it is over VT_ECO_KEEP ps.
+# hold: one combinational cell on each path that misses hold goes to its RVT twin: the one that
+#   keeps the most setup slack through its output once its slow-corner delay has grown by the
+#   twin's share (RVT is about 1.5 times SLVT and 1.3 times LVT in the SS tables), and only where
+#   that slack stays over VT_ECO_KEEP ps. A path that holds a cell chosen for another gets no
+#   second one. Release-3's hold pass, which swapped every cell over VT_ECO_KEEP on 67 paths (91
+#   cells), took the worst setup from +1.1 to -30.0 ps, since several swaps fell on one setup path.
 # Other registers, clock gates and clock tree cells are left alone, since their delay counts in
 # the tree's balance and in the scan hops.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -98,10 +102,68 @@ if {$::env(VT_ECO_STEP) in {setup hold}} {
   set keep $::env(VT_ECO_KEEP)
   # The pins first: a slack query starts a new search, which frees the paths found above.
   set pins [dict create]
+  set path_pins {}
   foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
+    set on_path [[$path_end path] pins]
+    lappend path_pins $on_path
+    foreach pin $on_path {
       dict set pins $pin 1
     }
+  }
+  if {$direction eq "slower"} {
+    set chosen [dict create]
+    set considered 0
+    foreach on_path $path_pins {
+      set best ""
+      set best_margin 0.0
+      set taken 0
+      set previous ""
+      foreach pin $on_path {
+        set inst [vt_eco_candidate $pin]
+        if {$inst ne "NULL" && [dict exists $chosen [$inst getName]]} {
+          set taken 1
+        }
+        if {$inst eq "NULL" || $previous eq "" || [sta::pin_direction $pin] ne "output"
+            || [vt_eco_candidate $previous] ne $inst} {
+          set previous $pin
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set twin [vt_eco_twin $master slower]
+        if {$twin ne ""} {
+          incr considered
+          sta::redirect_string_begin
+          report_dcalc -from $previous -to $pin -scene slow -max
+          set text [sta::redirect_string_end]
+          set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
+          if {![llength $delays]} {
+            error "vt_eco: no delay for [get_full_name $previous] to [get_full_name $pin]"
+          }
+          set delay 0.0
+          foreach {match value} $delays {
+            set delay [expr {max($delay, $value)}]
+          }
+          set share [expr {[string match *_SL $master] ? 0.6 : 0.35}]
+          set margin [expr {[get_property $pin slack_max] - $keep - $share * $delay}]
+          if {$margin > $best_margin} {
+            set best_margin $margin
+            set best [list [$inst getName] $master $twin]
+          }
+        }
+        set previous $pin
+      }
+      if {!$taken && $best ne ""} {
+        dict set chosen [lindex $best 0] [lrange $best 1 2]
+      }
+    }
+    set out [open $list_file w]
+    dict for {name entry} $chosen {
+      puts $out [list $name {*}$entry]
+    }
+    close $out
+    puts "vt_eco: hold pass, [llength $paths] paths, $considered cells weighed, [dict size $chosen] cells to swap"
+    report_checks -path_delay min -fields {fanout cap slew} -digits 4
+    exit
   }
   # Each cell's worst slack of the other kind over its pins on the paths, its output among them,
   # so that a slower cell keeps setup through every input and a faster register keeps hold.
