@@ -54,9 +54,11 @@ c262d83 drops the clock-gate enable path, the partitions' clock pins have trunks
 the pending SRAMs are clocked for their address path at SS, and the gated subtrees lose their
 non-default rules. With all of them the top reaches global route at -17.5 ps of setup at SS
 (TNS -0.42 ns), +11.0 ps of hold at SS and +9.1 ps at FF, with no overflow (top-route-6, against
--143.8 ps in release-2). It has not been routed or signed off here. Release 1.0 is made from the commit that says so in
-its message, by `make signoff` from a clean clone with the specification's locked limits beside it;
-its record is `runs/release-1.0.rst`, and until that record lands the figures above stand. Every known
+-143.8 ps in release-2). It has not been routed or signed off here. Release 1.0 is made by `make signoff` from a clean
+clone with the specification's locked limits beside it, at the latest commit whose message starts
+with "Release 1.0" (the first start, at 00bcd6c, was cut off in the top's hold ECO when its machine
+was shut down; `runs/release-1.0-start-1.rst`). Its record is `runs/release-1.0.rst`, which names
+the commit, and until that record lands the figures above stand. Every known
 miss is listed in `signoff/pending`.
 
 ## Targets and measured results
