@@ -65,6 +65,7 @@ flat-trace-1        both       flat hold, read                          -10.7 (F
 ir-retry-1          top        sign-off ir only  see record
 hold-eco-trial-2    top        hold ECO, stop    see record
 release-1.0-start-1 both       hold ECO, cut     -30.0 (ext)            -11.1 (SS)   0      0
+ci-trial-20         both       CI, 8.2 min       29 of 29
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
