@@ -43,7 +43,7 @@ flow-top-eco:
 # (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. A pin that
 # stops the router without an access point (DRT-1231) has its net's wires taken up too in the
 # next attempt; the third takes up every signal wire and routes the top again from its guides
-# (the top's whole detailed route took 32 minutes on 12 threads in release-3). An attempt that
+# (the top's whole detailed route took 32 minutes on 12 threads in release 1.0). An attempt that
 # fails leaves 5_route.odb as it was, so a failed ECO is reported and the final stages go on;
 # sign-off's slack check then shows the misses.
 HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \

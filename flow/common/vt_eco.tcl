@@ -13,8 +13,9 @@
 #   keeps the most setup slack through its output once its slow-corner delay has grown by the
 #   twin's share (RVT is about 1.5 times SLVT and 1.3 times LVT in the SS tables), and only where
 #   that slack stays over VT_ECO_KEEP ps. A path that holds a cell chosen for another gets no
-#   second one. Release-3's hold pass, which swapped every cell over VT_ECO_KEEP on 67 paths (91
-#   cells), took the worst setup from +1.1 to -30.0 ps, since several swaps fell on one setup path.
+#   second one. In release 1.0's first start, a pass that swapped every cell over VT_ECO_KEEP
+#   (91 cells on 67 paths) took the worst setup from +1.1 to -30.0 ps, since several swaps fell
+#   on one setup path.
 # Other registers, clock gates and clock tree cells are left alone, since their delay counts in
 # the tree's balance and in the scan hops.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -117,40 +118,56 @@ if {$::env(VT_ECO_STEP) in {setup hold}} {
       set best ""
       set best_margin 0.0
       set taken 0
-      set previous ""
-      foreach pin $on_path {
+      # A path's pins come endpoint first, so each cell's input pin is taken from either side.
+      set count [llength $on_path]
+      for {set index 0} {$index < $count} {incr index} {
+        set pin [lindex $on_path $index]
         set inst [vt_eco_candidate $pin]
-        if {$inst ne "NULL" && [dict exists $chosen [$inst getName]]} {
+        if {$inst eq "NULL"} {
+          continue
+        }
+        if {[dict exists $chosen [$inst getName]]} {
           set taken 1
         }
-        if {$inst eq "NULL" || $previous eq "" || [sta::pin_direction $pin] ne "output"
-            || [vt_eco_candidate $previous] ne $inst} {
-          set previous $pin
+        if {[sta::pin_direction $pin] ne "output"} {
+          continue
+        }
+        set from ""
+        foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+          if {$neighbour < 0 || $neighbour >= $count} {
+            continue
+          }
+          set other [lindex $on_path $neighbour]
+          if {[sta::pin_direction $other] eq "input" && [vt_eco_candidate $other] eq $inst} {
+            set from $other
+          }
+        }
+        if {$from eq ""} {
           continue
         }
         set master [[$inst getMaster] getName]
         set twin [vt_eco_twin $master slower]
-        if {$twin ne ""} {
-          incr considered
-          sta::redirect_string_begin
-          report_dcalc -from $previous -to $pin -scene slow -max
-          set text [sta::redirect_string_end]
-          set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
-          if {![llength $delays]} {
-            error "vt_eco: no delay for [get_full_name $previous] to [get_full_name $pin]"
-          }
-          set delay 0.0
-          foreach {match value} $delays {
-            set delay [expr {max($delay, $value)}]
-          }
-          set share [expr {[string match *_SL $master] ? 0.6 : 0.35}]
-          set margin [expr {[get_property $pin slack_max] - $keep - $share * $delay}]
-          if {$margin > $best_margin} {
-            set best_margin $margin
-            set best [list [$inst getName] $master $twin]
-          }
+        if {$twin eq ""} {
+          continue
         }
-        set previous $pin
+        incr considered
+        sta::redirect_string_begin
+        report_dcalc -from $from -to $pin -scene slow -max
+        set text [sta::redirect_string_end]
+        set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
+        if {![llength $delays]} {
+          error "vt_eco: no delay for [get_full_name $from] to [get_full_name $pin]"
+        }
+        set delay 0.0
+        foreach {match value} $delays {
+          set delay [expr {max($delay, $value)}]
+        }
+        set share [expr {[string match *_SL $master] ? 0.6 : 0.35}]
+        set margin [expr {[get_property $pin slack_max] - $keep - $share * $delay}]
+        if {$margin > $best_margin} {
+          set best_margin $margin
+          set best [list [$inst getName] $master $twin]
+        }
       }
       if {!$taken && $best ne ""} {
         dict set chosen [lindex $best 0] [lrange $best 1 2]

@@ -8,7 +8,7 @@ angles, and returns the normalized columns of U. It is built for ASAP7 at 1105.9
 top level (`loughor_svd`) and four hardened row partitions (`svd_partition`), with 36 SRAM
 macros.
 
-![placed top level: partitions in blue, the top region with its four SRAMs in the middle, the fenced chain port registers at both ends](runs/loughor_svd_placed.png)
+![routed top level from release 1.0's GDS (580cf56): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/specification.rst`).
 
