@@ -1,4 +1,4 @@
-.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-hold-eco flow-top-final \
+.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-hold-eco flow-top-supply flow-top-final \
         flow-top-timing flow-top-groups flow-top-picture flow-top-routed-picture flow-top-check flow-top-clean
 
 # The top reads the partition's views (flow-part-views); PART_VIEWS names a frozen copy of them.
@@ -64,7 +64,13 @@ flow-top-final: flow-top-route
 	rm -f $(TOP_RESULTS)/5_6_hold_eco.failed
 	$(MAKE) --no-print-directory flow-top-hold-eco || \
 	  { echo "FAIL flow-top-hold-eco: 5_route.odb left without the delay cells"; touch $(TOP_RESULTS)/5_6_hold_eco.failed; }
+	$(MAKE) --no-print-directory flow-top-supply
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-finish do-gds
+
+# supply nets for the held clock buffers, which global_connect skips (flow/common/supply_connect.tcl)
+flow-top-supply:
+	RUN_LOG_NAME_STEM=5_7_supply_connect $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/supply_connect.tcl
 
 flow-top-timing:
 	for mode in func shift; do \

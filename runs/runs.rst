@@ -66,6 +66,7 @@ ir-retry-1          top        sign-off ir only  see record
 hold-eco-trial-2    top        hold ECO, stop    see record
 release-1.0-start-1 both       hold ECO, cut     -30.0 (ext)            -11.1 (SS)   0      0
 ci-trial-20         both       CI, 8.2 min       29 of 29
+release-1.0         both       make signoff      +1.1 (ext)  0          -12.7 (FF)   0      0              60,599
 vt-eco-hold-1       top        hold swaps        +1.1 (ext)             -11.1 (SS)   0      0
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
@@ -116,6 +117,9 @@ Records:
   untouched pins in two attempts
 * ``release-1.0-start-1.rst``: the first release run, cut off in the top's hold ECO; the top's
   detailed route in 32 minutes, and the hold pass of the swaps that cost 31 ps of setup
+* ``release-1.0.rst``: ``make signoff`` at the release commit from a clean clone: the partition
+  passes, the top fails on hold at FF, on held clock buffers without supply nets and on five
+  stray port registers
 * ``vt-eco-hold-1.rst``: the threshold ECO's hold pass, which found no cell in release 1.0,
   fixed and run on a copy of release 1.0's routed top
 
