@@ -66,12 +66,12 @@ S5   A loaded marker sent before a restart arrives      serious  After a restart
 S6   A lost loaded marker leaves a slot out of every    serious  Loaded and join carry the matrix number, and the   ``protocol/chain.m``, bench ``+test=chain +position=1``,
      turn order. No turn waits, so the watchdog never            head repeats loaded every 8,192 cycles until the   which holds back a join for two repeats, unit test
      fires.                                                      join returns.                                      ``meet_load_and_marker``
-A1   The chips of a chain agree on the first frame      blocking A setting ``LEAD`` (``CTRL[7:4]``, reset value 9,  not yet written: bench runs at ``+rtt=3500`` at every
-     group after a restart with a lead of two frames             written only while ``RUN`` is 0). Each chip's own  position with the estimator at full rate, from reset and
-     (1,024 cycles at full estimator rate, as the                next group is its last seen group plus ``LEAD``.   after a restart in mid-traffic, link unit test at a
-     estimator runs after a restart), while the start            The rule is (``LEAD`` - 1) x F > T + S + 2, with F 3,500-cycle round trip, ``protocol/chain.m`` with frame
-     word needs the chain's round trip (about 3,500              the shortest frame time (512 cycles), T the round  timing, scheduler unit test
-     cycles) to return. Every agreement in a four-chip           trip and S the frame skew between chips, and the
-     chain therefore ends in a restart.                          reset value covers every round trip below the
+A1   The chips of a chain agree on the first frame      blocking A setting ``LEAD`` (``CTRL[7:4]``, reset value 9,  bench ``+test=agreement`` at ``+rtt=3500`` as head,
+     group after a restart with a lead of two frames             written only while ``RUN`` is 0). Each chip's own  middle, tail and single chip from reset through a
+     (1,024 cycles at full estimator rate, as the                next group is its last seen group plus ``LEAD``.   restart in traffic, and ``+test=late_start`` with
+     estimator runs after a restart), while the start            The rule is (``LEAD`` - 1) x F > T + S + 2, with F ``LEAD`` 2; link unit tests ``link_full_rate`` and
+     word needs the chain's round trip (about 3,500              the shortest frame time (512 cycles), T the round  ``link_short_lead``; ``agree_tb``; chain models
+     cycles) to return. Every agreement in a four-chip           trip and S the frame skew between chips, and the   ``chain2_timed``, ``chain3_timed`` and
+     chain therefore ends in a restart.                          reset value covers every round trip below the      ``chain2_short_lead``
                                                                  quiet time.
 ==== ================================================== ======== ================================================== ============================================================
