@@ -32,6 +32,7 @@ file                                   content
 ``flow/common/slew_swap.tcl``          SLVT drivers for pins over the slew limit after routing
 ``flow/common/vt_eco.tcl``             threshold swaps on setup and hold paths of the routed top
 ``flow/common/hold_eco.tcl``           delay cells on the routed top's hold misses
+``flow/common/supply_connect.tcl``     supply nets for the top's held clock buffers
 ``flow/common/final_timing.tcl``       final timing with the SPEF read for each corner
 ``flow/common/clock_report.tcl``       clock arrival and slack reports of the stages
 ``flow/common/abstract.tcl``           timing view and abstract of the partition
@@ -75,6 +76,8 @@ target                       action
                              by ``flow-top-final`` before the final report
 ``flow-top-hold-eco``        delay cells on the hold misses left after the swaps
                              (``hold_eco.tcl``), run by ``flow-top-final`` after them
+``flow-top-supply``          ties the held clock buffers to VDD and VSS
+                             (``supply_connect.tcl``), run by ``flow-top-final`` last
 ``flow-check-scripts``       syntax of every Tcl, SDC, Python and shell file of the flow
 ``flow-check-selftest``      the checks refuse a wrong layer, a missing database or netlist,
                              and a database with the withdrawn macro
@@ -318,13 +321,18 @@ about 25 ps there. With 25 ps (``GRT_HOLD_SLACK_MARGIN``) the repair found 9,178
 had placed 1,415 buffers after 30 minutes, at under one endpoint a second, and was stopped
 (top-route-6a). The margin stays at 10 ps, and the routed top's hold ECO takes the shift.
 Setup moved the other way in release-2, from -143.8 ps at global route to -83.2 ps routed
-before the threshold swaps, so a top at -60 ps or better at global route is expected to route
-with setup met; top-route-6 reads -17.5 ps there. ``gated_ndr.tcl`` takes
+before the threshold swaps. Release 1.0 moved the opposite way, from -17.5 ps at global route to
+-65.7 ps routed, so the shift is not a margin that global route can be judged by in either
+direction. The threshold swaps carried both to setup met: +1.1 ps at SS in release 1.0, from 933
+cells to SLVT in two passes. ``gated_ndr.tcl`` takes
 the tree builder's double-spacing rule off every net at or below a clock gate before the top's
 global route. Release-2's first detailed-route iteration left 24,724 markers, 13,377 on M2, almost
 all in the top region and 5,400 of them in the 50 um square of the output buffer, whose 32 entry
 gates had 64 nets under the rule. Every marker left after the fifth iteration sat there, and
-iterations 6 to 11 took 79 of the 177 minutes with under 50 markers, on one or two threads. ORFS then repairs slew, setup and hold on global-route parasitics, and
+iterations 6 to 11 took 79 of the 177 minutes with under 50 markers, on one or two threads.
+With the rule off, release 1.0's top routed in 32 minutes on 12 threads (23,671 markers after
+the first iteration, none after the seventh). ORFS then repairs slew, setup and hold on
+global-route parasitics, and
 ``post_grt.tcl`` holds the Vt cap once more and writes ``5_grt_timing.rpt``. ASAP7 has no
 antenna rules, so the antenna repair finds nothing. Detailed routing stops after 20
 iterations (``DETAILED_ROUTE_END_ITERATION``), and filler cells close the rows. The
@@ -344,8 +352,10 @@ makes them and writes the database back (a timing update after swaps in the extr
 session crashed the timer, and extraction drops the router's patches from the session's
 database). A setup pass moves every combinational cell on a path within 10 ps of a miss to
 its SLVT twin, and the launching register too where its output keeps 30 ps of hold. A hold
-pass moves every combinational cell on a hold miss to its RVT twin where its worst setup
-slack over its pins on the paths stays above 30 ps. Clock tree cells, clock gates and other
+pass moves one combinational cell of each hold miss to its RVT twin, the one that keeps the
+most setup slack once its SS delay grows by the twin's share, and only where that slack stays
+above 30 ps. In release 1.0's first start, a pass that moved every such cell lost 31 ps of
+setup on paths that several swaps fell on. Clock tree cells, clock gates and other
 registers stay. ASAP7's twins share footprint and pins, so no wire changes. The target runs
 two setup and two hold passes. On top-route-4's routed database (run top-eco-1, flow
 extraction), the first setup pass swapped 912 cells and took setup from -85.1 to +5.7 ps,
@@ -358,7 +368,15 @@ each pin under 5 ps of hold whose setup keeps 40 ps, legalized alone into free s
 load, and only the two nets of each new cell routed again. The log gives each new cell's
 distance from its load. Release-2's trial also took up the nets of every cell within 4 um of a
 new one, 11,621 nets for 143 cells, and stopped with DRT-1231 on an untouched pin. A pin that
-stops the router has its net's wires taken up in the next of up to three attempts.
+stops the router has its net's wires taken up in the next attempt, and the third attempt
+routes every signal net again from its guides. In release 1.0 the first attempt routed the 124
+nets of 62 new cells in 16 minutes with no marker.
+
+The clock tree's buffers are held dont_touch through the repairs, and ``global_connect`` skips
+a dont_touch cell, so ``supply_connect.tcl`` lifts the hold while it ties the supplies and
+stops on any supply pin left on no net. Release 1.0 ran without it and left 896 buffers
+without supply nets in the database and the hand-off netlist, which failed sign-off's grid
+check.
 
 Two clock problems of the partition show only in the routed layout, so ``flow-part-final``
 repairs them on ``5_route.odb`` with ``part_clock_eco.tcl`` before the slew swap. The pin
