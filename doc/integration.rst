@@ -4,9 +4,12 @@ Integration notes
 The node is delivered as one hardened block, ``loughor_svd``, of 862.719 x 148.36 um. It
 holds four placed copies of the hardened partition ``svd_partition`` and four SRAM macros of
 its own, routes its signals on M2 to M7 and carries its supply on M8 and M9. Every functional
-port is registered at its die edge. The figures and views in these notes come from the routed
-databases of the run record release-2 (``make signoff`` at aa469f8, RTL e0d6f6a), unless a
-row names another source. Timing that rests on the SRAMs' typical-only views or on the
+port is registered at its die edge. The release is release 1.0 (``make signoff`` at 580cf56,
+RTL c262d83). The clock, IR and open-item figures in these notes come from its routed databases.
+The pin positions, the port budgets of the Liberty views, the views' slacks and the bank
+record were measured on release-2's databases (``make signoff`` at aa469f8, RTL e0d6f6a),
+and have not been measured again on release 1.0, which was built by the same floorplan scripts
+on a die 0.011 um wider. Timing that rests on the SRAMs' typical-only views or on the
 partition's abstract is marked as an estimate.
 
 Outline and pins
@@ -66,12 +69,13 @@ rail      bump columns                              bump rows (y, um)        bum
 
 The nearest bumps of the two rails are 27 um apart. A coarser array misses the top's share of
 2% of the supply, because M9 is thin. On this lattice the project's estimate of the static drop
-(``make top-ir-estimate``, release-2) gives 1.79% (12.5 mV) on ``VDD`` and 1.61% (11.3 mV) on
-``VSS``, with each partition at 37.4 mW from its own sign-off run and the top's logic assumed at
-20 mW. Sign-off's own drop check reads 3.38% on ``VDD`` and 3.30% on ``VSS``, because its solver
-feeds a block's current in at one node for each supply pin (an open item). Sign-off gives the
-block 177.7 mW at TT over the steady state of the bench's workload run, 161.9 mW of it in the
-partitions and SRAMs, an estimate that rests on the SRAMs' typical-only views.
+(``make top-ir-estimate``, release 1.0) gives 1.73% (12.08 mV) on ``VDD`` and 1.51% (10.56 mV)
+on ``VSS``, with each partition drawn by the current profile of its own sign-off run. Sign-off's
+own drop check read 3.37% on ``VDD`` and 3.29% on ``VSS`` on release-2's layout, because its
+solver feeds a block's current in at one node for each supply pin (an open item), and did not
+run on release 1.0 (see the open items). Sign-off gives the block 176.5 mW at TT over the steady
+state of the bench's workload run (release 1.0), an estimate that rests on the SRAMs'
+typical-only views.
 
 Clocks
 ------
@@ -92,12 +96,12 @@ top's port registers with the insertion of the partition's view.
 ========== ============================== ======== ======== ======== ===================================
 clock      registers                      SS (ps)  TT (ps)  FF (ps)  source
 ========== ============================== ======== ======== ======== ===================================
-``clk``    top, all registers (mean)      677.8    505.8    409.2    sign-off report, release-2
-``clk``    top, port registers (mean)     674.6             414.4    clock report, release-2
-``pclk``   top, all registers (mean)      68.3     51.1     41.2     sign-off report, release-2
-``pclk``   top, port registers (mean)     68.3              41.1     clock report, release-2
-``clk``    partition, all registers       309.0    231.5    187.8    sign-off report, release-2
-``clk``    partition, port registers      306.5             183.9    clock report, release-2
+``clk``    top, all registers (mean)      719.5    535.9    433.0    sign-off report, release 1.0
+``clk``    top, port registers (mean)     729.8             449.6    clock report, release 1.0
+``pclk``   top, all registers (mean)      67.0     49.7     39.8     sign-off report, release 1.0
+``pclk``   top, port registers (mean)     67.0              39.8     clock report, release 1.0
+``clk``    partition, all registers       309.0    231.5    187.8    sign-off report, release 1.0
+``clk``    partition, port registers      306.5             183.9    clock report, release 1.0
 ========== ============================== ======== ======== ======== ===================================
 
 The SRAMs' clock pins load the ``clk`` trees with their typical-only view, so the ``clk``
@@ -219,8 +223,8 @@ which a four-chip chain with the 3,500-cycle round trip never meets). A single c
 takes the first frame after its quiet time as ``G`` and does not use ``LEAD``. The rest of the
 agreement is described in :doc:`chain_protocol`.
 
-The views and the bank record in these notes were made from RTL e0d6f6a, which has the fixed
-lead of two. In that layout ``CTRL[7:4]`` is not implemented and reads 0.
+The views of release 1.0 and the bank record in these notes come from RTL c262d83, which has
+``LEAD``.
 
 Restarts and the streams
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,8 +300,10 @@ view                                made by
                                     expected view is missing or empty
 =================================== ============================================================
 
-The corners are SS (slow), TT (typ) and FF (fast). Made from release-2's databases, ``make views``
-took 8.0 minutes and wrote 24 views. The partition's Liberty and LEF are the same, byte for byte,
+The corners are SS (slow), TT (typ) and FF (fast). In release 1.0, ``make signoff`` wrote the 24
+views in 10.4 minutes. The comparisons and slacks below were made on release-2's views (8.0
+minutes) and were not repeated on release 1.0, whose supply netlist of the top leaves 896 clock
+buffers' supply pins open (see the open items). The partition's Liberty and LEF are the same, byte for byte,
 as the views that the top was built and signed off with. Both levels' netlists without supply
 pins equal the flow's, and the top's with supply pins equals sign-off's. The SPEF equals the
 flow's final extraction but for its date. Timed in ``sta`` from the hand-off netlist,
@@ -340,8 +346,10 @@ the line. The norm table holds the norm and null flag of every column of every s
 The table is generated by ``make bank-record`` from the routed databases of both levels. It
 gives each macro's lower-left corner and orientation in the top's coordinates, the partitions'
 macros as their placed copies in ``u_part0`` to ``u_part3``. The generator fails when a bank has
-a missing or extra macro, or one of the wrong master. These positions and orientations agree
-with the macro instances in the top's merged GDS. ``u_part2`` and ``u_part3`` are mirrored (MY),
+a missing or extra macro, or one of the wrong master. The table below is release 1.0's. On
+release-2's databases the positions and orientations agreed with the macro instances in the
+top's merged GDS, and that comparison was not repeated on release 1.0, whose top SRAMs sit
+5 nm further east. ``u_part2`` and ``u_part3`` are mirrored (MY),
 so their macros A are R0 and their macros B MY.
 
 .. include:: bank_record.rst
@@ -349,27 +357,23 @@ so their macros A are R0 and their macros B MY.
 Open items
 ----------
 
-The items of sign-off that are not met stand in ``signoff/pending``. For release-2 they are:
+The items of sign-off that are not met stand in ``signoff/pending``. For release 1.0 they are:
 
 ==================== ===========================================================================
-item                 state in release-2
+item                 state in release 1.0
 ==================== ===========================================================================
-top slack            setup -51.3 ps at SS after the threshold swaps (102 endpoints, a clock-gate
-                     enable in the pending table at the end of a wire across half the die), hold
-                     -12.4 ps at SS and -5.3 ps at FF
-top electrical       56 pins over the 320 ps slew limit at SS, the worst on a 97-pin reset net
-                     in the pending table
-top IR drop          3.38% in sign-off's solver, with the project's estimate of 1.79% in its place
-flat timing          setup -51.3 ps at SS and hold -10.7 ps at FF across both levels
-clock skew           one of the top's port registers, ``u_part0/clk``, 46.3 ps from the mean at
-                     SS against 45.2 ps
-protocol agreement   the fixed lead of two of RTL e0d6f6a, which ``LEAD`` replaces
+top hold             -12.7 ps at FF in both modes, 36 chain port input registers (31 of them
+                     ``u_east_port/word``), which keep under 40 ps of setup; setup and hold pass
+                     at SS and TT
+top supply nets      896 clock buffers without supply nets in the database and in the supply
+                     netlist (``loughor_svd.pg.v``), which fails sign-off's grid check; fixed
+                     in the flow after the release (``flow-top-supply``)
+top IR drop          not run in sign-off for the same reason; 3.37% in sign-off's solver on
+                     release-2's layout, with the project's estimate of 1.73% in its place
+flat timing          hold -34.9 ps at FF across both levels, the chain input paths above with a
+                     reference register inside ``u_part0``
+top floorplan        5 output port registers in the south channel beside ``u_part1``
 ==================== ===========================================================================
 
-Several changes are not yet in the layout of these notes. The RTL after the freeze opens the
-pending table's slot-state clock gate on a complete write buffer, to remove the top's worst setup
-path, and ``LEAD`` is being added to ``CTRL``. The flow fixes of top-route-5, which hold the clock
-buffers through the repairs and aim the repair at global route under the slew limit, were
-committed after release-2. None of them has been routed, so the views and the bank record must be
-made again once they are. The SRAMs of the kit have no layout and typical-only timing, so
-their GDS cells are empty and every slack is an estimate.
+The SRAMs of the kit have no layout and typical-only timing, so their GDS cells are empty and
+every slack is an estimate.
