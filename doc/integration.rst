@@ -71,9 +71,9 @@ The nearest bumps of the two rails are 27 um apart. A coarser array misses the t
 2% of the supply, because M9 is thin. On this lattice the project's estimate of the static drop
 (``make top-ir-estimate``, release 1.0) gives 1.73% (12.08 mV) on ``VDD`` and 1.51% (10.56 mV)
 on ``VSS``, with each partition drawn by the current profile of its own sign-off run. Sign-off's
-own drop check read 3.37% on ``VDD`` and 3.29% on ``VSS`` on release-2's layout, because its
-solver feeds a block's current in at one node for each supply pin (an open item), and did not
-run on release 1.0 (see the open items). Sign-off gives the block 176.5 mW at TT over the steady
+own drop check did not run on release 1.0 (see the open items). With the held clock buffers
+tied to the supplies it reads 1.77% on ``VDD`` and 2.85% on ``VSS``, the ``VSS`` figure at a row
+of clock buffers below a pending-table SRAM, which is an open item. Sign-off gives the block 176.5 mW at TT over the steady
 state of the bench's workload run (release 1.0), an estimate that rests on the SRAMs'
 typical-only views.
 
@@ -368,8 +368,9 @@ top hold             -12.7 ps at FF in both modes, 36 chain port input registers
 top supply nets      896 clock buffers without supply nets in the database and in the supply
                      netlist (``loughor_svd.pg.v``), which fails sign-off's grid check; fixed
                      in the flow after the release (``flow-top-supply``)
-top IR drop          not run in sign-off for the same reason; 3.37% in sign-off's solver on
-                     release-2's layout, with the project's estimate of 1.73% in its place
+top IR drop          not run in sign-off for the same reason; with the buffers tied, 1.77% on
+                     ``VDD`` and 2.85% on ``VSS`` against 2.0%, at a row of clock buffers below
+                     the pending SRAM ``g_macro[1]`` (supply-signoff-1)
 flat timing          hold -34.9 ps at FF across both levels, the chain input paths above with a
                      reference register inside ``u_part0``
 top floorplan        5 output port registers in the south channel beside ``u_part1``

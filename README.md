@@ -47,10 +47,12 @@ the top's IR estimate (1.73% VDD, 1.51% VSS) pass. The top's detailed route take
 `flow/common/supply_connect.tcl` ties the held buffers to the supplies before the final stage (0
 pins left on a copy of release 1.0's routed top), and the threshold ECO's hold pass, which
 swapped no cell in the run, swaps 48 and then 3 cells on the same copy (hold at SS -13.0 to
--11.1 ps, setup kept at +1.1 ps, vt-eco-hold-1). The top's IR drop in sign-off stays a 'tool:'
-row (3.37% VDD and 3.29% VSS with the current bump map on release-2's layout, ir-retry-1),
-since sign-off takes each partition's current at one node of its pin. Every known miss is
-listed in `signoff/pending`.
+-11.1 ps, setup kept at +1.1 ps, vt-eco-hold-1). With the buffers tied on a copy of release
+1.0's routed top, sign-off's grid check passes and its IR check reads 1.77% on VDD (pass) and
+2.85% on VSS against 2.0%, the worst at a row of clock buffers directly below a pending-table
+SRAM (supply-signoff-1). That VSS miss is the design's own and is not yet repaired; the earlier
+'tool:' reason for the top's IR row no longer names the worst node and is withdrawn. Every
+known miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -80,7 +82,7 @@ on the partition's abstract, so every slack below is an estimate.
 | cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 60,599 routed | release-1.0 (580cf56) |
 | clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top +31.3 ps at SS, +25.2 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`, pass) | release-1.0 (580cf56) |
 | layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers in 7 iterations (32 minutes on 12 threads); LVS and DRC pass in sign-off; the top's grid check fails on 896 clock buffers without supply nets (fixed after the run) | release-1.0 (580cf56) |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition passes in sign-off; top not run in sign-off (896 buffers without supply nets); on release-2's layout sign-off read 3.37% VDD, 3.29% VSS with the current bump map (a 'tool:' row in `signoff/pending`), reproduced by `make top-ir-estimate IR_PINS=whole`; `make top-ir-estimate`, each partition drawn by its own current profile, gives 1.73% VDD, 1.51% VSS (estimate) | release-1.0 (580cf56), ir-retry-1, ir-estimate-2 |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition passes in sign-off; top not run in release 1.0's sign-off (896 buffers without supply nets); with them tied, sign-off reads 1.77% VDD (pass) and 2.85% VSS (FAIL, a row of clock buffers below the pending SRAM `g_macro[1]`); `make top-ir-estimate` gives 1.73% VDD, 1.51% VSS (estimate) | release-1.0 (580cf56), supply-signoff-1 |
 
 ## Tools
 
