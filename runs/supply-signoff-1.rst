@@ -31,9 +31,12 @@ The VSS miss is the design's own. The worst nodes all lie on one row's VSS rail 
 from x = 431.7 to 439.5 um, directly below the pending table's SRAM ``g_macro[1]`` (its lower
 edge at 94.896 um). That row segment holds the pending SRAMs' clock buffer
 (``sram_clkbuf_3``), a leaf buffer of the main tree, two clock load cells and a clock gate of
-``u_pending``, which together draw the most current in the top region. In the partition the same
-pattern, SRAM clock buffers together at a row end beside a macro, dropped VDD by 1.06% until
-``part_clock_eco.tcl`` moved them (part-eco-1). The project's estimate reads 1.51% VSS near
+``u_pending``, cells that switch every cycle. The grid there was read from the database: the
+rail runs unbroken from x = 364.0 to 499.0 um (the rails above it stop at the SRAM's halo), the
+M3 straps at x = 427.9 to 444.1 um reach it with vias, the M5 straps end at y = 92.36 um, and an
+M8 ``VSS`` strap runs at y = 90.68 to 92.28 um, so no missing strap was found and the cause is
+not yet traced. In the partition a like pattern, SRAM clock buffers together at a row end
+beside a macro, dropped VDD by 1.06% until ``part_clock_eco.tcl`` moved them (part-eco-1). The project's estimate reads 1.51% VSS near
 the same place (at ``u_pending/g_macro[1]``), so it does not reproduce this hotspot; the
 difference has not been traced.
 
