@@ -138,7 +138,10 @@ place          ``GPL_ROUTABILITY_DRIVEN``         0 at the top: the partitions l
                                                   layer over them, which the placer's congestion
                                                   estimate counts as overflow, and its routability
                                                   loop did not converge in 15 minutes
-place          ``POST_DETAIL_PLACE_TCL``          ``vt_cap.tcl`` (see below)
+place          ``POST_DETAIL_PLACE_TCL``          ``vt_cap.tcl`` (see below); at the top
+                                                  ``region_hold.tcl`` first moves logic that
+                                                  legalization pushed into a channel to the
+                                                  nearest free sites in the top region
 route          ``MIN_ROUTING_LAYER``,             M2 and M6 in the partition, M2 and M7 at the top
                ``MAX_ROUTING_LAYER``
 all            ``LAYER_PARASITICS_FILE``          ``set_rc.tcl``: the platform's layer values, and

@@ -78,8 +78,11 @@ export ENABLE_DPO = 0
 # estimate counts as overflow everywhere, so routability mode never converges.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# region_hold.tcl brings logic that legalization pushed into a channel back into the top region,
+# then sources vt_cap.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/region_hold.tcl
+
 # Vt mix: SLVT at most 32% of the cells, held at 31% after placement and after each repair
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/vt_cap.tcl
 export SLVT_CAP = 0.31
 export SLVT_SWAP_SLACK = 40
 

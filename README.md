@@ -43,7 +43,10 @@ fail; the clock reports, scan shift, four-state reset, SLVT share, withdrawn mac
 the top's IR estimate (1.73% VDD, 1.51% VSS) pass. The top's detailed route takes 32 minutes on
 12 threads (177 minutes in release-2).
 
-**After release 1.0.** Two faults found in its run are fixed and not yet through `make signoff`:
+**After release 1.0.** Three faults found in its run are fixed and not yet through `make signoff`:
+`flow/loughor_svd/region_hold.tcl` moves logic that detailed placement pushed into a channel
+back into the top region (the five port registers moved 9.8 to 12.0 um on a copy of its placed
+top, region-hold-1),
 `flow/common/supply_connect.tcl` ties the held buffers to the supplies before the final stage (0
 pins left on a copy of release 1.0's routed top), and the threshold ECO's hold pass, which
 swapped no cell in the run, swaps 48 and then 3 cells on the same copy (hold at SS -13.0 to
