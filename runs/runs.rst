@@ -70,6 +70,7 @@ release-1.0         both       make signoff      +1.1 (ext)  0          -12.7 (F
 vt-eco-hold-1       top        hold swaps        +1.1 (ext)             -11.1 (SS)   0      0
 ci-trial-21         both       CI, 8.4 min       29 of 29
 supply-signoff-1    top        grid and IR only  see record
+ci-trial-22         both       CI, 8.3 min       29 of 29
 region-hold-1       top        detailed place    see record
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
