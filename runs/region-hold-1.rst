@@ -25,9 +25,15 @@ in its own row or up to ten rows away, with the placement padding kept, and stop
 none. On a copy of release 1.0's ``3_5_place_dp.odb`` (3 threads) it moved the five registers
 9.8 to 12.0 um, to x = 369.2 to 372.9 um, and ``check_placement`` passed after the moves.
 
+The flow then ran from release 1.0's floorplan through global route on 12 threads at 9dfacae,
+with the release's partition views. Placement moved the same five registers, and
+``make flow-top-check`` on its ``3_place.odb`` reports ``check_floorplan: loughor_svd, 0
+failed``. After the tree the flow read -17.0 ps of setup at SS (release 1.0: -66.6 ps), and after
+global route -24.6 ps (release 1.0: -20.6 ps) with 776,527 um of wire.
+
 Not run
 -------
 
-The stages after placement were not run on the moved registers, so their timing effect and the
-floorplan check on a routed top wait for the next ``make signoff``. The script's refusal when no
+Detailed route and the later stages were not run, so the routed timing and the floorplan check
+on a routed top wait for the next ``make signoff``. The script's refusal when no
 site is free was not exercised.
