@@ -228,7 +228,14 @@ the SRAM grid there. ``macros.tcl`` keeps every such edge 0.2 um clear of the M6
 strap end 0.03 um clear of a rail's centre. For the run of :doc:`flow` the tops are at
 138.192, 0.168 um below the partitions' top. The two stacked pending macros stand 0.096 um
 apart, since abutted, the upper one's lowest M4 pin would be 0.048 um from the lower one's
-obstruction um.
+obstruction.
+
+The SRAM grid's halo is 1 um above and below each macro, half the rows' halo. At 2 um the
+top rail of the row under the lower pending macro lay 0.016 um inside the grid's halo, so the
+core's M5 straps stopped one rail short of it and 27 um of that VSS rail were fed only from
+their ends, under the pending table's clock buffers (2.85% drop in supply-signoff-1). At 1 um
+the straps reach that rail with four more via stacks, and no via is lost elsewhere
+(pdn-halo-1).
 
 Pins
 ~~~~

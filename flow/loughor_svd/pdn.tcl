@@ -28,8 +28,12 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells svd_partitio
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM grid: M5 straps over the macros' M4 rails, joined to the M6 straps above
+# The grid's halo is half the rows' halo below and above a macro. At the full halo, the top
+# rail of the row under an SRAM can lie right at its edge, and the core straps stop short of
+# it, which left 27 um of rail fed from its ends (VSS 2.85% in supply-signoff-1).
+set sram_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) / 2.0}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_128x64} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $::env(MACRO_ROWS_HALO_X) $sram_halo_y $::env(MACRO_ROWS_HALO_X) $sram_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
