@@ -66,9 +66,19 @@ builder reached them 115 to 160 ps after the rest of the registers. They are the
 off the clock net for the tree and given a trunk of their own afterwards
 (``flow/loughor_svd/pre_cts.tcl`` and ``post_cts.tcl``). The trunk has a pickup buffer on the
 clock port's net, repeaters every 60 um along the north channel, delay buffers and a tap in
-the middle of the end channel, and a leaf buffer for every 24 registers. The number of delay buffers
-is the one that brings their mean arrival nearest the mean of the other registers at both
-corners. Every port register must arrive within 5% of the period (45.2 ps) of the mean.
+the middle of the end channel, and a leaf buffer for every 24 registers. The input registers
+(``word``, ``word_kind``, ``word_valid``) hang one delay buffer further up the trunk than the
+output registers (``out_data``, ``out_valid``), and the number of delay buffers is the one that
+brings both groups' mean arrivals nearest the mean of the other registers at both corners.
+Every port register must arrive within 5% of the period (45.2 ps) of the mean.
+
+The input registers are clocked early because of their hold check at FF. The input's minimum
+delay counts from the register nearest the mean, which shares no clock buffer with the port
+trunk, so the 5% derates apply to both whole latencies (about 45 ps at FF and 75 ps at SS).
+With both groups at the mean, an east input needed seven hold buffers (about 11 ps each at FF
+and 30 ps at SS) and kept 1.4 ps of setup (release 1.0's tree, port-lead-1). A tap buffer
+costs about 22.5 ps at SS for 13.6 ps at FF, so the same hold margin is bought for less setup
+by moving the clock than by delaying the data.
 
 The scan ports are budgeted at 40% of the period of the clock of their chain in both modes.
 In functional mode this is 361.7 ps for the ``clk`` chains, since the scan paths stay

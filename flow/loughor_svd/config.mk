@@ -93,6 +93,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # 61 ps with its SRAMs clocked 50 ps ahead of the registers (top-place-5), while their read data
 # had 104 ps to spare into the chain add. They are clocked at the registers' mean instead.
 export SRAM_CLOCK_LATE = u_pending/* 50
+# the chain ports' input registers are clocked one tap buffer ahead of the output registers
+export PORT_EARLY_CELLS = u_west_port/word* u_east_port/word*
+export PORT_EARLY_LEAD = 1
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -5,11 +5,16 @@
 # Each partition's clock pin gets such a trunk too, tuned so that the pin's arrival plus the
 # view's insertion meets that mean, because the tree builder left the four pins 60 ps apart at
 # SS and u_part0/clk 46.3 ps from the port registers' mean (release-2).
+# The input registers of each port hang PORT_EARLY_LEAD tap buffers ahead of the rest, and the
+# count of delay buffers centres both groups on the mean. Their hold check at FF is against the
+# mean with no common clock path, and hold buffers there cost 2.7 times their FF delay in setup
+# at SS, where a clock buffer costs 1.7 times.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set ::port_trunk_spacing [ord::microns_to_dbu 60.0]
 set ::port_leaf_size 24
+set ::port_early_lead $::env(PORT_EARLY_LEAD)
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -47,9 +52,30 @@ proc port_clock_buffer {block master name x y input} {
   return $net
 }
 
+proc port_clock_leaves {block master prefix registers net} {
+  set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $registers]
+  set groups [expr {int(ceil(double([llength $ordered]) / $::port_leaf_size))}]
+  set per_group [expr {int(ceil(double([llength $ordered]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+    }
+    set leaf [port_clock_buffer $block $master ${prefix}_$group \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net]
+    foreach iterm $members {
+      $iterm connect $leaf
+    }
+  }
+}
+
 # the trunk from a pickup beside the clock pin through the points to the tap, and the leaves
-# below the tap
-proc port_clock_build {block master prefix registers extra points} {
+# below the tap; the early registers' leaves hang lead tap buffers further up
+proc port_clock_build {block master prefix registers early extra points} {
   set spacing $::port_trunk_spacing
   set channel_y $::port_trunk_y
   set clock [$block findBTerm clk]
@@ -74,27 +100,17 @@ proc port_clock_build {block master prefix registers extra points} {
     }
     set here $point
   }
+  set early_net $net
   for {set count $extra} {$count >= 0} {incr count -1} {
     set net [port_clock_buffer $block $master ${prefix}_tap_$count $end_x $end_y $net]
+    if {$count == $::port_early_lead} {
+      set early_net $net
+    }
   }
 
-  set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $registers]
-  set groups [expr {int(ceil(double([llength $ordered]) / $::port_leaf_size))}]
-  set per_group [expr {int(ceil(double([llength $ordered]) / $groups))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set sum_x [expr {$sum_x + $pin_x}]
-      set sum_y [expr {$sum_y + $pin_y}]
-    }
-    set leaf [port_clock_buffer $block $master ${prefix}_leaf_$group \
-      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net]
-    foreach iterm $members {
-      $iterm connect $leaf
-    }
+  port_clock_leaves $block $master ${prefix}_leaf $registers $net
+  if {[llength $early]} {
+    port_clock_leaves $block $master ${prefix}_early_leaf $early $early_net
   }
 }
 
@@ -127,30 +143,39 @@ proc port_clock_error {registers target} {
   return $error
 }
 
-proc port_clock_try {block master prefix registers target extra points} {
+proc port_clock_try {block master prefix registers early target extra points} {
   port_clock_remove $block $prefix
-  port_clock_build $block $master $prefix $registers $extra $points
+  port_clock_build $block $master $prefix $registers $early $extra $points
   detailed_placement
   estimate_parasitics -placement
-  set error [port_clock_error $registers $target]
-  puts "post_cts.tcl: $prefix registers [join [lmap {c e} $error {format "%s %+.1f" $c $e}] {, }] ps from the\
-    mean with $extra delay buffers"
-  return $error
+  set errors {}
+  foreach {group members} [list registers $registers "early registers" $early] {
+    if {![llength $members]} {
+      continue
+    }
+    set error [port_clock_error $members $target]
+    puts "post_cts.tcl: $prefix $group [join [lmap {c e} $error {format "%s %+.1f" $c $e}] {, }] ps from the\
+      mean with $extra delay buffers"
+    lappend errors $error
+  }
+  return $errors
 }
 
 # The first round measures the trunk alone, the second the delay of a buffer at each corner, and
 # the third takes the count that leaves the smaller error at the worse corner.
-proc port_clock_tune {block master prefix registers target points} {
-  set bare [port_clock_try $block $master $prefix $registers $target 0 $points]
-  set first [expr {max(1, int(round(-[dict get $bare slow] / 22.0)))}]
-  set trial [port_clock_try $block $master $prefix $registers $target $first $points]
+proc port_clock_tune {block master prefix registers early target points} {
+  set bare [port_clock_try $block $master $prefix $registers $early $target 0 $points]
+  set first [expr {max(1, int(round(-[dict get [lindex $bare 0] slow] / 22.0)))}]
+  set trial [port_clock_try $block $master $prefix $registers $early $target $first $points]
   set best 0
   set best_miss 1e9
   for {set count 0} {$count <= 3 * $first} {incr count} {
     set miss 0.0
-    dict for {corner value} $bare {
-      set step [expr {([dict get $trial $corner] - $value) / $first}]
-      set miss [expr {max($miss, abs($value + $count * $step))}]
+    foreach bare_group $bare trial_group $trial {
+      dict for {corner value} $bare_group {
+        set step [expr {([dict get $trial_group $corner] - $value) / $first}]
+        set miss [expr {max($miss, abs($value + $count * $step))}]
+      }
     }
     if {$miss < $best_miss} {
       set best_miss $miss
@@ -158,16 +183,35 @@ proc port_clock_tune {block master prefix registers target points} {
     }
   }
   if {$best != $first} {
-    port_clock_try $block $master $prefix $registers $target $best $points
+    port_clock_try $block $master $prefix $registers $early $target $best $points
   }
 }
 
 estimate_parasitics -placement
 set target [lindex [::clock_arrival::measure clk] 2]
-dict for {side registers} $::port_clock_pins {
+dict for {side pins} $::port_clock_pins {
+  set registers {}
+  set early {}
+  foreach iterm $pins {
+    set name [[$iterm getInst] getName]
+    set is_early 0
+    foreach pattern $::env(PORT_EARLY_CELLS) {
+      if {[string match $pattern $name]} {
+        set is_early 1
+      }
+    }
+    if {$is_early} {
+      lappend early $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $early] || ![llength $registers]} {
+    error "post_cts.tcl: $side port has [llength $early] early and [llength $registers] other registers"
+  }
   set end_x [expr {$side eq "west" ? [$core xMin] + 2000 : [$core xMax] - 2000}]
   set points [list [list $end_x $::port_trunk_y] [list $end_x $::port_tap_y]]
-  port_clock_tune $block $buffer_master ${side}_port $registers $target $points
+  port_clock_tune $block $buffer_master ${side}_port $registers $early $target $points
 }
 
 # The partitions' clock pins leave the tree builder's nets, whose buffers that then drive nothing
@@ -211,7 +255,7 @@ foreach part [lsort $parts] {
   set part_target [dict map {corner seconds} $target {expr {$seconds - [dict get $insertion $corner]}}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set points [list [list $pin_x $::port_trunk_y]]
-  port_clock_tune $block $buffer_master ${part}_clock [list $iterm] $part_target $points
+  port_clock_tune $block $buffer_master ${part}_clock [list $iterm] {} $part_target $points
 }
 detailed_placement
 
