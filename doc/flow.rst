@@ -307,9 +307,13 @@ the mean at SS and missed setup by 59.8 ps after the tree (top-cts-3).
 
 The four partition clock pins leave the tree builder's nets once the tree is built, and each
 gets a trunk of its own from the clock pin along the north channel, built and tuned like the
-chain ports' trunks. The target of a trunk is the registers' mean less the partition view's
-latest insertion (``max_clock_tree_path``, 351.4 ps at SS and 212.9 ps at FF), so that the
-partition's flops meet the mean. The tree builder had left the four pins 60 ps apart at SS, and
+chain ports' trunks. The target of a trunk is the registers' mean less the partition registers'
+mean insertion from their clock pin (281.3 ps at SS and 177.4 ps at FF in signoff-3), which
+``abstract.tcl`` writes beside each timing view, so that the partition's flops meet the mean.
+The view itself gives only the earliest and latest insertion, and with the latest (351.4 ps at
+SS and 212.9 ps at FF) the partitions' registers stood 70 ps (SS) and 35 ps (FF) ahead of the
+top's. Flat timing, whose mean takes in all four partitions, then took its port budgets from a
+reference that much earlier (part-insertion-1). The tree builder had left the four pins 60 ps apart at SS, and
 ``u_part0/clk`` 46.3 ps from the port registers' mean against the 45.2 ps allowed (release-2).
 In top-route-6 the trunks took 4 to 9 delay buffers and left every pin within 10.1 ps of its target
 at both corners. Tree buffers that drove only a partition pin are removed.

@@ -164,33 +164,37 @@ def measure(args, corner, out):
 
 
 def block_insertion(corner, patterns, blocks):
-    """The latest clock insertion (max_clock_tree_path) of each named block's clock pins, in seconds, from the
-    block's timing view: its flops' arrival behind the pin, which the top's tree allows for."""
+    """The mean clock insertion of each named block's flops behind its clock pins, in seconds, which the top's
+    tree allows for. flow/common/abstract.tcl writes it in ps beside the block's timing view (NAME_CORNER.insertion),
+    since the view gives only the earliest and latest."""
     found = {}
     for pattern in patterns:
         for path in sorted(glob.glob(pattern.format(corner=corner))):
             text = Path(path).read_text()
-            unit = re.search(r'time_unit\s*:\s*"?1(ps|ns)"?', text)
-            scale = {"ps": 1e-12, "ns": 1e-9}[unit.group(1)] if unit else None
             for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
                 name = cell.group(1)
                 if name not in blocks:
                     continue
                 end = text.find("\n  cell", cell.end())
                 body = text[cell.end():end if end > 0 else len(text)]
-                for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body):
-                    following = body[pin.end():]
-                    close = re.search(r"\bpin\s*\(", following)
-                    group = following[:close.start() if close else len(following)]
-                    timing = re.search(r"timing_type\s*:\s*max_clock_tree_path\s*;(.*?)values\s*\(\s*\"([-\d.eE+]+)", group,
-                                       re.DOTALL)
-                    if timing:
-                        if scale is None:
-                            raise Failed(f"{path}: no time_unit of 1ps or 1ns")
-                        found[(name, pin.group(1))] = float(timing.group(2)) * scale
+                clocks = [pin.group(1) for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bclock\s*:\s*true",
+                                                              body)]
+                if not clocks:
+                    raise Failed(f"{path}: no clock pin on block {name}")
+                side = Path(path).with_suffix(".insertion")
+                if not side.is_file():
+                    raise Failed(f"no mean insertion for block {name} at the {corner} corner ({side} is missing)")
+                try:
+                    picoseconds = float(side.read_text().strip())
+                except ValueError:
+                    raise Failed(f"{side}: no insertion in ps")
+                if picoseconds <= 0:
+                    raise Failed(f"{side}: insertion {picoseconds} ps")
+                for pin in clocks:
+                    found[(name, pin)] = picoseconds * 1e-12
     for block in blocks:
         if not any(name == block for name, _ in found):
-            raise Failed(f"no max_clock_tree_path for block {block} in the Liberty at the {corner} corner")
+            raise Failed(f"no mean insertion for block {block} at the {corner} corner (no view names it)")
     return found
 
 
@@ -283,7 +287,7 @@ def run(args):
                   f"{row['ports']:>5} {number(row.get('port mean'))} {number(row.get('worst'), '+')} {row['limit']:6.1f}")
     (out / "port_registers.txt").write_text("\n".join(report) + "\n")
     if args.block:
-        print(f"note  the clock pins of {', '.join(args.block)} count with the view's max_clock_tree_path added")
+        print(f"note  the clock pins of {', '.join(args.block)} count with their flops' mean insertion added")
     print(f"note  ps, the midpoint of the early and late arrival of the rising edge at each clock pin; skew over flops and macros; "
           f"{'parasitics from ' + args.spef if args.spef else 'placement parasitics'}; port registers in {out / 'port_registers.txt'}")
     if failures:
@@ -309,19 +313,18 @@ def selftest(args):
     ]
     bases = [base] * len(cases)
     if args.block:
-        # the blocks' views with their clock insertion renamed away
+        # the blocks' views copied without the insertion file beside them
         stripped = out / "no_insertion"
         stripped.mkdir()
         libs = []
         for pattern in args.lib:
             for path in sorted(glob.glob(pattern.format(corner="slow"))):
-                text = Path(path).read_text()
-                if "max_clock_tree_path" in text:
+                if Path(path).with_suffix(".insertion").is_file():
                     copy = stripped / Path(path).name
-                    copy.write_text(text.replace("max_clock_tree_path", "min_clock_tree_path"))
+                    copy.write_text(Path(path).read_text())
                     path = str(copy)
                 libs += ["--lib", path]
-        cases.append(("block view without its clock insertion", ["--odb", args.odb], "no max_clock_tree_path for block"))
+        cases.append(("block view without its insertion file", ["--odb", args.odb], "no mean insertion for block"))
         bases.append(common + libs)
     refused = 0
     for index, (label, extra, expected) in enumerate(cases):
@@ -343,7 +346,7 @@ def main():
     parser.add_argument("--lib", action="append", default=[],
                         help="Liberty of the macros or blocks, a glob in which {corner} stands for slow or fast (repeatable)")
     parser.add_argument("--block", action="append", default=[],
-                        help="a hardened block whose clock pins count with the insertion in its view (repeatable)")
+                        help="a hardened block whose clock pins count with the mean insertion beside its view (repeatable)")
     parser.add_argument("--spef", help="parasitics, with {corner} for SS or FF (default: estimated from the placement)")
     parser.add_argument("--rc", default=str(PLATFORM / "setRC.tcl"),
                         help="wire RC for placement parasitics, a Tcl file (default: the platform's setRC.tcl)")

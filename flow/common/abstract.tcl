@@ -37,4 +37,14 @@ if {[info exists ::env(VIEW_DIR)]} {
   set out $::env(VIEW_DIR)
 }
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
+
+# The registers' mean insertion from the clock pin, beside the view, for the trunk that the level
+# above builds to that pin; the view gives only the earliest and latest.
+if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
+  set mean [lindex [dict values [lindex [::clock_arrival::measure clk] 2]] 0]
+  set file [open $out/$::env(DESIGN_NAME)_$corner.insertion w]
+  puts $file [format %.2f [expr {$mean * 1e12}]]
+  close $file
+  puts "abstract: registers' mean insertion [format %.1f [expr {$mean * 1e12}]] ps at $corner"
+}
 write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef

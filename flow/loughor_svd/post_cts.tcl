@@ -215,17 +215,20 @@ dict for {side pins} $::port_clock_pins {
 }
 
 # The partitions' clock pins leave the tree builder's nets, whose buffers that then drive nothing
-# are removed, and the view's latest insertion (max_clock_tree_path) at each corner comes off the
-# target, so that the partition's flops meet the tree's mean.
+# are removed, and the partition registers' mean insertion at each corner, written beside its
+# views, comes off the target, so that their mean meets the tree's mean.
 set insertion {}
 foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
   set view [lsearch -inline -glob $files *svd_partition_*.lib]
-  set in [open $view]
-  set text [read $in]
+  set path [file rootname $view].insertion
+  if {![file exists $path]} {
+    error "post_cts.tcl: no $path beside the partition's view"
+  }
+  set in [open $path]
+  set picoseconds [string trim [read $in]]
   close $in
-  # The first quantifier sets a Tcl expression's greed, so this one starts with a lazy one.
-  if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([^"]+)"} $text -> picoseconds] || $picoseconds <= 0} {
-    error "post_cts.tcl: no max_clock_tree_path in $view"
+  if {![string is double -strict $picoseconds] || $picoseconds <= 0} {
+    error "post_cts.tcl: $path holds no insertion"
   }
   puts "post_cts.tcl: partition insertion $picoseconds ps at $corner"
   dict set insertion $corner [expr {$picoseconds * 1e-12}]
