@@ -289,6 +289,11 @@ view                                made by
                                     hand-off SPEF. The top's is written against the partition's
                                     hand-off Liberty, and keeps only hold arcs on ``scan_en``,
                                     whose setup the flow's SDC leaves untimed.
+``LEVEL_slow.insertion``, typ, fast the mean clock insertion of the level's registers from its
+                                    clock pin, in ps, written in the same session as the
+                                    Liberty view. The view gives only the earliest and latest
+                                    insertion, and the level above times the clock pin to this
+                                    mean.
 ``LEVEL.v``, ``LEVEL.pg.v``         ``write_verilog`` without and with supply pins, physical-only
                                     cells removed
 ``LEVEL_slow.spef``, typ, fast      one extraction with the kit's rules, written once for each
