@@ -57,6 +57,21 @@ SRAM (supply-signoff-1). That VSS miss is the design's own and is not yet repair
 'tool:' reason for the top's IR row no longer names the worst node and is withdrawn. Every
 known miss is listed in `signoff/pending`.
 
+**Since then.** The SRAM grid's halo is now 1 um above and below each macro, which gives the
+VSS rail of that row a via stack to the straps every 5.4 um, where 27 um of it had none
+(pdn-halo-1). The chain ports' input registers are clocked one tap buffer ahead of their output
+registers, because the 5% derates over the port trunk's unshared latency make their hold at FF
+cost seven hold buffers and nearly all of the setup at SS (port-lead-1: the east inputs from
++11.6 to -2.4 ps of the mean at FF after the tree, 176 fewer hold buffers). The partitions'
+clock pins are timed to their registers' mean insertion, which `abstract.tcl` writes beside each
+view, instead of the view's latest, which left their registers 70 ps (SS) ahead of the top's and
+moved flat timing's reference (part-insertion-1: after the tree, setup into the partitions -3.5
+to +59.5 ps and out of them +136.6 to +66.1 ps). signoff-3, a `make signoff` with the grid fix
+and the release fixes, was cut off by the session's stop during the top's hold ECO: routed
+setup +7.6 ps after the swaps, and the ECO left 20 hold misses, all east chain port inputs
+(-14.9 ps worst by the flow), the case that port-lead-1 addresses. None of the three changes has
+been through a complete `make signoff`.
+
 ## Targets and measured results
 
 Figures name their run (records in `runs/`) and the commit of the RTL they were made from.
