@@ -7,8 +7,9 @@ while the partition was being placed, the clone moved to 4c202db, whose only cha
 flow is the SRAM grid's halo in the top's ``pdn.tcl`` (pdn-halo-1), so the top's floorplan
 onward ran with it and the partition ran from the same files either way. CI trial 23 and
 the scratch runs of port-lead-1 and part-insertion-1 ran beside it, and its detailed route took
-71 minutes against 32 in release 1.0. The session stopped while the top's hold ECO was routing,
-so no sign-off check, own check or view ran. Figures are the flow's own, at SS unless named,
+71 minutes against 32 in release 1.0. The run was stopped at 08:47, while the top's hold ECO
+was routing its first attempt (237 markers after iteration 0), because the final stage and both
+sign-off runs could not finish within the session, so no sign-off check, own check or view ran. Figures are the flow's own, at SS unless named,
 and rest on the partition's abstract and the SRAMs' typical-only views, so all are estimates.
 
 ======================================= ============== ==============
@@ -49,6 +50,6 @@ inputs 14 ps earlier at FF and were not in it.
 Not run
 -------
 
-The hold ECO's route, the final stage, both sign-off runs, the own checks (but the four-state
-reset, which passed) and the views did not run before the stop, so this run gives no verdict,
+The rest of the hold ECO's route, the final stage, both sign-off runs, the own checks (but the
+four-state reset, which passed) and the views did not run, so this run gives no verdict,
 no IR figure for the new grid and no flat timing.

@@ -67,7 +67,7 @@ clock pins are timed to their registers' mean insertion, which `abstract.tcl` wr
 view, instead of the view's latest, which left their registers 70 ps (SS) ahead of the top's and
 moved flat timing's reference (part-insertion-1: after the tree, setup into the partitions -3.5
 to +59.5 ps and out of them +136.6 to +66.1 ps). signoff-3, a `make signoff` with the grid fix
-and the release fixes, was cut off by the session's stop during the top's hold ECO: routed
+and the release fixes, was stopped during the top's hold ECO for lack of session time: routed
 setup +7.6 ps after the swaps, and the ECO left 20 hold misses, all east chain port inputs
 (-14.9 ps worst by the flow), the case that port-lead-1 addresses. None of the three changes has
 been through a complete `make signoff`.
