@@ -42,8 +42,8 @@ flow-top-eco:
 # Hold misses left after the swaps get a delay cell each, and only their nets are routed again
 # (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. A pin that
 # stops the router without an access point (DRT-1231) has its net's wires taken up too in the
-# next attempt; the third takes up every signal wire and routes the top again from its guides
-# (the top's whole detailed route took 32 minutes on 12 threads in release 1.0). An attempt that
+# next attempt, up to five attempts; none routes the whole top again, which in signoff-4 turned
+# +13.1 ps of setup into -127.0 ps (flow/common/hold_eco.tcl says more). An attempt that
 # fails leaves 5_route.odb as it was, so a failed ECO is reported and the final stages go on;
 # sign-off's slack check then shows the misses.
 HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
@@ -51,8 +51,7 @@ HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CO
 flow-top-hold-eco:
 	HOLD_ECO_STEP=find RUN_LOG_NAME_STEM=5_6_hold_eco_find $(HOLD_ECO_RUN)
 	rm -f $(TOP_RESULTS)/5_6_hold_eco_blocked.txt
-	for attempt in 1 2 3; do \
-	  HOLD_ECO_ALL_WIRES=$$([ $$attempt = 3 ] && echo 1 || echo 0) \
+	for attempt in 1 2 3 4 5; do \
 	  HOLD_ECO_STEP=apply RUN_LOG_NAME_STEM=5_6_hold_eco_apply_$$attempt $(HOLD_ECO_RUN) && exit 0; \
 	  python3 flow/common/blocked_pins.py $(TOP_LOGS)/5_6_hold_eco_apply_$$attempt.log \
 	    >> $(TOP_RESULTS)/5_6_hold_eco_blocked.txt || exit 1; \

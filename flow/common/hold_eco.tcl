@@ -6,7 +6,10 @@
 # hold slack is under HOLD_ECO_MARGIN ps, where its setup slack is over HOLD_ECO_KEEP ps. The
 # second (apply) puts a BUFx2_ASAP7_75t_R in front of each listed pin, legalizes only the new
 # cells into free sites near their loads, routes again only the nets of the new cells, and
-# writes 5_route.odb back.
+# writes 5_route.odb back. Where the endpoint's own setup slack is too small for a delay cell,
+# the find step walks the hold path back from the endpoint and lists the nearest cell input on
+# it whose setup slack is over HOLD_ECO_KEEP: a delay there slows only the paths through that
+# input (signoff-4: the east word_kind registers' decoders, whose slowest input is another bit).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -32,13 +35,26 @@ if {$::env(HOLD_ECO_STEP) eq "find"} {
   set pins {}
   foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $::env(HOLD_ECO_MARGIN)] {
-    lappend pins [list [$path_end pin] [format %.1f [expr {[$path_end slack] * 1e12}]]]
+    # the data pins of the hold path, endpoint first, up to the launching clock pin or the port
+    set data_pins {}
+    foreach pin [[$path_end path] pins] {
+      lappend data_pins $pin
+      if {[$pin is_top_level_port]} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [[$iterm getMTerm] getName] in {CLK clk}} {
+        break
+      }
+    }
+    lappend pins [list [$path_end pin] [format %.1f [expr {[$path_end slack] * 1e12}]] $data_pins]
   }
   # The pins first: a slack query starts a new search, which frees the paths found above.
   set out [open $list_file w]
   set kept 0
+  set listed {}
   foreach entry $pins {
-    lassign $entry pin hold
+    lassign $entry pin hold data_pins
     if {[$pin is_top_level_port]} {
       puts "hold_eco: [get_full_name $pin] is an output port, left"
       continue
@@ -47,9 +63,42 @@ if {$::env(HOLD_ECO_STEP) eq "find"} {
     set iterm [sta::sta_to_db_pin $pin]
     set name "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
     if {$setup <= $::env(HOLD_ECO_KEEP)} {
-      puts "hold_eco: $name hold $hold ps, setup $setup ps: left"
+      # the nearest cell input back on the hold path with the setup slack to spare
+      set branch {}
+      foreach data_pin [lrange $data_pins 1 end] {
+        if {[$data_pin is_top_level_port] || [get_property $data_pin direction] ne "input"} {
+          continue
+        }
+        set data_iterm [sta::sta_to_db_pin $data_pin]
+        if {$data_iterm eq "NULL" || [[[$data_iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        set branch_setup [get_property $data_pin slack_max]
+        if {$branch_setup > $::env(HOLD_ECO_KEEP)} {
+          set branch [list $data_iterm $branch_setup]
+          break
+        }
+      }
+      if {$branch eq {}} {
+        puts "hold_eco: $name hold $hold ps, setup $setup ps: left, no input on its path keeps the setup"
+        continue
+      }
+      lassign $branch data_iterm branch_setup
+      set branch_name "[[$data_iterm getInst] getName] [[$data_iterm getMTerm] getName]"
+      if {[dict exists $listed $branch_name]} {
+        puts "hold_eco: $name hold $hold ps, setup $setup ps: through $branch_name, listed already"
+        continue
+      }
+      dict set listed $branch_name 1
+      puts $out [list [[$data_iterm getInst] getName] [[$data_iterm getMTerm] getName] $hold $branch_setup]
+      puts "hold_eco: $name hold $hold ps, setup $setup ps: a delay cell at $branch_name, setup $branch_setup ps"
+      incr kept
       continue
     }
+    if {[dict exists $listed $name]} {
+      continue
+    }
+    dict set listed $name 1
     puts $out [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $hold $setup]
     puts "hold_eco: $name hold $hold ps, setup $setup ps: a delay cell"
     incr kept
@@ -161,18 +210,24 @@ if {[file exists $blocked_file]} {
   }
   close $in
 }
-# The last attempt (HOLD_ECO_ALL_WIRES = 1) takes up every signal wire and routes the whole top
-# again from the new guides: on release-2's top, attempts that took up only the touched nets
-# stopped on a new pin without an access point in each round (DRT-1231, a scan pin of u_out,
-# then of u_chain, none of them near a new cell).
-if {[info exists ::env(HOLD_ECO_ALL_WIRES)] && $::env(HOLD_ECO_ALL_WIRES)} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+# The scan-enable tree's nets lose their wires in every attempt. Each pin that stopped an
+# attempt without an access point (DRT-1231) so far was a scan pin far from any new cell: in
+# signoff-4, the SE pins of two SDFHx1 in u_out, 20 um and more from the nearest new cell, one
+# per attempt. The scan enable is held by case analysis in both modes, so its wires carry no
+# timed path. Routing the whole top again from its guides, which signoff-4's third attempt did,
+# cost 140 ps of setup (+13.1 ps before, -127.0 ps after), so no attempt does that.
+set scan_enable 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    if {![dict exists $nets [$net getName]]} {
       dict set nets [$net getName] $net
+      incr scan_enable
     }
   }
-  puts "hold_eco: every signal wire taken up"
 }
+puts "hold_eco: $scan_enable scan-enable nets routed again"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
