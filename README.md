@@ -22,9 +22,9 @@ opens on a complete write buffer, which removes the top's worst setup path from 
 port (fb93d39); `CTRL.LEAD` sets the lead of the group agreement, whose fixed two frames made
 every agreement of a four-chip chain at the requirements' 3,500-cycle round trip end in a
 restart (659eab5, 898636d); and a start taken beside a second sync ends the syncing (c262d83).
-The partition's RTL is unchanged. Layout figures below come from release 1.0 (`make signoff` at
-580cf56 from a clean clone, RTL c262d83, 219 minutes on 12 threads, `runs/release-1.0.rst`)
-unless a row names another run. The final outlines are the top's die of 862.73 x 148.36 um
+The partition's RTL is unchanged. Layout figures below come from signoff-4 (`make signoff` at
+b0da441 from a clean clone, RTL c262d83, 222 minutes on 12 threads, `runs/signoff-4.rst`) or
+release 1.0 (580cf56, `runs/release-1.0.rst`), as each row names. The final outlines are the top's die of 862.73 x 148.36 um
 (127,995 um2) and the partition's of 170.86 x 126.36 um (21,589 um2), as
 `flow/common/die_size.py` derives them from the synthesized cell counts; from this freeze
 they stand as the goal on `die_area_um2` at each level.
@@ -61,16 +61,32 @@ known miss is listed in `signoff/pending`.
 VSS rail of that row a via stack to the straps every 5.4 um, where 27 um of it had none
 (pdn-halo-1). The chain ports' input registers are clocked one tap buffer ahead of their output
 registers, because the 5% derates over the port trunk's unshared latency make their hold at FF
-cost seven hold buffers and nearly all of the setup at SS (port-lead-1: the east inputs from
-+11.6 to -2.4 ps of the mean at FF after the tree, 176 fewer hold buffers). The partitions'
-clock pins are timed to their registers' mean insertion, which `abstract.tcl` writes beside each
-view, instead of the view's latest, which left their registers 70 ps (SS) ahead of the top's and
-moved flat timing's reference (part-insertion-1: after the tree, setup into the partitions -3.5
-to +59.5 ps and out of them +136.6 to +66.1 ps). signoff-3, a `make signoff` with the grid fix
-and the release fixes, was stopped during the top's hold ECO for lack of session time: routed
-setup +7.6 ps after the swaps, and the ECO left 20 hold misses, all east chain port inputs
-(-14.9 ps worst by the flow), the case that port-lead-1 addresses. None of the three changes has
-been through a complete `make signoff`.
+cost seven hold buffers and nearly all of the setup at SS (port-lead-1). The partitions' clock
+pins are timed to their registers' mean insertion, which `abstract.tcl` writes beside each view,
+instead of the view's latest, which left their registers 70 ps (SS) ahead of the top's and
+moved flat timing's reference (part-insertion-1). signoff-3 was stopped during the top's hold
+ECO for lack of session time.
+
+**signoff-4.** `make signoff` at b0da441 from a clean clone (222 minutes on 12 threads,
+`runs/signoff-4.rst`) is the first complete run with those three changes and the release
+fixes. The partition gave SIGNOFF PASS; the top SIGNOFF FAIL with 26 checks passed, failed:
+electrical, open: ir and slack, and `runs/signoff.csv` is from this run. The fixes did what they
+were for: the VSS hotspot below the pending SRAM reads 0.73% (2.85% before), the 16 east chain
+input registers pass hold, flat hold at FF is -1.1 ps (-34.9 ps in release 1.0), and the
+floorplan check passes (0 registers outside the top region). What misses: hold at FF by 10.3 ps
+on three east `word_kind` registers, which keep under 40 ps of setup at their D pins, so the
+hold ECO gave them no cell; and one setup path at SS (-125.2 ps, `scan_in[4]` into `u_part1`),
+with its slew miss, made by the hold ECO's last attempt, which routed every signal wire of the
+top again after two attempts stopped on pins without an access point. f110f77 fixes both in the
+ECO (a delay at the decoder input on the hold path; the scan-enable nets' wires taken up in
+every attempt; no whole-top reroute) and has not been through `make signoff`. Sign-off's IR
+check reads 3.34% VDD and 3.26% VSS at the partitions' middles, where its solver takes each
+partition's whole current; the project's estimate gives the same figures within 0.01 mV with
+the partitions' pins whole, at both levels, and 1.80% VDD and 1.46% VSS with each partition's
+current drawn at the vias under its pins, so the top's IR row is a 'tool:' row with that
+estimate standing in. Every other own check passes: clock reports, scan shift, four-state
+reset, SLVT share, withdrawn macro, both floorplan checks, the views and the IR estimate.
+Every known miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -82,25 +98,25 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | release-1.0 (580cf56) as part-signoff-3; partition RTL of 4318290 |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: -12.7 ps at FF (36 endpoints, FAIL), +6.1 ps at TT, +7.6 ps at SS in sign-off, -34.9 ps at FF in flat timing (FAIL) | release-1.0 (580cf56) |
-| core clock, top | 904.2 ps, WNS >= 0 | routed +1.1 ps at SS after the threshold swaps, every corner and mode passing in sign-off and in flat timing (-65.7 ps routed before the swaps, -17.5 ps at global route; release-2: -51.3 ps) | release-1.0 (580cf56), RTL c262d83 |
-| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,296.5 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | release-1.0 (580cf56) |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: -10.3 ps at FF (3 endpoints, FAIL), +9.0 ps at TT, +9.6 ps at SS in sign-off, -1.1 ps at FF in flat timing (FAIL) | signoff-4 (b0da441), RTL c262d83 |
+| core clock, top | 904.2 ps, WNS >= 0 | -125.2 ps at SS in sign-off, one endpoint (`scan_in[4]` to `u_part1/scan_in[0]` through a hold ECO cell after the ECO's whole-top reroute, FAIL); +13.1 ps by the flow after the threshold swaps and before the hold ECO (-46.9 ps routed before the swaps); flat timing -196.9 ps on the same path; release 1.0: +1.1 ps | signoff-4 (b0da441), RTL c262d83 |
+| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,260.6 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | signoff-4 (b0da441) |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.9% routed, after the threshold swaps | release-1.0 (580cf56) |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.8% routed, after the threshold swaps | signoff-4 (b0da441) |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | die 862.73 x 148.36 um (5.8:1, 127,995 um2), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | release-1.0 (580cf56) |
-| top channels | at most 12 um | 10.00 to 12.00 um, the 280 chain port registers in their end channels; 5 port registers of the top's outputs placed in the south channel outside the top region (`check_floorplan.py`, FAIL) | release-1.0 (580cf56) |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | release-1.0 (580cf56) |
+| top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-4 (b0da441) |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-4 (b0da441) |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 44,000 planned (26,000 before the first synthesis) | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
-| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 60,599 routed | release-1.0 (580cf56) |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top +31.3 ps at SS, +25.2 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`, pass) | release-1.0 (580cf56) |
-| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers in 7 iterations (32 minutes on 12 threads); LVS and DRC pass in sign-off; the top's grid check fails on 896 clock buffers without supply nets (fixed after the run) | release-1.0 (580cf56) |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition passes in sign-off; top not run in release 1.0's sign-off (896 buffers without supply nets); with them tied, sign-off reads 1.77% VDD (pass) and 2.85% VSS (FAIL, a row of clock buffers below the pending SRAM `g_macro[1]`); `make top-ir-estimate` gives 1.73% VDD, 1.51% VSS (estimate) | release-1.0 (580cf56), supply-signoff-1 |
+| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 59,020 routed | signoff-4 (b0da441) |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top 33.7 ps at SS, extracted, partitions counted with their views' insertion (`make clock-report`, pass); sign-off's port skew 43.1 ps at SS (pass) | signoff-4 (b0da441) |
+| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (30 minutes on 12 threads); LVS, DRC and the grid check pass in sign-off at both levels | signoff-4 (b0da441) |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.80% VDD, 1.46% VSS with the partitions' current at the vias under their pins (estimate, pass) and sign-off's figures within 0.01 mV with the pins whole | signoff-4 (b0da441) |
 
 ## Tools
 
@@ -120,11 +136,11 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make flow-part-final flow-part-views` | the partition to GDS and its views, one corner a session |
 | `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the threshold-swap ECO `flow-top-eco`, the hold ECO and `flow-top-supply`, which ties the held clock buffers to the supplies, before the final report) |
 | `make flow-top-hold-eco` | delay cells on the routed top's hold misses, routing only the new cells' nets; `flow-top-final` runs it after the threshold swaps |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (3 h 39 min on 12 threads in release 1.0, 5 h 30 min in release-2) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (3 h 42 min on 12 threads in signoff-4, 3 h 39 min in release 1.0) |
 | `make views`, `make bank-record` | the hand-off views of both levels from the routed databases into `build/views`, with a manifest (also run by `make signoff`), and the bank-to-macro record `doc/bank_record.rst` from the routed databases |
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate on sign-off's inputs, each partition drawn by its own current profile (`IR_PINS=whole` solves sign-off's own problem); `make ir-estimate-svd_partition` for the partition |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
 
-CI took 8.2 minutes on this machine from a clean clone with an empty HOME beside the release
-run's top placement (ci-trial-20 at 51084dc, 29 passed, 0 failed), and 16.6 minutes beside a
+CI took 8.7 minutes on this machine from a clean clone with an empty HOME beside a hold-ECO
+trial on 4 threads (ci-trial-26 at f110f77, 29 passed, 0 failed), and 16.6 minutes beside a
 detailed route at low priority (ci-trial-10).
