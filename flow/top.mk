@@ -42,8 +42,8 @@ flow-top-eco:
 # Hold misses left after the swaps get a delay cell each, and only their nets are routed again
 # (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. A pin that
 # stops the router without an access point (DRT-1231) has its net's wires taken up too in the
-# next attempt, up to five attempts; none routes the whole top again, which in signoff-4 turned
-# +13.1 ps of setup into -127.0 ps (flow/common/hold_eco.tcl says more). An attempt that
+# next attempt, up to five attempts; none routes the whole top again (flow/common/hold_eco.tcl
+# says why). An attempt that
 # fails leaves 5_route.odb as it was, so a failed ECO is reported and the final stages go on;
 # sign-off's slack check then shows the misses.
 HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \

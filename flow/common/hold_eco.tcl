@@ -151,7 +151,13 @@ foreach entry $entries {
   $iterm connect $new_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
-  lassign [$load getLocation] x y
+  # at the pin, which on a partition lies far from the instance's origin: signoff-4 and
+  # hold-eco-trial-3 put the cell before u_part1/scan_in[0] at the partition's corner, 250 um
+  # from its pin, which doubled the net and cost 400 ps of setup (slew 417 ps at the cell)
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$load getLocation] x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set start [$buffer getName] [list $x $y]
@@ -174,9 +180,9 @@ foreach inst $changed {
   lassign [dict get $start [$inst getName]] start_x start_y
   set moved [ord::dbu_to_microns [expr {abs($x - $start_x) + abs($y - $start_y)}]]
   set farthest [expr {max($farthest, $moved)}]
-  puts "hold_eco: [$inst getName] legalized at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), $moved um from its load"
+  puts "hold_eco: [$inst getName] legalized at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), $moved um from its pin"
 }
-puts "hold_eco: new cells at most $farthest um from their loads"
+puts "hold_eco: new cells at most $farthest um from their pins"
 global_connect
 
 # Only the nets whose pins changed lose their wires: the net that each new cell now sits on and
@@ -214,8 +220,9 @@ if {[file exists $blocked_file]} {
 # attempt without an access point (DRT-1231) so far was a scan pin far from any new cell: in
 # signoff-4, the SE pins of two SDFHx1 in u_out, 20 um and more from the nearest new cell, one
 # per attempt. The scan enable is held by case analysis in both modes, so its wires carry no
-# timed path. Routing the whole top again from its guides, which signoff-4's third attempt did,
-# cost 140 ps of setup (+13.1 ps before, -127.0 ps after), so no attempt does that.
+# timed path. No attempt routes the whole top again from its guides, as signoff-4's third did
+# (30 minutes on 12 threads): each keeps the wires of the nets it does not touch, and so the
+# timing that the find step read.
 set scan_enable 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]
