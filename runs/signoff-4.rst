@@ -42,6 +42,7 @@ after the swaps (flow)                    +1.1 ps          +13.1 ps
 worst hold after the swaps (flow)         -13.0 ps         -11.8 ps
 hold ECO endpoints under 5 ps, cells      97, 62           120, 113
 hold ECO route                            first attempt    third, every wire
+delay cell before u_part1/scan_in[0]      none             at the corner
 setup, sign-off                           +1.1 ps          -125.2 ps, 1 endpoint
 hold at FF, sign-off                      -12.7 ps, 36     -10.3 ps, 3
 slew over the limit                       0                1 (hold_eco_97/A)
@@ -63,13 +64,17 @@ attempts stopped on pins without an access point, both SE pins of SDFHx1 scan fl
     [ERROR DRT-1231] Pin u_out/g_entry\[27\].word_q\[21\]$_DFF_P_/SE does not have access point
 
 The third attempt took up every signal wire (59,773 nets) and routed the top again from its
-guides in 30 minutes with 0 markers. Before it the flow read +13.1 ps of setup; after it one
-path missed by 125 ps at SS: ``scan_in[4]`` through ``input419`` (47.3 fF, slew 316 ps) into
-``hold_eco_97``, the delay cell before ``u_part1/scan_in[0]``, which now drove 26.0 fF. That
-endpoint had +3.1 ps of hold and 278.9 ps of setup at the ECO's start. The same path gives flat
-timing's -196.9 ps and the electrical check's slew miss. So the third attempt did more harm
-than the hold misses that it was for, and the flow no longer has it (f110f77, hold-eco-trial-3).
-
+guides in 30 minutes with 0 markers. Before the ECO the flow read +13.1 ps of setup; after it
+one path missed by 125 ps at SS: ``scan_in[4]`` through ``input419`` (47.3 fF, slew 316 ps)
+into ``hold_eco_97``, the delay cell before ``u_part1/scan_in[0]``, which drove 26.0 fF and
+reached the pin with a slew of 444 ps and 138 ps of wire delay. That endpoint had +3.1 ps of
+hold and 278.9 ps of setup at the ECO's start. The ECO had placed the cell at the partition's
+origin (188.7, 11.9 um), since it starts each cell at its load instance's location, and the pin
+lies at (314.9, 138.3 um), so the net ran 250 um to the corner and back. The same path gives
+flat timing's -196.9 ps and the electrical check's slew miss. hold-eco-trial-3, which routed
+only the touched nets, repeated the miss (-128.8 ps, 417.5 ps at the cell's input), so the
+whole-top reroute was not its cause. The ECO now starts each cell at its pin (701e4d5), not
+yet run.
 The seven endpoints that the ECO left are the chain ports' ``word_kind`` registers, whose D
 pins keep 26.4 to 39.0 ps of setup, under the 40 ps that the ECO keeps. Sign-off reads three
 of them at FF, ``u_east_port/word_kind[2]``, ``[5]`` and ``[4]`` at -10.3, -7.7 and -7.2 ps,
@@ -123,4 +128,4 @@ Not run
 -------
 
 Nothing in ``make signoff`` was skipped. The sign-off verdicts above are for b0da441; the
-hold-ECO change f110f77 has not been through ``make signoff``.
+hold-ECO changes f110f77 and 701e4d5 have not been through ``make signoff``.

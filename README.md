@@ -76,10 +76,11 @@ input registers pass hold, flat hold at FF is -1.1 ps (-34.9 ps in release 1.0),
 floorplan check passes (0 registers outside the top region). What misses: hold at FF by 10.3 ps
 on three east `word_kind` registers, which keep under 40 ps of setup at their D pins, so the
 hold ECO gave them no cell; and one setup path at SS (-125.2 ps, `scan_in[4]` into `u_part1`),
-with its slew miss, made by the hold ECO's last attempt, which routed every signal wire of the
-top again after two attempts stopped on pins without an access point. f110f77 fixes both in the
-ECO (a delay at the decoder input on the hold path; the scan-enable nets' wires taken up in
-every attempt; no whole-top reroute) and has not been through `make signoff`. Sign-off's IR
+with its slew miss, made by the hold ECO's delay cell before that partition pin, which the ECO
+started at the partition's origin, 250 um from the pin. f110f77 and 701e4d5 fix both in the ECO
+(each cell starts at its pin; a delay at the decoder input on the hold path; the scan-enable
+nets' wires taken up in every attempt, so that no attempt stops on a pin without an access
+point) and have not been through `make signoff`. Sign-off's IR
 check reads 3.34% VDD and 3.26% VSS at the partitions' middles, where its solver takes each
 partition's whole current; the project's estimate gives the same figures within 0.01 mV with
 the partitions' pins whole, at both levels, and 1.80% VDD and 1.46% VSS with each partition's
@@ -99,7 +100,7 @@ on the partition's abstract, so every slack below is an estimate.
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | release-1.0 (580cf56) as part-signoff-3; partition RTL of 4318290 |
 | hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: -10.3 ps at FF (3 endpoints, FAIL), +9.0 ps at TT, +9.6 ps at SS in sign-off, -1.1 ps at FF in flat timing (FAIL) | signoff-4 (b0da441), RTL c262d83 |
-| core clock, top | 904.2 ps, WNS >= 0 | -125.2 ps at SS in sign-off, one endpoint (`scan_in[4]` to `u_part1/scan_in[0]` through a hold ECO cell after the ECO's whole-top reroute, FAIL); +13.1 ps by the flow after the threshold swaps and before the hold ECO (-46.9 ps routed before the swaps); flat timing -196.9 ps on the same path; release 1.0: +1.1 ps | signoff-4 (b0da441), RTL c262d83 |
+| core clock, top | 904.2 ps, WNS >= 0 | -125.2 ps at SS in sign-off, one endpoint (`scan_in[4]` to `u_part1/scan_in[0]` through a hold ECO cell placed 250 um from that pin, FAIL); +13.1 ps by the flow after the threshold swaps and before the hold ECO (-46.9 ps routed before the swaps); flat timing -196.9 ps on the same path; release 1.0: +1.1 ps | signoff-4 (b0da441), RTL c262d83 |
 | scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,260.6 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | signoff-4 (b0da441) |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
