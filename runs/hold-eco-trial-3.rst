@@ -33,6 +33,7 @@ u_east_port/word_kind[5]        -7.7 ps             -5.2 ps
 u_east_port/word_kind[4]        -7.2 ps             -6.2 ps
 setup at SS                     -125.2 ps, 1        -126.6 ps, 1
 slew over the limit at SS       hold_eco_97/A       hold_eco_104/A
+routing check                   pass                pass, 6 of 6
 =============================== =================== ======================
 
 One delay cell at a decoder input gave 1.0 to 11.5 ps of hold at FF against signoff-4, enough for ``word_kind[2]``

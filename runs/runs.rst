@@ -81,7 +81,7 @@ signoff-3           both       hold ECO, cut     +7.6 (ext)             -16.9 (S
 ci-trial-25         both       CI, 12.6 min       29 of 29
 signoff-4           both       make signoff      -125.2      -125       -10.3 (FF)   0      0              59,020
 ci-trial-26         both       CI, 8.7 min       29 of 29
-hold-eco-trial-3    top        hold ECO, slack   -126.6      -127       -6.2 (FF)    0
+hold-eco-trial-3    top        hold ECO, slack   -126.6      -127       -6.2 (FF)           0
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
