@@ -8,7 +8,7 @@ angles, and returns the normalized columns of U. It is built for ASAP7 at 1105.9
 top level (`loughor_svd`) and four hardened row partitions (`svd_partition`), with 36 SRAM
 macros.
 
-![routed top level from release 1.0's GDS (580cf56): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
+![routed top level from signoff-4's GDS (b0da441): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/specification.rst`).
 
@@ -143,5 +143,6 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
 
 CI took 8.7 minutes on this machine from a clean clone with an empty HOME beside a hold-ECO
-trial on 4 threads (ci-trial-26 at f110f77, 29 passed, 0 failed), and 16.6 minutes beside a
+trial on 4 threads (ci-trial-26 at f110f77, 29 passed, 0 failed), 11.4 minutes beside a
+hold-ECO trial and a sign-off run (ci-trial-27 at 701e4d5, 29 passed), and 16.6 minutes beside a
 detailed route at low priority (ci-trial-10).
