@@ -84,6 +84,7 @@ ci-trial-26         both       CI, 8.7 min       29 of 29
 hold-eco-trial-3    top        hold ECO, slack   -126.6      -127       -6.2 (FF)           0
 ci-trial-27         both       CI, 11.4 min      29 of 29
 hold-eco-trial-4    top        hold ECO, stop    see record
+ci-trial-28         both       CI, 9.7 min       29 of 29
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
