@@ -43,26 +43,35 @@ flow-top-eco:
 # (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. A pin that
 # stops the router without an access point (DRT-1231) has its net's wires taken up too in the
 # next attempt, up to five attempts; none routes the whole top again (flow/common/hold_eco.tcl
-# says why). An attempt that
-# fails leaves 5_route.odb as it was, so a failed ECO is reported and the final stages go on;
-# sign-off's slack check then shows the misses.
+# says why). A second round times the result again and mends what the first left under the
+# margin: in hold-eco-trial-3 one BUFx2 at a decoder input gave 1.0 to 11.5 ps of hold, and two
+# of its three word_kind endpoints stayed at -6.2 and -5.2 ps at FF. A round whose find step
+# lists nothing routes nothing. An attempt that fails leaves 5_route.odb as it was, so a failed
+# ECO is reported and the final stages go on; sign-off's slack check then shows the misses.
+HOLD_ECO_ROUNDS ?= 2
 HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
   RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl
 flow-top-hold-eco:
-	HOLD_ECO_STEP=find RUN_LOG_NAME_STEM=5_6_hold_eco_find $(HOLD_ECO_RUN)
-	rm -f $(TOP_RESULTS)/5_6_hold_eco_blocked.txt
-	for attempt in 1 2 3 4 5; do \
-	  HOLD_ECO_STEP=apply RUN_LOG_NAME_STEM=5_6_hold_eco_apply_$$attempt $(HOLD_ECO_RUN) && exit 0; \
-	  python3 flow/common/blocked_pins.py $(TOP_LOGS)/5_6_hold_eco_apply_$$attempt.log \
-	    >> $(TOP_RESULTS)/5_6_hold_eco_blocked.txt || exit 1; \
-	done; \
-	exit 1
+	for round in $$(seq 1 $(HOLD_ECO_ROUNDS)); do \
+	  HOLD_ECO_STEP=find RUN_LOG_NAME_STEM=5_6_hold_eco_$${round}_find $(HOLD_ECO_RUN) || exit 1; \
+	  test -s $(TOP_RESULTS)/5_6_hold_eco.txt || { echo "hold_eco: round $$round lists nothing"; exit 0; }; \
+	  rm -f $(TOP_RESULTS)/5_6_hold_eco_blocked.txt; \
+	  routed=0; \
+	  for attempt in 1 2 3 4 5; do \
+	    if HOLD_ECO_STEP=apply RUN_LOG_NAME_STEM=5_6_hold_eco_$${round}_apply_$$attempt $(HOLD_ECO_RUN); then \
+	      routed=1; break; \
+	    fi; \
+	    python3 flow/common/blocked_pins.py $(TOP_LOGS)/5_6_hold_eco_$${round}_apply_$$attempt.log \
+	      >> $(TOP_RESULTS)/5_6_hold_eco_blocked.txt || exit 1; \
+	  done; \
+	  test $$routed = 1 || exit 1; \
+	done
 
 flow-top-final: flow-top-route
 	$(MAKE) --no-print-directory flow-top-eco
 	rm -f $(TOP_RESULTS)/5_6_hold_eco.failed
 	$(MAKE) --no-print-directory flow-top-hold-eco || \
-	  { echo "FAIL flow-top-hold-eco: 5_route.odb left without the delay cells"; touch $(TOP_RESULTS)/5_6_hold_eco.failed; }
+	  { echo "FAIL flow-top-hold-eco: 5_route.odb left as the last routed round wrote it"; touch $(TOP_RESULTS)/5_6_hold_eco.failed; }
 	$(MAKE) --no-print-directory flow-top-supply
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-finish do-gds
 

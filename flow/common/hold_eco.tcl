@@ -10,6 +10,7 @@
 # the find step walks the hold path back from the endpoint and lists the nearest cell input on
 # it whose setup slack is over HOLD_ECO_KEEP: a delay there slows only the paths through that
 # input (signoff-4: the east word_kind registers' decoders, whose slowest input is another bit).
+# flow/top.mk runs find and apply in rounds; a later round numbers its cells on from the last.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -135,6 +136,13 @@ foreach inst [$block getInsts] {
 set changed {}
 set start {}
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# A later round numbers its cells on from the last round's.
+set first 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold_eco_([0-9]+)$} [$inst getName] -> number]} {
+    set first [expr {max($first, $number + 1)}]
+  }
+}
 foreach entry $entries {
   lassign $entry inst_name terminal
   set load [$block findInst $inst_name]
@@ -144,7 +152,7 @@ foreach entry $entries {
   set iterm [$load findITerm $terminal]
   set net [$iterm getNet]
   # the new cell at the load, on a new net to the pin
-  set count [llength $changed]
+  set count [expr {$first + [llength $changed]}]
   set buffer [odb::dbInst_create $block $master "hold_eco_$count"]
   set new_net [odb::dbNet_create $block "hold_eco_net_$count"]
   $iterm disconnect
