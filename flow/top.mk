@@ -40,7 +40,8 @@ flow-top-eco:
 	done
 
 # Hold misses left after the swaps get a delay cell each, and only their nets are routed again
-# (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps. A pin that
+# (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps, or 32 ps where
+# hold is missed, else the inputs on up to eight of their hold paths that do. A pin that
 # stops the router without an access point (DRT-1231) has its net's wires taken up too in the
 # next attempt, up to five attempts; none routes the whole top again (flow/common/hold_eco.tcl
 # says why). A second round times the result again and mends what the first left under the
@@ -49,7 +50,7 @@ flow-top-eco:
 # lists nothing routes nothing. An attempt that fails leaves 5_route.odb as it was, so a failed
 # ECO is reported and the final stages go on; sign-off's slack check then shows the misses.
 HOLD_ECO_ROUNDS ?= 2
-HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
+HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 HOLD_ECO_KEEP_MISS=32 HOLD_ECO_PATHS=8 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
   RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl
 flow-top-hold-eco:
 	for round in $$(seq 1 $(HOLD_ECO_ROUNDS)); do \

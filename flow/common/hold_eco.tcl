@@ -2,14 +2,15 @@
 # swaps leave has its cells at RVT already, so it gets a delay cell, which is a routing change.
 # Like the partition's clock repair (part_clock_eco.tcl) it runs in two sessions, since
 # extraction drops the router's patches from the session's database. The first
-# (HOLD_ECO_STEP = find) extracts the layout, times both corners and lists each endpoint whose
-# hold slack is under HOLD_ECO_MARGIN ps, where its setup slack is over HOLD_ECO_KEEP ps. The
-# second (apply) puts a BUFx2_ASAP7_75t_R in front of each listed pin, legalizes only the new
-# cells into free sites near their loads, routes again only the nets of the new cells, and
-# writes 5_route.odb back. Where the endpoint's own setup slack is too small for a delay cell,
-# the find step walks the hold path back from the endpoint and lists the nearest cell input on
-# it whose setup slack is over HOLD_ECO_KEEP: a delay there slows only the paths through that
-# input (signoff-4: the east word_kind registers' decoders, whose slowest input is another bit).
+# (HOLD_ECO_STEP = find) extracts the layout, times both corners and lists, for each endpoint
+# whose hold slack is under HOLD_ECO_MARGIN ps, up to HOLD_ECO_PATHS hold paths through
+# different pins. The second (apply) puts a BUFx2_ASAP7_75t_R in front of each listed pin,
+# legalizes only the new cells into free sites near their pins, routes again only the nets of
+# the new cells, and writes 5_route.odb back. The cell goes at the endpoint where the endpoint
+# keeps enough setup slack (HOLD_ECO_KEEP ps, or HOLD_ECO_KEEP_MISS where hold is missed);
+# otherwise each path gets one at the cell input on it that keeps the most setup, over the same
+# bound, which slows only the paths through that input (signoff-4: the east word_kind
+# registers' decoders, whose slowest input is another bit).
 # flow/top.mk runs find and apply in rounds; a later round numbers its cells on from the last.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -32,9 +33,13 @@ if {$::env(HOLD_ECO_STEP) eq "find"} {
   file delete $spef
   puts "hold_eco: worst setup [hold_eco_worst max] ps, worst hold [hold_eco_worst min] ps"
 
-  # slacks of find_timing_paths and get_property are in the Liberty's unit, ps
-  set pins {}
-  foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  # slacks of find_timing_paths and get_property are in the Liberty's unit, ps. Each endpoint
+  # brings up to HOLD_ECO_PATHS paths through different pins: in hold-eco-trial-3 word_kind[4]
+  # had one hold path from each of the three bits that its decoder reads, and a delay on the
+  # worst of them left the other two at -7.4 and -6.0 ps.
+  set paths {}
+  foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 10000 \
+      -endpoint_path_count $::env(HOLD_ECO_PATHS) -unique_paths_to_endpoint \
       -slack_max $::env(HOLD_ECO_MARGIN)] {
     # the data pins of the hold path, endpoint first, up to the launching clock pin or the port
     set data_pins {}
@@ -48,14 +53,36 @@ if {$::env(HOLD_ECO_STEP) eq "find"} {
         break
       }
     }
-    lappend pins [list [$path_end pin] [format %.1f [expr {[$path_end slack] * 1e12}]] $data_pins]
+    lappend paths [list [$path_end pin] [expr {[$path_end slack] * 1e12}] $data_pins]
   }
   # The pins first: a slack query starts a new search, which frees the paths found above.
+  # worst hold of each endpoint, for the setup that its delay may use up
+  set worst {}
+  foreach entry $paths {
+    lassign $entry pin hold
+    set name [get_full_name $pin]
+    if {![dict exists $worst $name] || $hold < [dict get $worst $name]} {
+      dict set worst $name $hold
+    }
+  }
+  # A delay cell costs up to 30 ps of setup at SS (BUFx2 on these nets, signoff-4 and
+  # hold-eco-trial-3: 26.5 to 29.9 ps) and gives about 11 ps of hold at FF, and the flow read
+  # setup 1 to 3 ps below sign-off there (word_kind[4]: 37.0 ps against 40.1 ps in signoff-4).
+  # Where hold is missed, a pin that keeps HOLD_ECO_KEEP_MISS ps of setup takes the cell; where
+  # hold only lies under the margin, the pin must keep HOLD_ECO_KEEP ps.
+  proc hold_eco_keep {hold} {
+    if {$hold < 0} {
+      return $::env(HOLD_ECO_KEEP_MISS)
+    }
+    return $::env(HOLD_ECO_KEEP)
+  }
   set out [open $list_file w]
   set kept 0
   set listed {}
-  foreach entry $pins {
+  set at_endpoint {}
+  foreach entry $paths {
     lassign $entry pin hold data_pins
+    set hold_text [format %.1f $hold]
     if {[$pin is_top_level_port]} {
       puts "hold_eco: [get_full_name $pin] is an output port, left"
       continue
@@ -63,49 +90,55 @@ if {$::env(HOLD_ECO_STEP) eq "find"} {
     set setup [get_property $pin slack_max]
     set iterm [sta::sta_to_db_pin $pin]
     set name "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-    if {$setup <= $::env(HOLD_ECO_KEEP)} {
-      # the nearest cell input back on the hold path with the setup slack to spare
-      set branch {}
-      foreach data_pin [lrange $data_pins 1 end] {
-        if {[$data_pin is_top_level_port] || [get_property $data_pin direction] ne "input"} {
-          continue
-        }
-        set data_iterm [sta::sta_to_db_pin $data_pin]
-        if {$data_iterm eq "NULL" || [[[$data_iterm getInst] getMaster] isBlock]} {
-          continue
-        }
-        set branch_setup [get_property $data_pin slack_max]
-        if {$branch_setup > $::env(HOLD_ECO_KEEP)} {
-          set branch [list $data_iterm $branch_setup]
-          break
-        }
-      }
-      if {$branch eq {}} {
-        puts "hold_eco: $name hold $hold ps, setup $setup ps: left, no input on its path keeps the setup"
+    if {[dict exists $at_endpoint $name]} {
+      continue
+    }
+    if {$setup > [hold_eco_keep [dict get $worst [get_full_name $pin]]]} {
+      # one cell at the endpoint delays all of its paths
+      dict set at_endpoint $name 1
+      if {[dict exists $listed $name]} {
         continue
       }
-      lassign $branch data_iterm branch_setup
-      set branch_name "[[$data_iterm getInst] getName] [[$data_iterm getMTerm] getName]"
-      if {[dict exists $listed $branch_name]} {
-        puts "hold_eco: $name hold $hold ps, setup $setup ps: through $branch_name, listed already"
-        continue
-      }
-      dict set listed $branch_name 1
-      puts $out [list [[$data_iterm getInst] getName] [[$data_iterm getMTerm] getName] $hold $branch_setup]
-      puts "hold_eco: $name hold $hold ps, setup $setup ps: a delay cell at $branch_name, setup $branch_setup ps"
+      dict set listed $name 1
+      puts $out [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $hold_text $setup]
+      puts "hold_eco: $name hold $hold_text ps, setup $setup ps: a delay cell"
       incr kept
       continue
     }
-    if {[dict exists $listed $name]} {
+    # The input on the hold path, back from the endpoint, that keeps the most setup: a delay
+    # there slows only the paths through that input.
+    set keep [hold_eco_keep $hold]
+    set branch {}
+    foreach data_pin [lrange $data_pins 1 end] {
+      if {[$data_pin is_top_level_port] || [get_property $data_pin direction] ne "input"} {
+        continue
+      }
+      set data_iterm [sta::sta_to_db_pin $data_pin]
+      if {$data_iterm eq "NULL" || [[[$data_iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set branch_setup [get_property $data_pin slack_max]
+      if {$branch_setup > $keep && ($branch eq {} || $branch_setup > [lindex $branch 1])} {
+        set branch [list $data_iterm $branch_setup]
+      }
+    }
+    if {$branch eq {}} {
+      puts "hold_eco: $name hold $hold_text ps, setup $setup ps: left, no input on this path keeps $keep ps of setup"
       continue
     }
-    dict set listed $name 1
-    puts $out [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $hold $setup]
-    puts "hold_eco: $name hold $hold ps, setup $setup ps: a delay cell"
+    lassign $branch data_iterm branch_setup
+    set branch_name "[[$data_iterm getInst] getName] [[$data_iterm getMTerm] getName]"
+    if {[dict exists $listed $branch_name]} {
+      puts "hold_eco: $name hold $hold_text ps, setup $setup ps: through $branch_name, listed already"
+      continue
+    }
+    dict set listed $branch_name 1
+    puts $out [list [[$data_iterm getInst] getName] [[$data_iterm getMTerm] getName] $hold_text $branch_setup]
+    puts "hold_eco: $name hold $hold_text ps, setup $setup ps: a delay cell at $branch_name, setup $branch_setup ps"
     incr kept
   }
   close $out
-  puts "hold_eco: [llength $pins] endpoints under $::env(HOLD_ECO_MARGIN) ps of hold, $kept get a delay cell"
+  puts "hold_eco: [llength $paths] paths to [dict size $worst] endpoints under $::env(HOLD_ECO_MARGIN) ps of hold, $kept delay cells"
   exit
 }
 
