@@ -370,14 +370,34 @@ and the hold passes took hold from -5.8 to -4.7 ps and setup to +3.0 ps; the one
 left is an input port path (``est_data[18]``) whose cells are RVT already, and it needs a
 delay cell, which is a routing change.
 
-``hold_eco.tcl`` (``flow-top-hold-eco``) is that change: a ``BUFx2_ASAP7_75t_R`` in front of
-each pin under 5 ps of hold whose setup keeps 40 ps, legalized alone into free sites near its
-load, and only the two nets of each new cell routed again. The log gives each new cell's
-distance from its load. Release-2's trial also took up the nets of every cell within 4 um of a
-new one, 11,621 nets for 143 cells, and stopped with DRT-1231 on an untouched pin. A pin that
-stops the router has its net's wires taken up in the next attempt, and the third attempt
-routes every signal net again from its guides. In release 1.0 the first attempt routed the 124
-nets of 62 new cells in 16 minutes with no marker.
+``hold_eco.tcl`` (``flow-top-hold-eco``) is that change. Its find step extracts the routed top,
+times both corners, and takes up to eight hold paths through different pins for each endpoint
+under 5 ps of hold. A ``BUFx2_ASAP7_75t_R`` goes in front of the endpoint where the endpoint
+keeps 40 ps of setup, or 32 ps where hold is missed. Otherwise each path gets one in front of
+the cell input on it that keeps the most setup over the same bound, which slows only the paths
+through that input. The bounds come from the cell's cost: up to 30 ps of setup at SS on these
+nets (26.5 to 29.9 ps in signoff-4 and hold-eco-trial-3) for about 11 ps of hold at FF, and
+the flow reads setup 1 to 3 ps under sign-off there (``word_kind[4]``: 37.0 ps against 40.1 ps
+in signoff-4). The apply step starts each cell at its pin (on a partition, the pin lies far
+from the instance's origin: signoff-4's cell before ``u_part1/scan_in[0]`` stood 250 um away
+and cost 125 ps of setup), legalizes only the new cells, and routes again only their nets and
+the 185 scan-enable nets. Both pin-access stops (DRT-1231) of signoff-4 were scan-enable pins
+far from any new cell. A pin that still stops the router has its net's wires taken up in the
+next attempt, up to five; no attempt routes the whole top again. Release-2's trial took up the
+nets of every cell within 4 um of a new one, 11,621 nets for 143 cells, and stopped on an
+untouched pin. A second round times the result again: each word_kind register decodes three
+bits of the input word and so has three hold paths, and in hold-eco-trial-3 a delay on the worst
+one left the other two at -7.4 and -6.0 ps (hold-eco-trial-5).
+
+The east port's registers have little room between setup and hold, for a reason in the tree.
+Their trunk's eight stages drive long wires (25 to 36 ps each at FF, 35 to 45 ps at SS), while
+the main tree's balancing buffers are cell delay (12.6 ps at FF, 23.4 ps at SS), so the two
+scale differently between the corners. On signoff-4's top the east port registers' clock pins
+are 80 ps behind the port budgets' reference at FF and 78 ps ahead of it at SS. From a
+``-min 0`` input, hold at FF then needs about 90 ps of data delay, six hold buffers on every east
+input bit, which cost about 170 ps at SS and leave a window of about 40 ps of setup. A trunk
+whose delay is mostly cell delay, with stronger stages over shorter wires and balancing buffers
+at its end, would track the reference at both corners; it has not been built.
 
 The clock tree's buffers are held dont_touch through the repairs, and ``global_connect`` skips
 a dont_touch cell, so ``supply_connect.tcl`` lifts the hold while it ties the supplies and
