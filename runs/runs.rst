@@ -87,6 +87,7 @@ hold-eco-trial-4    top        hold ECO, stop    see record
 ci-trial-28         both       CI, 9.7 min       29 of 29
 ir-retry-2          top        sign-off ir only  see record
 hold-eco-trial-5    top        hold ECO, stop    see record
+ci-trial-29         both       CI, 11.0 min      29 of 29
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
