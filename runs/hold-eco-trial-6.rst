@@ -24,13 +24,13 @@ routed 266 nets (81 of the new cells, 185 scan-enable nets) in one attempt: no p
 
 Sign-off 1.6d (``--only slack,electrical,routing``), hold:
 
-============== ================ ================ ================
-corner          hold-eco-trial-3 hold-eco-trial-6 worst endpoint
-============== ================ ================ ================
-FF              -6.2 ps          +1.9 ps          u_east_port/word_kind[2]
-SS              passes           +10.9 ps         u_out/g_entry[25].word_q[27]
-TT              passes           +10.3 ps         u_pending/g_field[1].local_held[23]
-============== ================ ================ ================
+======== ================== ================== ======================================
+corner   hold-eco-trial-3   hold-eco-trial-6   worst endpoint
+======== ================== ================== ======================================
+FF       -6.2 ps            +1.9 ps            u_east_port/word_kind[2]
+SS       passes             +10.9 ps           u_out/g_entry[25].word_q[27]
+TT       passes             +10.3 ps           u_pending/g_field[1].local_held[23]
+======== ================== ================== ======================================
 
 Every hold item passes at every corner and in both modes. Routing passes 6 of 6. Setup misses
 at one endpoint at SS, -126.5 ps, ``scan_in[4]`` to ``u_part1/scan_in[0]``, and slew at
