@@ -8,7 +8,7 @@ angles, and returns the normalized columns of U. It is built for ASAP7 at 1105.9
 top level (`loughor_svd`) and four hardened row partitions (`svd_partition`), with 36 SRAM
 macros.
 
-![routed top level from signoff-4's GDS (b0da441): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
+![routed top level from signoff-5's GDS (2ccb682): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/specification.rst`).
 
@@ -22,9 +22,10 @@ opens on a complete write buffer, which removes the top's worst setup path from 
 port (fb93d39); `CTRL.LEAD` sets the lead of the group agreement, whose fixed two frames made
 every agreement of a four-chip chain at the requirements' 3,500-cycle round trip end in a
 restart (659eab5, 898636d); and a start taken beside a second sync ends the syncing (c262d83).
-The partition's RTL is unchanged. Layout figures below come from signoff-4 (`make signoff` at
-b0da441 from a clean clone, RTL c262d83, 222 minutes on 12 threads, `runs/signoff-4.rst`) or
-release 1.0 (580cf56, `runs/release-1.0.rst`), as each row names. The final outlines are the top's die of 862.73 x 148.36 um
+The partition's RTL is unchanged. Layout figures below come from signoff-5 (`make signoff` at
+2ccb682 from a clean clone, RTL c262d83, 264 minutes on 12 threads, `runs/signoff-5.rst`),
+signoff-4 (b0da441, `runs/signoff-4.rst`) or release 1.0 (580cf56, `runs/release-1.0.rst`), as
+each row names. The final outlines are the top's die of 862.73 x 148.36 um
 (127,995 um2) and the partition's of 170.86 x 126.36 um (21,589 um2), as
 `flow/common/die_size.py` derives them from the synthesized cell counts; from this freeze
 they stand as the goal on `die_area_um2` at each level.
@@ -70,7 +71,7 @@ ECO for lack of session time.
 **signoff-4.** `make signoff` at b0da441 from a clean clone (222 minutes on 12 threads,
 `runs/signoff-4.rst`) is the first complete run with those three changes and the release
 fixes. The partition gave SIGNOFF PASS; the top SIGNOFF FAIL with 26 checks passed, failed:
-electrical, open: ir and slack, and `runs/signoff.csv` is from this run. The fixes did what they
+electrical, open: ir and slack. The fixes did what they
 were for: the VSS hotspot below the pending SRAM reads 0.73% (2.85% before), the 16 east chain
 input registers pass hold, flat hold at FF is -1.1 ps (-34.9 ps in release 1.0), and the
 floorplan check passes (0 registers outside the top region). What misses: hold at FF by 10.3 ps
@@ -89,6 +90,25 @@ estimate standing in. Every other own check passes: clock reports, scan shift, f
 reset, SLVT share, withdrawn macro, both floorplan checks, the views and the IR estimate.
 Every known miss is listed in `signoff/pending`.
 
+**signoff-5.** `make signoff` at 2ccb682 from a clean clone (264 minutes on 12 threads,
+`runs/signoff-5.rst`) is the first complete run with the hold ECO as it now stands: each delay
+cell starts at its pin, the scan-enable nets are routed again in every attempt, and two rounds
+take up to eight hold paths an endpoint, with 32 ps of setup enough where hold is missed
+(hold-eco-trial-5 and -6 show why). The partition gave SIGNOFF PASS. Every timing and
+electrical item of the top passes: setup +8.1 ps at SS (-125.2 ps in signoff-4), hold +3.5 ps
+at FF (-10.3 ps), and no slew miss. Both hold rounds routed in one attempt with 0 markers. The
+top's verdict was SIGNOFF FAIL with 26 checks passed, because its `slack` and `electrical`
+checks found their pending rows stale ("nothing fails under the pending row ... remove the
+row"); f870cb8 removes them, and the IR 'tool:' row is the top's only open item, with
+signoff-4's figures to the last digit. `runs/signoff.csv` is from this run. Of the own checks, flat timing fails by 2.3 ps of
+setup at SS on `u_east_port/word_kind[5]`: flat timing's budget reference, the mean over all
+registers with the partitions', arrives 11.4 ps later than the top's, and the hold ECO leaves
+those registers about 8 ps of setup. Flat hold passes (+4.0 ps). The east port's registers
+have so little room between setup and hold because their trunk's wire delay scales less from FF
+to SS than the main tree's buffers (80 ps behind the budget reference at FF, 78 ps ahead at SS,
+`doc/flow.rst`); a trunk of mostly cell delay has not been built. Every other own check passes.
+Every known miss is listed in `signoff/pending`.
+
 ## Targets and measured results
 
 Figures name their run (records in `runs/`) and the commit of the RTL they were made from.
@@ -99,25 +119,25 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | release-1.0 (580cf56) as part-signoff-3; partition RTL of 4318290 |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: -10.3 ps at FF (3 endpoints, FAIL), +9.0 ps at TT, +9.6 ps at SS in sign-off, -1.1 ps at FF in flat timing (FAIL) | signoff-4 (b0da441), RTL c262d83 |
-| core clock, top | 904.2 ps, WNS >= 0 | -125.2 ps at SS in sign-off, one endpoint (`scan_in[4]` to `u_part1/scan_in[0]` through a hold ECO cell placed 250 um from that pin, FAIL); +13.1 ps by the flow after the threshold swaps and before the hold ECO (-46.9 ps routed before the swaps); flat timing -196.9 ps on the same path; release 1.0: +1.1 ps | signoff-4 (b0da441), RTL c262d83 |
-| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,260.6 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | signoff-4 (b0da441) |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +3.5 ps at FF, +10.8 ps at SS, +10.3 ps at TT in sign-off (signoff-4: -10.3 ps at FF); flat timing +4.0 ps at FF | signoff-5 (2ccb682), RTL c262d83 |
+| core clock, top | 904.2 ps, WNS >= 0 | +8.1 ps at SS in sign-off, every corner and mode passing (signoff-4: -125.2 ps, through a hold ECO cell placed 250 um from its pin); flat timing -2.3 ps at SS on `u_east_port/word_kind[5]` (FAIL, `signoff/pending`) | signoff-5 (2ccb682), RTL c262d83 |
+| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,300.4 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | signoff-5 (2ccb682) |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.8% routed, after the threshold swaps | signoff-4 (b0da441) |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.8% routed, after the threshold swaps | signoff-5 (2ccb682) |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | die 862.73 x 148.36 um (5.8:1, 127,995 um2), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | release-1.0 (580cf56) |
-| top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-4 (b0da441) |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-4 (b0da441) |
+| top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-5 (2ccb682) |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-5 (2ccb682) |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 44,000 planned (26,000 before the first synthesis) | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
-| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 59,020 routed | signoff-4 (b0da441) |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top 33.7 ps at SS, extracted, partitions counted with their views' insertion (`make clock-report`, pass); sign-off's port skew 43.1 ps at SS (pass) | signoff-4 (b0da441) |
-| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (30 minutes on 12 threads); LVS, DRC and the grid check pass in sign-off at both levels | signoff-4 (b0da441) |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.80% VDD, 1.46% VSS with the partitions' current at the vias under their pins (estimate, pass) and sign-off's figures within 0.01 mV with the pins whole | signoff-4 (b0da441) |
+| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 59,063 routed | signoff-5 (2ccb682) |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top 33.5 ps at SS, extracted, partitions counted with their views' insertion (`make clock-report`, pass); sign-off's port skew 43.1 ps at SS (pass) | signoff-5 (2ccb682) |
+| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (33 minutes on 12 threads, and the two hold ECO rounds 25 and 26 minutes, each with 0 markers); LVS, DRC and the grid check pass in sign-off at both levels | signoff-5 (2ccb682) |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off (signoff-4 and signoff-5 alike) at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.80% VDD, 1.46% VSS with the partitions' current at the vias under their pins (estimate, pass) and sign-off's figures within 0.01 mV with the pins whole | signoff-5 (2ccb682); ir-retry-2 |
 
 ## Tools
 
