@@ -61,6 +61,22 @@ in one attempt, 25 minutes. Round 2 read setup +5.8 ps and hold -0.2 ps, listed 
 and ``word_kind[5]``'s ``_219_/C``), in one attempt, 26 minutes, 0 markers. The top's detailed
 route took 33 minutes and the whole build 223 minutes.
 
+Sign-off again with the rows removed
+------------------------------------
+
+In the same clone at f870cb8, with the build untouched, ``signoff run signoff/loughor_svd.toml
+--out`` to a folder of its own (8 jobs, beside CI trial 30) ran every check of the top again
+from 21:23 to 22:06::
+
+    PASS  electrical   13 of 13 items passed, 189 s
+    PASS  slack        42 of 42 items passed, 192 s
+    OPEN  ir           0 of 2 items passed, 1048 s
+    PASS  drc          3 of 3 items passed, 2609 s
+    SIGNOFF OPEN loughor_svd (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+This is not one ``make signoff`` from a clean clone, which the closure asks for. It shows that
+the top's only open item on this build is the IR 'tool:' row.
+
 Own checks
 ----------
 

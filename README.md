@@ -99,8 +99,9 @@ electrical item of the top passes: setup +8.1 ps at SS (-125.2 ps in signoff-4),
 at FF (-10.3 ps), and no slew miss. Both hold rounds routed in one attempt with 0 markers. The
 top's verdict was SIGNOFF FAIL with 26 checks passed, because its `slack` and `electrical`
 checks found their pending rows stale ("nothing fails under the pending row ... remove the
-row"); f870cb8 removes them, and the IR 'tool:' row is the top's only open item, with
-signoff-4's figures to the last digit. `runs/signoff.csv` is from this run. Of the own checks, flat timing fails by 2.3 ps of
+row"); f870cb8 removes them. The top's sign-off run again on the same build at f870cb8 gave
+SIGNOFF OPEN with 29 checks passed and only the IR 'tool:' row open, with signoff-4's figures
+to the last digit (signoff-5b, not a make signoff from a clean clone). `runs/signoff.csv` is from this run. Of the own checks, flat timing fails by 2.3 ps of
 setup at SS on `u_east_port/word_kind[5]`: flat timing's budget reference, the mean over all
 registers with the partitions', arrives 11.4 ps later than the top's, and the hold ECO leaves
 those registers about 8 ps of setup. Flat hold passes (+4.0 ps). The east port's registers
