@@ -9,6 +9,9 @@
 # count of delay buffers centres both groups on the mean. Their hold check at FF is against the
 # mean with no common clock path, and hold buffers there cost 2.7 times their FF delay in setup
 # at SS, where a clock buffer costs 1.7 times.
+# The tuning reads placement parasitics, under which the tree's registers arrive later and each
+# trunk earlier than once routed; each trunk's target therefore comes earlier by the shift that
+# CLOCK_TRUNK_SHIFT gives it (config.mk says where the figures come from).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
@@ -164,6 +167,15 @@ proc port_clock_try {block master prefix registers early target extra points} {
 # The first round measures the trunk alone, the second the delay of a buffer at each corner, and
 # the third takes the count that leaves the smaller error at the worse corner.
 proc port_clock_tune {block master prefix registers early target points} {
+  # the target moves earlier by the trunk's routed shift (CLOCK_TRUNK_SHIFT in config.mk)
+  if {[dict exists $::env(CLOCK_TRUNK_SHIFT) $prefix]} {
+    lassign [dict get $::env(CLOCK_TRUNK_SHIFT) $prefix] slow fast
+    set target [dict create slow [expr {[dict get $target slow] - $slow * 1e-12}] \
+      fast [expr {[dict get $target fast] - $fast * 1e-12}]]
+    puts "post_cts.tcl: $prefix target $slow ps earlier at slow, $fast ps at fast, for the routed shift"
+  } else {
+    error "post_cts.tcl: CLOCK_TRUNK_SHIFT names no shift for $prefix"
+  }
   set bare [port_clock_try $block $master $prefix $registers $early $target 0 $points]
   set first [expr {max(1, int(round(-[dict get [lindex $bare 0] slow] / 22.0)))}]
   set trial [port_clock_try $block $master $prefix $registers $early $target $first $points]
