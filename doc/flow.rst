@@ -37,6 +37,8 @@ file                                   content
 ``flow/common/clock_report.tcl``       clock arrival and slack reports of the stages
 ``flow/common/abstract.tcl``           timing view and abstract of the partition
 ``flow/common/placed_timing.tcl``      slow-corner timing report of a placed level
+``flow/common/trunk_probe.tcl``        the top's own trunks' registers against the mean
+                                       (``make flow-top-trunk-probe``)
 ``flow/common/picture.*``              placement picture
 ``scripts/layout_picture.py``          routed picture from the GDS, M2 to M5 (``make flow-top-routed-picture``)
 ``flow/common/withdrawn_odb.tcl``      bad input for the withdrawn-macro check
@@ -389,15 +391,22 @@ untouched pin. A second round times the result again: each word_kind register de
 bits of the input word and so has three hold paths, and in hold-eco-trial-3 a delay on the worst
 one left the other two at -7.4 and -6.0 ps (hold-eco-trial-5).
 
-The east port's registers have little room between setup and hold, for a reason in the tree.
-Their trunk's eight stages drive long wires (25 to 36 ps each at FF, 35 to 45 ps at SS), while
-the main tree's balancing buffers are cell delay (12.6 ps at FF, 23.4 ps at SS), so the two
-scale differently between the corners. On signoff-4's top the east port registers' clock pins
-are 80 ps behind the port budgets' reference at FF and 78 ps ahead of it at SS. From a
-``-min 0`` input, hold at FF then needs about 90 ps of data delay, six hold buffers on every east
-input bit, which cost about 170 ps at SS and leave a window of about 40 ps of setup. A trunk
-whose delay is mostly cell delay, with stronger stages over shorter wires and balancing buffers
-at its end, would track the reference at both corners; it has not been built.
+The east port's input registers have little room between setup and hold. Their clock path
+shares only the clock port with the port budgets' reference, so the 5% derates on both sides
+of a hold check at FF and a setup check at SS cost about 43 ps and 72 ps there, which no trunk
+removes. On top of that, the trunks' tuning reads placement parasitics, and once routed every
+trunk lands later against the registers' mean than it was tuned: the east port's registers by
+32.5 ps at SS and 27.7 ps at FF in signoff-5, the west port's by 16 ps, and the partitions' by 1
+to 27 ps (clock-trunk-probe-1). On the east port at SS, 19 ps of it is the trunk's routed wire
+and 12 ps the tree's levels below its first buffer, which the estimate reads slower than
+routed. Hold at FF then needed six hold buffers on every east input bit, which cost about 170 ps
+at SS and left a window of about 40 ps of setup (hold-eco-trial-5), and flat timing's budget
+reference, the mean over the partitions' registers too, came 11.4 ps later at SS than the
+top's. Since c3b5c07 each trunk's target comes earlier by its measured shift
+(``CLOCK_TRUNK_SHIFT`` in the top's ``config.mk``). The shift is a measurement of one build and
+holds while the trunks' placement and routing stay as they were; a trunk whose delay is
+mostly cell delay over short wires, or tuning on extracted parasitics after routing, would
+need no such figure, and neither has been built.
 
 The clock tree's buffers are held dont_touch through the repairs, and ``global_connect`` skips
 a dont_touch cell, so ``supply_connect.tcl`` lifts the hold while it ties the supplies and

@@ -1,5 +1,5 @@
 .PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-hold-eco flow-top-supply flow-top-final \
-        flow-top-timing flow-top-groups flow-top-picture flow-top-routed-picture flow-top-check flow-top-clean
+        flow-top-timing flow-top-trunk-probe flow-top-groups flow-top-picture flow-top-routed-picture flow-top-check flow-top-clean
 
 # The top reads the partition's views (flow-part-views); PART_VIEWS names a frozen copy of them.
 PART_VIEWS ?= $(PART_RESULTS)
@@ -75,6 +75,18 @@ flow-top-final: flow-top-route
 	  { echo "FAIL flow-top-hold-eco: 5_route.odb left as the last routed round wrote it"; touch $(TOP_RESULTS)/5_6_hold_eco.failed; }
 	$(MAKE) --no-print-directory flow-top-supply
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-finish do-gds
+
+# Arrival of the own trunks' registers against the registers' mean at slow and fast
+# (flow/common/trunk_probe.tcl): on PROBE_ODB with placement parasitics, or with the SS.spef and
+# FF.spef of PROBE_SPEF_DIR (sign-off's parasitics folder). CLOCK_TRUNK_SHIFT comes from it.
+PROBE_ODB ?= $(TOP_RESULTS)/4_cts.odb
+PROBE_SPEF_DIR ?=
+flow-top-trunk-probe:
+	for corner in slow fast; do \
+	  spef=; test -z "$(PROBE_SPEF_DIR)" || spef=$(PROBE_SPEF_DIR)/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	  env $${spef:+PROBE_SPEF=$$spef} PROBE_CORNER=$$corner PROBE_ODB=$(PROBE_ODB) RUN_LOG_NAME_STEM=trunk_probe_$$corner \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/common/trunk_probe.tcl || exit 1; \
+	done
 
 # supply nets for the held clock buffers, which global_connect skips (flow/common/supply_connect.tcl)
 flow-top-supply:

@@ -98,11 +98,12 @@ export PORT_EARLY_CELLS = u_west_port/word* u_east_port/word*
 export PORT_EARLY_LEAD = 1
 # Routed shift of each trunk against the registers' mean, in ps at slow and fast: the arrival
 # against the mean in signoff-5's extracted top (sign-off's SS and FF parasitics) less the same
-# under the tuning's placement parasitics on its 4_cts.odb. For a chain port, the figure is the
-# mean of its two register groups (east early 32.5/27.7, other 32.9/27.8; west early 16.6/16.1,
-# other 16.2/15.6); for a partition, its clock pin plus the view's insertion. On the east port at
-# SS, 19 ps of it is the trunk's routed wire (its stages 0 to 9 ps slower than estimated), and 12 ps
-# the tree's levels below its first buffer, which the estimate reads slower than routed.
+# under the tuning's placement parasitics on its 4_cts.odb, both as make flow-top-trunk-probe measures them.
+# For a chain port, the figure is the mean of its two register groups (east early 32.5/27.7,
+# other 32.9/27.8; west early 16.6/16.1, other 16.2/15.6); for a partition, its clock pin plus
+# the view's insertion. On the east port at SS, 19 ps of it is the trunk's routed wire (its
+# stages 0 to 9 ps slower than estimated), and 12 ps the tree's levels below its first buffer,
+# which the estimate reads slower than routed (clock-trunk-probe-1).
 export CLOCK_TRUNK_SHIFT = east_port {33 28} west_port {16 16} u_part0_clock {1 4} u_part1_clock {13 10} \
   u_part2_clock {12 9} u_part3_clock {27 22}
 export CTS_CLUSTER_SIZE = 30
