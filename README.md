@@ -104,10 +104,12 @@ SIGNOFF OPEN with 29 checks passed and only the IR 'tool:' row open, with signof
 to the last digit (signoff-5b, not a make signoff from a clean clone). `runs/signoff.csv` is from this run. Of the own checks, flat timing fails by 2.3 ps of
 setup at SS on `u_east_port/word_kind[5]`: flat timing's budget reference, the mean over all
 registers with the partitions', arrives 11.4 ps later than the top's, and the hold ECO leaves
-those registers about 8 ps of setup. Flat hold passes (+4.0 ps). The east port's registers
-have so little room between setup and hold because their trunk's wire delay scales less from FF
-to SS than the main tree's buffers (80 ps behind the budget reference at FF, 78 ps ahead at SS,
-`doc/flow.rst`); a trunk of mostly cell delay has not been built. Every other own check passes.
+those registers about 8 ps of setup. Flat hold passes (+4.0 ps). The cause is in the own
+clock trunks, which are tuned on placement parasitics: once routed, the east port's registers
+stood 32.5 ps (SS) and 27.7 ps (FF) later against the registers' mean than tuned, and the
+partitions' 1 to 27 ps (`runs/clock-trunk-probe-1.rst`), so hold at FF asked for six delay
+cells on each east input and flat timing's reference came late. c3b5c07 tunes each trunk to
+that measured shift. Every other own check passes.
 Every known miss is listed in `signoff/pending`.
 
 ## Targets and measured results
