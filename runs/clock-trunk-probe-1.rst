@@ -71,8 +71,23 @@ registers come 13 ps earlier at FF than in signoff-5, so hold there asks about o
 less on each east input, and the partitions' registers stand within about 11 ps of the top's
 mean at SS, which flat timing's budget reference follows.
 
+The trial's global-route stage (``do-5_1_grt``, 3 threads, 40 minutes) then read, from
+``post_grt.tcl``'s report on global-route parasitics:
+
+====================== ================= =================
+figure                 signoff-5         c3b5c07 trial
+====================== ================= =================
+setup at slow          -41.1 ps          -23.1 ps
+setup TNS              -330.1 ps         -129.8 ps
+hold at fast           +9.8 ps           +9.8 ps
+hold buffers at GRT    135               309
+cells (vt_cap count)   58,907            58,287
+====================== ================= =================
+
+signoff-6 ran ``make signoff`` at c3b5c07 from a clean clone beside this trial, and its tree
+stage printed the same tuning lines.
+
 Not run
 -------
 
-Global and detailed routing of the trial and any sign-off check: signoff-6 runs ``make signoff``
-at c3b5c07 from a clean clone instead.
+Detailed routing of the trial and any sign-off check on it.
