@@ -360,7 +360,9 @@ extracts the layout, times both corners on the SPEF and lists the swaps, and a f
 makes them and writes the database back (a timing update after swaps in the extracting
 session crashed the timer, and extraction drops the router's patches from the session's
 database). A setup pass moves every combinational cell on a path within 10 ps of a miss to
-its SLVT twin, and the launching register too where its output keeps 30 ps of hold. A hold
+its SLVT twin, on up to eight paths through different pins for each endpoint (in signoff-6 one
+path an endpoint left ``u_pending/bypass`` at -3.1 ps after two passes, on the next bit of the
+west port's word from the one swapped), and the launching register too where its output keeps 30 ps of hold. A hold
 pass moves one combinational cell of each hold miss to its RVT twin, the one that keeps the
 most setup slack once its SS delay grows by the twin's share, and only where that slack stays
 above 30 ps. In release 1.0's first start, a pass that moved every such cell lost 31 ps of

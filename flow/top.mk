@@ -29,13 +29,14 @@ flow-top-route: flow-top-cts
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-route
 
 # Threshold swaps on the routed database, which change no wire (flow/common/vt_eco.tcl): cells
-# on paths within 10 ps of a setup miss go to SLVT, then cells on hold misses to RVT where their
-# setup slack keeps 30 ps. Each pass lists in one session and swaps in the next.
+# on up to eight paths an endpoint within 10 ps of a setup miss go to SLVT, then cells on hold
+# misses to RVT where their setup slack keeps 30 ps. Each pass lists in one session and swaps in
+# the next.
 VT_ECO_STEPS ?= setup apply setup apply hold apply hold apply
 flow-top-eco:
 	pass=0; for step in $(VT_ECO_STEPS); do \
 	  pass=$$((pass + 1)); \
-	  VT_ECO_STEP=$$step VT_ECO_SETUP_MARGIN=10 VT_ECO_KEEP=30 RUN_LOG_NAME_STEM=5_5_vt_eco_$${pass}_$$step \
+	  VT_ECO_STEP=$$step VT_ECO_SETUP_MARGIN=10 VT_ECO_KEEP=30 VT_ECO_PATHS=8 RUN_LOG_NAME_STEM=5_5_vt_eco_$${pass}_$$step \
 	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl || exit 1; \
 	done
 

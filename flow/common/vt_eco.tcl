@@ -92,8 +92,11 @@ if {$::env(VT_ECO_STEP) in {setup hold}} {
   puts "vt_eco: $::env(VT_ECO_STEP) pass, worst setup [vt_eco_worst max] ps, worst hold [vt_eco_worst min] ps"
 
   if {$::env(VT_ECO_STEP) eq "setup"} {
-    set paths [sta::find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $::env(VT_ECO_SETUP_MARGIN)]
+    # Up to VT_ECO_PATHS paths through different pins for each endpoint: in signoff-6 the second
+    # pass swapped the worst path into u_pending/bypass (from u_west_port/word[51]) and left the
+    # next bit's path (word[52], through other repeaters) at -3.1 ps, with no pass after it.
+    set paths [sta::find_timing_paths -path_delay max -group_path_count 2000 \
+      -endpoint_path_count $::env(VT_ECO_PATHS) -unique_paths_to_endpoint -slack_max $::env(VT_ECO_SETUP_MARGIN)]
     set direction faster
   } else {
     set paths [sta::find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
