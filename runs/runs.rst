@@ -93,6 +93,7 @@ signoff-5           both       make signoff      +8.1        0          +3.5 (FF
 signoff-5b          top        sign-off, OPEN    +8.1        0          +3.5 (FF)    0      0              59,063
 ci-trial-30         both       CI, 15.1 min      29 of 29
 clock-trunk-probe-1 top        tree, probe       see record
+ci-trial-31         both       CI, 16.0 min      29 of 29
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
