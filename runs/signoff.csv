@@ -4,19 +4,19 @@ loughor_svd,bench_pair_step_cycles,32
 loughor_svd,bench_sweep_cycles,3840
 loughor_svd,bench_workload_from_ns,44119.7
 loughor_svd,bench_workload_to_ns,66512.7
-loughor_svd,cell_area_um2,8562.44
+loughor_svd,cell_area_um2,8516.95
 loughor_svd,core_area_um2,125700
 loughor_svd,die_area_um2,127995
 loughor_svd,excepted_endpoints,5534
 loughor_svd,exceptions,16
-loughor_svd,hold_slack_ns,0.003538
+loughor_svd,hold_slack_ns,0.00547
 loughor_svd,max_delays_ns,10.9042
 loughor_svd,period_ns,0.9042
-loughor_svd,power_mw,176.499
-loughor_svd,setup_slack_ns,0.008134
+loughor_svd,power_mw,176.436
+loughor_svd,setup_slack_ns,-0.002582
 loughor_svd,synth_cells,50857
 loughor_svd,timed_endpoints,36398
-loughor_svd,wire_length_um,674825
+loughor_svd,wire_length_um,672959
 svd_partition,bench_chain_latency_cycles,4
 svd_partition,bench_pair_step_cycles,32
 svd_partition,bench_sweep_cycles,3840
