@@ -22,9 +22,9 @@ opens on a complete write buffer, which removes the top's worst setup path from 
 port (fb93d39); `CTRL.LEAD` sets the lead of the group agreement, whose fixed two frames made
 every agreement of a four-chip chain at the requirements' 3,500-cycle round trip end in a
 restart (659eab5, 898636d); and a start taken beside a second sync ends the syncing (c262d83).
-The partition's RTL is unchanged. Layout figures below come from signoff-5 (`make signoff` at
-2ccb682 from a clean clone, RTL c262d83, 264 minutes on 12 threads, `runs/signoff-5.rst`),
-signoff-4 (b0da441, `runs/signoff-4.rst`) or release 1.0 (580cf56, `runs/release-1.0.rst`), as
+The partition's RTL is unchanged. Layout figures below come from signoff-6 (`make signoff` at
+c3b5c07 from a clean clone, RTL c262d83, 257 minutes on 12 threads, `runs/signoff-6.rst`),
+signoff-5 (2ccb682, `runs/signoff-5.rst`), signoff-4 (b0da441, `runs/signoff-4.rst`) or release 1.0 (580cf56, `runs/release-1.0.rst`), as
 each row names. The final outlines are the top's die of 862.73 x 148.36 um
 (127,995 um2) and the partition's of 170.86 x 126.36 um (21,589 um2), as
 `flow/common/die_size.py` derives them from the synthesized cell counts; from this freeze
@@ -101,7 +101,7 @@ top's verdict was SIGNOFF FAIL with 26 checks passed, because its `slack` and `e
 checks found their pending rows stale ("nothing fails under the pending row ... remove the
 row"); f870cb8 removes them. The top's sign-off run again on the same build at f870cb8 gave
 SIGNOFF OPEN with 29 checks passed and only the IR 'tool:' row open, with signoff-4's figures
-to the last digit (signoff-5b, not a make signoff from a clean clone). `runs/signoff.csv` is from this run. Of the own checks, flat timing fails by 2.3 ps of
+to the last digit (signoff-5b, not a make signoff from a clean clone). `runs/signoff.csv` was from this run until signoff-6. Of the own checks, flat timing fails by 2.3 ps of
 setup at SS on `u_east_port/word_kind[5]`: flat timing's budget reference, the mean over all
 registers with the partitions', arrives 11.4 ps later than the top's, and the hold ECO leaves
 those registers about 8 ps of setup. Flat hold passes (+4.0 ps). The cause is in the own
@@ -111,6 +111,23 @@ partitions' 1 to 27 ps (`runs/clock-trunk-probe-1.rst`), so hold at FF asked for
 cells on each east input and flat timing's reference came late. c3b5c07 tunes each trunk to
 that measured shift. Every other own check passes.
 Every known miss is listed in `signoff/pending`.
+
+**signoff-6.** `make signoff` at c3b5c07 from a clean clone (257 minutes on 12 threads,
+`runs/signoff-6.rst`) tunes each own clock trunk to its routed shift. The design is not signed
+off. The partition gave SIGNOFF PASS. The top gave SIGNOFF FAIL with 27 checks passed: setup
+misses by 2.6 ps at SS at one endpoint (`u_west_port/word[52]` into `u_pending/bypass`), and
+the IR 'tool:' row is open (3.34% VDD, 3.26% VSS, as in signoff-4 and signoff-5). Hold passes at
+every corner (+5.5 ps at FF), and so do slew and every other check. The trunks landed within
+2.1 ps of their aim at both chain ports and `u_part0`, and 7 to 14 ps early at the other three
+partitions. Sign-off's port skew fell from 43.1 to 27.8 ps. The east port's word registers now
+keep 67 to 103 ps of setup where the hold ECO delays them, against about 40 ps before. Flat
+timing no longer misses at the east port; it misses only on the top's own path, by 2.6 ps. That
+path is left by the threshold swaps, whose setup passes took one path for each endpoint: the
+second pass mended the `word[51]` path into the same register and left the `word[52]` path. Since
+ba55d75 each pass takes up to eight paths an endpoint. On a copy of signoff-6's routed top, one
+such pass moved 16 cells to SLVT. Sign-off's slack check then passed at +0.8 ps, and so did
+flat setup (vt-eco-paths-1). A `make signoff` with it has not run. `runs/signoff.csv` is from
+signoff-6; the routed picture is signoff-5's.
 
 ## Targets and measured results
 
@@ -122,25 +139,25 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | release-1.0 (580cf56) as part-signoff-3; partition RTL of 4318290 |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +3.5 ps at FF, +10.8 ps at SS, +10.3 ps at TT in sign-off (signoff-4: -10.3 ps at FF); flat timing +4.0 ps at FF | signoff-5 (2ccb682), RTL c262d83 |
-| core clock, top | 904.2 ps, WNS >= 0 | +8.1 ps at SS in sign-off, every corner and mode passing (signoff-4: -125.2 ps, through a hold ECO cell placed 250 um from its pin); flat timing -2.3 ps at SS on `u_east_port/word_kind[5]` (FAIL, `signoff/pending`) | signoff-5 (2ccb682), RTL c262d83 |
-| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,300.4 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | signoff-5 (2ccb682) |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +5.5 ps at FF, +13.9 ps at SS, +11.1 ps at TT in sign-off (signoff-5: +3.5 ps at FF); flat timing +4.0 ps at FF | signoff-6 (c3b5c07), RTL c262d83 |
+| core clock, top | 904.2 ps, WNS >= 0 | -2.6 ps at SS in sign-off, one endpoint (`u_pending/bypass`, FAIL, `signoff/pending`; signoff-5: +8.1 ps); +0.8 ps with ba55d75's threshold-swap pass on a copy of that routed top (vt-eco-paths-1, not a make signoff); flat timing -2.6 ps at SS on the same path, +0.8 ps on the copy (signoff-5: -2.3 ps at the east port) | signoff-6 (c3b5c07), RTL c262d83; vt-eco-paths-1 (ba55d75) |
+| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,292.1 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | signoff-6 (c3b5c07) |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.8% routed, after the threshold swaps | signoff-5 (2ccb682) |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.6% routed, after the threshold swaps | signoff-6 (c3b5c07) |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | die 862.73 x 148.36 um (5.8:1, 127,995 um2), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | release-1.0 (580cf56) |
-| top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-5 (2ccb682) |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-5 (2ccb682) |
+| top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-6 (c3b5c07) |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-6 (c3b5c07) |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 44,000 planned (26,000 before the first synthesis) | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
-| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 59,063 routed | signoff-5 (2ccb682) |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top 33.5 ps at SS, extracted, partitions counted with their views' insertion (`make clock-report`, pass); sign-off's port skew 43.1 ps at SS (pass) | signoff-5 (2ccb682) |
-| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (33 minutes on 12 threads, and the two hold ECO rounds 25 and 26 minutes, each with 0 markers); LVS, DRC and the grid check pass in sign-off at both levels | signoff-5 (2ccb682) |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off (signoff-4 and signoff-5 alike) at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.80% VDD, 1.46% VSS with the partitions' current at the vias under their pins (estimate, pass) and sign-off's figures within 0.01 mV with the pins whole | signoff-5 (2ccb682); ir-retry-2 |
+| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 58,448 routed | signoff-6 (c3b5c07) |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top 22.7 ps at SS and 19.0 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`, pass); sign-off's port skew 27.8 ps (pass; signoff-5: 43.1 ps) | signoff-6 (c3b5c07) |
+| layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (35 minutes on 12 threads, and the two hold ECO rounds 26 and 22 minutes, each with 0 markers); LVS, DRC and the grid check pass in sign-off at both levels | signoff-6 (c3b5c07) |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off (signoff-4, signoff-5 and signoff-6 alike) at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.80% VDD, 1.46% VSS with the partitions' current at the vias under their pins (estimate, pass) and sign-off's figures within 0.01 mV with the pins whole | signoff-6 (c3b5c07); ir-retry-2 |
 
 ## Tools
 
