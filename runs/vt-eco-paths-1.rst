@@ -43,11 +43,11 @@ electrical check                 13 of 13     13 of 13
 routing check                    6 of 6       6 of 6
 flat setup, func, SS             -2.6 ps      +0.8 ps
 flat setup, shift, SS            +5,292.1 ps  +5,292.1 ps
+flat hold, FF, func and shift    +4.0 ps      +4.0 ps
 ================================ ============ ================
 
 Not run
 -------
 
-Sign-off's other checks on this copy, and flat hold at FF, which was still running when this
-record was written. A ``make signoff`` with ba55d75 from a clean clone has not run; until it
+Sign-off's other checks on this copy. A ``make signoff`` with ba55d75 from a clean clone has not run; until it
 does, the top's slack row stays in ``signoff/pending`` with signoff-6's figure.
