@@ -96,6 +96,7 @@ clock-trunk-probe-1 top        tree, probe       see record
 ci-trial-31         both       CI, 16.0 min      29 of 29
 signoff-6           both       make signoff      -2.6        -2.6       +5.5 (FF)    0      0              58,448
 vt-eco-paths-1      top        setup ECO, slack  +0.8        0          +5.5 (FF)           0
+ci-trial-32         both       CI, 7.5 min       29 of 29
 =================== ========== ================= =========== ========== ============ ====== ======== ===== ================
 
 Records:
