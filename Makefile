@@ -60,7 +60,7 @@ test-summary:
 	@awk '/^PASS/ {passed++} /^FAIL/ {failed++} END {printf "%d passed, %d failed\n", passed, failed}' $(STEP_OUT)/results.txt
 
 # source track, in three lanes led by the longest sign-off runs
-SOURCE_STEPS := ci-model ci-vectors ci-units ci-lint ci-yosys-read ci-signoff-lock \
+SOURCE_STEPS := ci-model ci-vectors ci-units ci-core ci-lint ci-yosys-read ci-signoff-lock \
                 $(foreach level,$(LEVELS),ci-function-$(level) ci-mutants-$(level) ci-coverage-$(level))
 test-source-track: $(SOURCE_STEPS)
 	$(track_passed)
@@ -75,6 +75,11 @@ ci-vectors: | ci-model
 
 ci-units: RUN = bash tb/shell/run.sh && bash tb/part/run.sh --negative
 ci-units: | ci-vectors
+	$(step)
+
+# the protocol core's unit tests, each also on its corrupted input
+ci-core: RUN = bash tb/core/run.sh
+ci-core: | ci-vectors
 	$(step)
 
 ci-lint: RUN = verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Irtl --top-module loughor_svd \
