@@ -240,9 +240,20 @@ signoff-checks: $(SIGNOFF_STEPS)
 	$(track_passed)
 
 # The partition's later stages start from the database before them, so they are called in order.
+# SIGNOFF_PART_FROM names the commit at which this checkout's partition was built to its views; the
+# build then starts at the top, and stops if any of the partition's inputs differ from that commit's.
+SIGNOFF_PART_FROM ?=
+PART_INPUTS := rtl/svd_pkg.sv rtl/svd_partition.sv rtl/part_*.sv rtl/sram_256x64.sv rtl/clock_gate.sv \
+               flow/svd_partition flow/common flow/flow.mk flow/partition.mk scripts models
+ifeq ($(SIGNOFF_PART_FROM),)
 ci-build: RUN = for stage in place cts route final; do $(MAKE) --no-print-directory flow-part-$$stage || exit 1; done && \
   $(MAKE) --no-print-directory flow-part-views VIEW_SOURCE=6_final && \
   $(MAKE) --no-print-directory flow-top-final
+else
+ci-build: RUN = git diff --quiet $(SIGNOFF_PART_FROM) HEAD -- $(PART_INPUTS) && \
+  ls $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/svd_partition.lef $(PART_RESULTS)/svd_partition_{slow,fast,typ}.lib && \
+  $(MAKE) --no-print-directory flow-top-final
+endif
 ci-build:
 	$(step)
 
