@@ -106,6 +106,10 @@ def main():
     need_watchdog = "--watchdog" in sys.argv
     need_errors = "--errors" in sys.argv
     expect_late = "--late" in sys.argv
+    # --agreements=N: malformed words were sent after the first N agreements; each must give one
+    # chain error at the chip that took it, and nothing else may
+    agreements = option("--agreements", 0)
+    injections = defaultdict(int)
     lead = option("--lead", LEAD_RESET)
     check_circle_order()
     chips = limit = None
@@ -174,6 +178,10 @@ def main():
                 synced[chip] = False
             elif kind == "watchdog":
                 watchdogs[chip] += 1
+            elif kind == "inject":
+                injections[chip] += 1
+            elif kind not in ("partial_error", "full_error", "lost"):
+                errors.append(f"unparsed log line: {line.strip()}")
 
     check_agreements(chips, lead, frames, steps, sent, lates, drop_cycles, expect_late, errors)
     if expect_late and any(outs.values()):
@@ -187,7 +195,10 @@ def main():
         if not agreed[chip]:
             errors.append(f"chip {chip} never agreed on a first group")
             continue
-        if chain_errors[chip] and not need_errors:
+        if agreements:
+            if chain_errors[chip] != injections[chip]:
+                errors.append(f"chip {chip}: {chain_errors[chip]} chain errors for {injections[chip]} malformed words")
+        elif chain_errors[chip] and not need_errors:
             errors.append(f"chip {chip}: {chain_errors[chip]} chain errors")
         if watchdogs[chip] and not need_watchdog:
             errors.append(f"chip {chip}: {watchdogs[chip]} watchdog restarts")
@@ -216,6 +227,9 @@ def main():
     bases = {agreed[c][-1] for c in range(chips) if agreed[c]}
     if len(bases) > 1 and not expect_late:
         errors.append(f"chips ended on different first groups {bases}")
+    if agreements and (sum(injections.values()) != agreements or len(agreed[0]) <= agreements):
+        errors.append(f"{sum(injections.values())} malformed words and {len(agreed[0])} agreements at chip 0, "
+                      f"want {agreements} and more than {agreements}")
     bases = sorted({g for c in range(chips) for g in agreed[c]})
     print(f"{log}: {chips} chips, first group {sorted(bases)}, {len(reference or [])} matrices out per chip, "
           f"drops {[drops[c] for c in range(chips)]}")

@@ -49,6 +49,19 @@ module link_tb;
   bit lose_east [MAX_CHIPS];
   bit lose_west [MAX_CHIPS];
 
+  // +link_wire joins each output register to the next chip's input register directly, a link of
+  // one cycle; +inject=N sends a malformed word into a random chip 2,000 to 5,000 cycles after each
+  // of the first N agreements of chip 0, so that N agreements follow one another
+  bit link_wire = 1'b0;
+  int inject = 0;
+  int injected = 0;
+  int inject_at = 0;
+  int inject_chip = 0;
+  bit inject_west = 1'b0;
+  bit inject_due = 1'b0;
+  bit agreed_0 = 1'b0;
+  logic inject_now;
+
   always #5 clk = !clk;
 
   // RUN rises per chip; +pause_at clears the RUN bit of chip +pause_chip for +pause_cycles
@@ -97,6 +110,51 @@ module link_tb;
 
   logic [WORD_W:0] eastward [MAX_CHIPS][LINE];
   logic [WORD_W:0] westward [MAX_CHIPS][LINE];
+  logic line_west_valid [MAX_CHIPS];
+  logic [WORD_W-1:0] line_west_data [MAX_CHIPS];
+  logic line_east_valid [MAX_CHIPS];
+  logic [WORD_W-1:0] line_east_data [MAX_CHIPS];
+
+  // malformed words: a loaded marker or a join whose slot field has bit 4 set, each on a port that
+  // faces a neighbour and only in a cycle in which the link is idle
+  always_comb begin
+    inject_now = 1'b0;
+    for (int c = 0; c < MAX_CHIPS; c++) begin
+      west_in_valid[c] = link_wire ? c > 0 && east_out_valid[c > 0 ? c - 1 : 0] && c < chips : line_west_valid[c];
+      west_in_data[c] = link_wire ? (c > 0 ? east_out_data[c - 1] : '0) : line_west_data[c];
+      east_in_valid[c] = link_wire ? c + 1 < chips && west_out_valid[c + 1 < MAX_CHIPS ? c + 1 : c] : line_east_valid[c];
+      east_in_data[c] = link_wire ? (c + 1 < MAX_CHIPS ? west_out_data[c + 1] : '0) : line_east_data[c];
+      if (inject_due && c == inject_chip && inject_west && !west_in_valid[c]) begin
+        inject_now = 1'b1;
+        west_in_valid[c] = 1'b1;
+        west_in_data[c] = {KIND_LOADED, 5'b10000, 56'(injected)};
+      end
+      if (inject_due && c == inject_chip && !inject_west && !east_in_valid[c]) begin
+        inject_now = 1'b1;
+        east_in_valid[c] = 1'b1;
+        east_in_data[c] = {KIND_JOIN, 5'b10000, 56'(injected)};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    int chip;
+    if (rst_n && g_chip[0].u_node.group_agreed && !agreed_0 && injected < inject) begin
+      inject_at <= cycle + 2000 + int'($urandom % 3000);
+    end
+    agreed_0 <= g_chip[0].u_node.group_agreed;
+    if (inject_now) begin
+      $fdisplay(log, "inject %0d %0d", inject_chip, cycle);
+      inject_due <= 1'b0;
+      injected <= injected + 1;
+    end else if (inject_at != 0 && cycle == inject_at) begin
+      chip = int'($urandom % chips);
+      inject_due <= 1'b1;
+      inject_chip <= chip;
+      inject_west <= chip == chips - 1 || (chip > 0 && $urandom % 2 == 1);
+      inject_at <= 0;
+    end
+  end
 
   always @(posedge clk) begin
     int slot_in;
@@ -120,10 +178,10 @@ module link_tb;
       westward[c][slot_in] = {west_out_valid[c] && c > 0 && !lose_west[c], west_out_data[c]};
     end
     for (int c = 0; c < MAX_CHIPS; c++) begin
-      west_in_valid[c] <= c > 0 && eastward[c - 1][slot_out][WORD_W];
-      west_in_data[c] <= c > 0 ? eastward[c - 1][slot_out][WORD_W-1:0] : '0;
-      east_in_valid[c] <= c + 1 < MAX_CHIPS && westward[c + 1][slot_out][WORD_W];
-      east_in_data[c] <= c + 1 < MAX_CHIPS ? westward[c + 1][slot_out][WORD_W-1:0] : '0;
+      line_west_valid[c] <= c > 0 && eastward[c - 1][slot_out][WORD_W];
+      line_west_data[c] <= c > 0 ? eastward[c - 1][slot_out][WORD_W-1:0] : '0;
+      line_east_valid[c] <= c + 1 < MAX_CHIPS && westward[c + 1][slot_out][WORD_W];
+      line_east_data[c] <= c + 1 < MAX_CHIPS ? westward[c + 1][slot_out][WORD_W-1:0] : '0;
     end
   end
 
@@ -168,11 +226,13 @@ module link_tb;
     for (int c = 0; c < MAX_CHIPS; c++) begin
       lead[c] = 4'(lead_value + (c == 1 && $test$plusargs("corrupt_lead") ? 1 : 0));
     end
+    link_wire = $test$plusargs("link_wire");
+    void'($value$plusargs("inject=%d", inject));
     for (int c = 0; c < MAX_CHIPS; c++) begin
-      west_in_valid[c] = 1'b0;
-      east_in_valid[c] = 1'b0;
-      west_in_data[c] = '0;
-      east_in_data[c] = '0;
+      line_west_valid[c] = 1'b0;
+      line_east_valid[c] = 1'b0;
+      line_west_data[c] = '0;
+      line_east_data[c] = '0;
       if (chips == 1) begin
         position[c] = POS_SINGLE;
       end else if (c == 0) begin

@@ -131,6 +131,21 @@ expect pass link_short_lead link_run "$l" "$work/link_short_lead.log" "--late --
 expect fail link_short_lead_corrupt link_run "$l" "$work/link_short_lead_corrupt.log" "--late --lead=2" "${full_rate[@]}" \
   "${short_lead[@]}" +corrupt_lead
 
+# links of one and two cycles, and a malformed word at a random chip after each of 14 agreements:
+# every chip must start a slot's first turn in the join's arrival order; the seeds are runs in which
+# a first turn at the head or the middle once came ahead of the chip east of it
+short_links=(+inject=14 +limit=3 +matrices=16 +frame_period=512 +frame_words=511)
+for seed in 6 18 21 27 29; do
+  expect pass "link_one_cycle_$seed" link_run "$l" "$work/link_one_cycle_$seed.log" --agreements=14 "${short_links[@]}" \
+    +link_wire +verilator+seed+$seed
+done
+for seed in 9 27; do
+  expect pass "link_two_cycles_$seed" link_run "$l" "$work/link_two_cycles_$seed.log" --agreements=14 "${short_links[@]}" \
+    +link_delay=0 +verilator+seed+$seed
+done
+expect fail link_one_cycle_corrupt link_run "$l" "$work/link_one_cycle_corrupt.log" --agreements=14 "${short_links[@]}" \
+  +link_wire +verilator+seed+6 +corrupt
+
 # requests that meet in one cycle
 for case in both_restarts partial_and_full restart_and_word loaded_and_join sync_and_start load_and_marker \
             request_and_restart run_cleared load_and_drop read_and_write; do
