@@ -439,7 +439,7 @@ readings of ``svd_sched`` on random inputs.
 Unit tests
 ----------
 
-The tests live in ``tb/core`` and run with ``tb/core/run.sh`` (``--mutants`` adds twelve altered
+The tests live in ``tb/core`` and run with ``tb/core/run.sh`` (``--mutants`` adds thirteen altered
 copies of the RTL that must each be rejected). Every test also runs once on a corrupted input
 and must fail there.
 
@@ -468,7 +468,9 @@ test                            what it checks
                                 own next group in every sync and start, and restart on a start
                                 exactly when its frame has begun; a 3,500-cycle round trip at full
                                 estimator rate, which agrees with ``LEAD`` = 9 and restarts on every
-                                agreement with ``LEAD`` = 2
+                                agreement with ``LEAD`` = 2; links of one and two cycles with a
+                                malformed word after each of 14 agreements, where every chip must
+                                take exactly one error for each such word and none other
 ``meet_tb``                     the protocol core's cases of requests that meet in one cycle, one
                                 run a case (:doc:`interface`)
 =============================== =====================================================================

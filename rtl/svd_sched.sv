@@ -657,6 +657,17 @@ module svd_sched
 
   assign out_group = last_group - GROUP_W'(back_of(last_matrix[3:0], out_slot[3:0]));
 
+  // a join that moves a slot out of joining, at the chip where it arrives or, at the tail, where it is made
+  logic [SLOTS-1:0] join_arrived;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      join_arrived[s] = (west_loaded && tail && slot_joining[s] && west_match && west_slot == 4'(s))
+                        || (loaded_take && tail && marker_seen[s] && load_slot == 4'(s))
+                        || (east_join && (head || middle) && east_match && slot_joining[s] && east_slot == 4'(s));
+    end
+  end
+
   svd_sched_turn u_turn (
     .clk(clk),
     .rst_n(rst_n),
@@ -665,6 +676,7 @@ module svd_sched
     .sweep_limit(sweep_limit),
     .slot_active(slot_active),
     .slot_joined(slot_joined),
+    .join_arrived(join_arrived),
     .join_pass(join_pass),
     .enter_valid(enter_valid),
     .enter_slot(enter_slot),

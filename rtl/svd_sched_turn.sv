@@ -10,6 +10,7 @@ module svd_sched_turn
   input  logic [SLOTS-1:0] slot_active,
   input  logic [SLOTS-1:0] slot_joined,
   input  logic [SLOTS*8-1:0] join_pass,
+  input  logic [SLOTS-1:0] join_arrived,
   output logic enter_valid,
   output logic [3:0] enter_slot,
   output logic depart_valid,
@@ -67,6 +68,8 @@ module svd_sched_turn
 
   localparam int WATCHDOG_W = $clog2(WATCHDOG_CYCLES);
   localparam int CREDIT_W = $clog2(CMD_CREDITS + 1);
+  localparam int JOIN_WAIT = SLOTS * (JOIN_PASS_AHEAD + 2);
+  localparam int JOIN_WAIT_W = $clog2(JOIN_WAIT + 1);
 
   function automatic logic [3:0] pair_count(input logic [4:0] columns, input logic final_pass);
     pair_count = 4'((columns + 5'(final_pass && columns[0])) >> 1);
@@ -135,12 +138,14 @@ module svd_sched_turn
   logic [PAIR_W-1:0] rotate_last;
   logic [PAIR_W-1:0] eval_last;
   logic [PASS_W-1:0] pass_next;
+  logic [JOIN_WAIT_W-1:0] join_wait [SLOTS];
+  logic [SLOTS-1:0] join_young;
 
   assign entering = slot_joined[slot] && join_pass[slot*8+:8] == pass[7:0];
   assign member = slot_active[slot] || entering;
   assign waiting = phase == WALK && slot_active[slot] && evaluated[slot] && !decided[slot];
   assign ready_turn = phase == WALK && slot_active[slot] && evaluated[slot] && decided[slot];
-  assign start_first = phase == WALK && member && !evaluated[slot];
+  assign start_first = phase == WALK && member && !evaluated[slot] && !join_young[slot];
   assign start_turn = ready_turn && !next_depart[slot_half[slot]];
   assign departing = ready_turn && next_depart[slot_half[slot]];
 
@@ -150,6 +155,25 @@ module svd_sched_turn
   assign last_evaluate = issue && !issue_rotate && step == eval_last;
   assign drained = phase == DRAIN && credits == CREDIT_W'(CMD_CREDITS);
   assign advance = !hold && ((phase == WALK && (!member || departing)) || last_evaluate || drained);
+
+  // A slot's first turn starts no earlier than JOIN_WAIT cycles after its join arrived, which is
+  // later than any walker reaches the join's pass. The chips then start it in the join's arrival
+  // order, tail first, whatever phase their walkers took from the last restart, and the walker
+  // waits at the slot until then.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!rst_n || hold) begin
+        join_wait[s] <= '0;
+        join_young[s] <= 1'b0;
+      end else if (join_arrived[s]) begin
+        join_wait[s] <= JOIN_WAIT_W'(JOIN_WAIT);
+        join_young[s] <= 1'b1;
+      end else if (join_young[s]) begin
+        join_wait[s] <= join_wait[s] - 1'b1;
+        join_young[s] <= join_wait[s] != JOIN_WAIT_W'(1);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || hold) begin

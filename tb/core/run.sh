@@ -203,6 +203,8 @@ if [[ $mutants == 1 ]]; then
     link --errors "${lost_restart[@]}"
   mutant raise_carry svd_sched.sv "s/| (lead_wide\[GROUP_W-2:0\] \& ~rx_west_value\[GROUP_W-2:0\]), 1'b1};/| (lead_wide[GROUP_W-2:0] \& ~rx_west_value[GROUP_W-2:0]), 1'b0};/" agree
   mutant fixed_lead svd_sched.sv "s/assign lead_wide = GROUP_W'(lead);/assign lead_wide = GROUP_W'(2);/" agree
+  mutant no_join_wait svd_sched_turn.sv 's/ \&\& !evaluated\[slot\] \&\& !join_young\[slot\];/ \&\& !evaluated[slot];/' \
+    link --agreements=14 "${short_links[@]}" +link_wire +verilator+seed+6
   mutant late_start svd_sched.sv 's/late_start <= start_check \&\& seen_valid/late_start <= 1'"'"'b0 \&\& seen_valid/' \
     link --lead=2 "${late_start[@]}"
 fi
