@@ -213,7 +213,10 @@ module load_tb;
       @(negedge clk);
       guard++;
     end
-    if (expect_q.size() != 0) fail("timeout waiting for loaded_valid");
+    if (expect_q.size() != 0) begin
+      fail("timeout waiting for loaded_valid");
+      expect_q.delete();
+    end
     repeat (30) @(negedge clk);
   endtask
 
@@ -227,11 +230,58 @@ module load_tb;
     if (got != want) fail($sformatf("%s: %0d, expected %0d", what, got, want));
   endtask
 
+  // svd_sched sets group_mode and group_base from flops, so they change just after the edge
+  task automatic agree(input logic [15:0] base);
+    @(posedge clk);
+    #1;
+    group_mode = 2'd1;
+    group_base = base;
+  endtask
+
+  // lag counts the edges from the agreement to the edge that takes word 0
+  task automatic send_at_agreement(input int lag, input logic [15:0] base, input logic [15:0] group,
+                                   output logic [63:0] data [512]);
+    for (int w = 0; w < 512; w++) begin
+      data[w] = {sample_part(), sample_part(), sample_part(), sample_part()};
+    end
+    if (lag > 0) begin
+      agree(base);
+      @(negedge clk);
+    end
+    est_valid = 1'b1;
+    est_first = 1'b1;
+    est_group = group;
+    est_data = data[0];
+    if (!est_ready) fail("est_ready low where the frame start is timed against the agreement");
+    while (!est_ready) @(negedge clk);
+    if (lag == 0) begin
+      agree(base);
+    end else begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    est_valid = 1'b0;
+    if (lag < 0) begin
+      agree(base);
+      @(negedge clk);
+    end
+    for (int w = 1; w < 512; w++) begin
+      put_word(1'b0, group, data[w]);
+    end
+  endtask
+
+  task automatic drop_agreement();
+    group_mode = 2'd0;
+    pulse_restart();
+    repeat (5) @(negedge clk);
+  endtask
+
   logic [63:0] frame [512];
 
   initial begin
     int seed;
     int stalled;
+    int gaps_before;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     rst_n = 1'b0;
     est_valid = 1'b0;
@@ -418,6 +468,64 @@ module load_tb;
       if (cycle - start_cycle > 520) fail($sformatf("512 words took %0d cycles at full rate", cycle - start_cycle));
     end
     wait_idle();
+
+    // frame start judged in the first cycle of mode 1, the previous base still in place
+    gap_pct = 0;
+    min_delay = 3;
+    max_delay = 14;
+    drop_agreement();
+    gaps_before = gaps;
+    send_at_agreement(0, 16'd600, 16'd600, frame);
+    expect_load(0, 600, frame);
+    send_frame(16'd601, 512, frame);
+    expect_load(1, 601, frame);
+    wait_idle();
+    check_count("gaps after a frame of the agreed group at the agreement edge", gaps - gaps_before, 0);
+
+    gaps_before = gaps;
+    forbid_load = 1;
+    send_frame(16'd603, 512, frame);
+    forbid_load = 0;
+    repeat (5) @(negedge clk);
+    check_count("gaps after a skipped group following the agreement", gaps - gaps_before, 1);
+
+    // an earlier group at the agreement edge is dropped quietly
+    drop_agreement();
+    gaps_before = gaps;
+    forbid_load = 1;
+    send_at_agreement(0, 16'd700, 16'd699, frame);
+    forbid_load = 0;
+    send_frame(16'd700, 512, frame);
+    expect_load(0, 700, frame);
+    wait_idle();
+    check_count("gaps after an earlier group at the agreement edge", gaps - gaps_before, 0);
+
+    // a later group at the agreement edge is still a gap
+    drop_agreement();
+    gaps_before = gaps;
+    forbid_load = 1;
+    send_at_agreement(0, 16'd800, 16'd801, frame);
+    forbid_load = 0;
+    repeat (5) @(negedge clk);
+    check_count("gaps after a later group at the agreement edge", gaps - gaps_before, 1);
+
+    // a frame taken one edge before the agreement is dropped and left to the late-start check
+    drop_agreement();
+    gaps_before = gaps;
+    forbid_load = 1;
+    send_at_agreement(-1, 16'd900, 16'd900, frame);
+    forbid_load = 0;
+    repeat (5) @(negedge clk);
+    check_count("gaps after a frame start before the agreement", gaps - gaps_before, 0);
+    check_count("seen_group after a frame start before the agreement", seen_group, 900);
+
+    // one edge after the agreement the frame loads
+    drop_agreement();
+    gaps_before = gaps;
+    send_at_agreement(1, 16'd1000, 16'd1000, frame);
+    expect_load(0, 1000, frame);
+    wait_idle();
+    check_count("gaps after a frame start one edge after the agreement", gaps - gaps_before, 0);
 
     if (errors == 0) $display("load_tb PASS (%0d load words, %0d cycles)", words_loaded, cycle);
     else $display("load_tb FAIL (%0d errors)", errors);
