@@ -88,13 +88,18 @@ module svd_load
   assign complete = frame_word & loading & last_word;
 
   // group check, serial number order over 16 bits
+  logic [GROUP_W-1:0] reference;
   logic [GROUP_W-1:0] group_diff;
   logic group_match;
   logic group_early;
   logic start_load;
   logic start_quiet;
 
-  assign group_diff = in_group - expected;
+  // until the first load after a restart the agreed base is read straight from the scheduler,
+  // because group_mode and group_base change at the same edge and a frame start can be judged
+  // in the next cycle
+  assign reference = fresh ? group_base : expected;
+  assign group_diff = in_group - reference;
   assign group_match = (group_diff == '0);
   assign group_early = group_diff[GROUP_W-1] & (group_diff[GROUP_W-2:0] != '0);
   assign start_load = frame_start & mode_loads & (free_base | group_match);
@@ -167,12 +172,8 @@ module svd_load
         matrix <= matrix + 16'd1;
         fresh <= 1'b0;
       end
-      // the next group follows the frame just loaded; before the first load of mode 1
-      // it is the agreed base
       if (finish) begin
         expected <= frame_group + 16'd1;
-      end else if (restart | ((group_mode == 2'd1) & fresh)) begin
-        expected <= group_base;
       end
     end
   end
