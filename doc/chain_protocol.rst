@@ -35,12 +35,13 @@ timer                            cycles       runs
 ================================ ============ =========================================================
 quiet time                       4,096        from every restart event
 turn watchdog                    8,192        while the walker waits at a slot for its angle sets
-loaded marker repeat             8,192-16,383 at the head, for a slot that is loaded and has no join
+loaded marker repeat             8,192-16,384 at the head, for a slot that is loaded and has no join
 start timeout                    8,192-16,383 at the head, from its sync until start returns
 ================================ ============ =========================================================
 
 The marker repeat uses one timer for all slots. A marker is sent again at the second timer wrap
-after it left, so repeats are between one and two periods apart.
+after it left. The first repeat therefore follows the marker by one to two periods, and because
+each repeat is sent at a wrap, later repeats are two periods (16,384 cycles) apart.
 
 The start timeout must be longer than any sync and start round trip, or the head restarts a
 chain that is about to agree. The quiet time already bounds the round trip, because a word
@@ -68,9 +69,9 @@ full    head                    Writes the sum.
 loaded  middle                  Passes the marker on (as its own word) when it holds that matrix.
                                 It records the marker when the slot is free and the marker names
                                 the matrix that the slot takes next, and drops it otherwise.
-loaded  tail                    Answers with a join when it holds that matrix, naming its own pass
-                                plus ``JOIN_PASS_AHEAD``, and repeats the same join for a repeated
-                                marker. It records an early marker as a middle chip does.
+loaded  tail                    Answers with a join when it holds that matrix, and repeats the same
+                                join for a repeated marker. It records an early marker as a middle
+                                chip does.
 join    middle                  Takes the join pass for a slot that holds that matrix and waits for
                                 its join, and passes the join on. It also passes a repeated join on.
 join    head                    Takes the join pass for a slot that holds that matrix and waits for
@@ -86,9 +87,12 @@ start   head                    While syncing, takes ``G``.
 ======= ======================= ===================================================================
 
 A sync after the agreement and a start while the chip is not syncing are dropped without an
-error. Every other word that the chip does not expect is an error. The word is not passed on
-or written, it pulses the sticky chain error bit (``ERROR[0]``), and the chip restarts. The
-restart event comes four cycles after the cycle in which the word was on the input port.
+error. So are words of a kind that travels the other way (partial, loaded and sync words on the
+east port and full, join and start words on the west port) and words of kind 0. Every other
+partial, full, loaded or join word that the chip does not expect is an error. The word is not
+passed on or written, it pulses the sticky chain error bit (``ERROR[0]``), and the chip
+restarts. The restart event comes four cycles after the cycle in which the word was on the
+input port.
 
 ======= ======================================================================================
 kind    error when
@@ -190,8 +194,10 @@ last restart until it agrees. A start that crossed a restart on a link therefore
 not syncing and is dropped, and the head's start timeout restarts the chain. From then on each
 chip loads frames from group ``G`` on as matrix ``group - G``. A head or middle chip loads frames
 of ``G`` from the second cycle after the start word has entered it, and the tail from the
-second cycle after the sync it answers has entered it. A single chip takes the group of the
-first whole frame after its quiet time as ``G``.
+second cycle after the sync it answers has entered it. The tail's raise counts as seen a frame
+start in the cycle in which the sync enters it. A frame of ``G`` that starts in the cycle after
+is discarded, so the next frame is a group gap. A single chip takes the group of the first
+whole frame after its quiet time as ``G``.
 
 A head or middle chip compares ``G`` with its last frame start in the cycle after it takes the
 start, so that a frame starting in the same cycle as the start word is seen. If that frame
@@ -207,9 +213,12 @@ Joining and leaving
 
 A slot enters the turn order at the pass its join names, at every chip, and its first turn only
 evaluates. Passes are counted by the walker in ``svd_sched_turn``. A pass advances when a turn was
-taken in it, or while a join names a later pass. A join that arrives for a pass the walker has
-already reached makes the slot active at once. A slot leaves the turn order at the same turn on
-every chip, because the decision to leave follows from the angle unit's decisions alone.
+taken in it, or while a join names a later pass. The tail's join names its own pass plus
+``JOIN_PASS_AHEAD``. A chip compares the low eight bits of a join's pass with its own pass in
+serial number order, so a join is ahead of the walker when it names a pass 1 to 127 ahead. A
+join that arrives for a pass the walker has already reached makes the slot active at once. A
+slot leaves the turn order at the same turn on every chip, because the decision to leave
+follows from the angle unit's decisions alone.
 
 Where requests meet
 -------------------

@@ -64,7 +64,7 @@ S5   A loaded marker sent before a restart arrives      serious  After a restart
      after it and lets a slot join before every chip             word but restart, sync and start for 4,096 cycles. ``chain``, ``meet_restart_and_word``
      has loaded it.
 S6   A lost loaded marker leaves a slot out of every    serious  Loaded and join carry the matrix number, and the   ``protocol/chain.m``, bench ``+test=chain +position=1``,
-     turn order. No turn waits, so the watchdog never            head repeats loaded every 8,192 cycles until the   which holds back a join for two repeats, unit test
+     turn order. No turn waits, so the watchdog never            head repeats loaded on an 8,192-cycle timer until  which holds back a join for two repeats, unit test
      fires.                                                      join returns.                                      ``meet_load_and_marker``
 A1   The chips of a chain agree on the first frame      blocking A setting ``LEAD`` (``CTRL[7:4]``, reset value 9,  bench ``+test=agreement`` at ``+rtt=3500`` as head,
      group after a restart with a lead of two frames             written only while ``RUN`` is 0). Each chip's own  middle, tail and single chip from reset through a

@@ -165,7 +165,7 @@ changes ``RUN`` alone.
 setting         field         reset   rule
 =============== ============= ======= ================================================================
 ``RUN``         ``CTRL[0]``   0       set last; setting it starts a restart, clearing it drops every
-                                      slot and stops the ports
+                                      slot and stops the estimator and chain ports (see :doc:`interface`)
 ``POSITION``    ``CTRL[2:1]`` 0       0 single, 1 head, 2 middle, 3 tail, from west to east
 ``LEAD``        ``CTRL[7:4]`` 9       (LEAD - 1) x F > T + S + 2, and the same on every chip of a
                                       chain
@@ -179,7 +179,10 @@ because their decisions must agree bit for bit, and the same ``LEAD``.
 
 1. Run ``clk`` and ``pclk``, hold ``rst_n`` and ``presetn`` low, then release them in either
    order. Both are released through a two-stage synchronizer in their own domain. The top-level
-   testbench holds both for eight ``pclk`` cycles and releases ``presetn`` first.
+   testbench holds both for eight ``pclk`` cycles and releases ``presetn`` first. Until a
+   chip's synchronized ``rst_n`` has acted at a ``clk`` edge its outputs are undefined, and a
+   running neighbour may take a chain word from them. The restart word that the chip sends
+   when its ``RUN`` is set follows on the same link and ends whatever such a word started.
 2. Poll ``CORE`` (0x028) until bit 0 reads 0. Until then a core-side access completes in its
    first access cycle with ``apb_pslverr`` and reads 0.
 3. Write ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT``, then ``CTRL`` with ``RUN`` at 0 and
@@ -195,7 +198,8 @@ again, so a chain agrees after the last of its chips has set ``RUN``. ``presetn`
 the APB side and leaves the core running with its settings. ``rst_n`` alone returns the
 settings to their reset values, so ``RUN`` is 0 and the chip must be brought up again from
 step 2. Its ``RUN`` rise then restarts the chain. An APB access whose setup phase is in the
-first ``pclk`` cycle after ``presetn`` rises completes normally.
+first ``pclk`` cycle after ``presetn`` rises takes one wait state more than at other times
+(see :doc:`registers`).
 
 Group lead
 ~~~~~~~~~~

@@ -67,10 +67,14 @@ A word moves when ``est_valid`` and ``est_ready`` are both high at a rising edge
 A matrix is 512 words in the order of the data formats, the first one marked by
 ``est_first`` together with its ``est_group``. Group numbers of consecutive matrices
 increase by one, modulo 2**16. ``est_ready`` depends only on the node's state, never on
-``est_valid``. A frame that starts with ``est_first`` while the previous frame is incomplete
-replaces it: the incomplete frame is discarded. The replacing frame carries the same
-group. A frame start whose group is not the one after the last complete frame is a group
-gap.
+``est_valid``. The estimator may withdraw or change a word that has not been taken. A frame
+that starts with ``est_first`` while the previous frame is incomplete replaces it: the
+incomplete frame is discarded. The replacing frame carries the same group. No group gap is
+flagged until the chip has agreed on its first group ``G`` (a single chip, until its first
+frame after the quiet time). From the agreement until its first load, the chip discards
+frames before ``G`` without a gap, and any other frame start whose group is not ``G`` is a
+group gap. After the first load, a frame start whose group is not the one after the last
+loaded frame is a group gap.
 
 Weight memory port
 ------------------
@@ -86,7 +90,8 @@ Registers
 ---------
 
 Byte addresses, 32-bit registers. Core-side registers live in the ``clk`` domain. An access to
-an unmapped address completes with ``apb_pslverr``.
+an unmapped address completes with ``apb_pslverr``. Bits outside the listed fields read 0 and
+ignore writes.
 
 ======= =============== ==== ====== ====================================================================
 address name            side access fields
@@ -99,26 +104,32 @@ address name            side access fields
 0x00C   ``NULL_LEVEL``  core RW     31:0 null level L, reset 16
 0x010   ``SWEEP_LIMIT`` core RW     4:0 sweep limit, 1 to 31, reset 10 (0 is taken as 1)
 0x014   ``STATUS``      core RO     0 ``RUN``; 1 chain error (``ERROR`` bit 0); 2 quiet; 3 group agreed;
-                                    8:4 slots in use; 31:16 next expected group
+                                    8:4 slots in use, each counted from the end of its matrix's load
+                                    (when ``MATRICES[15:0]`` counts it) until the last output word of
+                                    that matrix is taken or the slot is dropped; 31:16 next expected
+                                    group
 0x018   ``ERROR``       core W1C    0 chain error (an unexpected chain word, see :doc:`chain_protocol`);
                                     1 group gap; 2 watchdog restart
 0x01C   ``RESTARTS``    core RO     15:0 restarts seen since ``rst_n``
 0x020   ``MATRICES``    core RO     15:0 matrices loaded; 31:16 matrices output
 0x024   ``LAST``        core RO     4:0 rank of the last output matrix; 9:5 its sweeps;
-                                    31:16 its group
+                                    31:16 its group. Reads 0 until the first matrix after ``rst_n``
+                                    has been output, and a restart does not clear it.
 0x028   ``CORE``        APB  RO     0 core in reset (synchronized ``rst_n`` flag)
 ======= =============== ==== ====== ====================================================================
 
 ``CTRL.POSITION``, ``THRESH``, ``NULL_LEVEL`` and ``SWEEP_LIMIT`` take a write only while ``RUN``
 is 0. A write at other times completes without error and changes nothing. Writing
-``CTRL`` with ``RUN`` = 1 while ``RUN`` is 0 starts a restart, and writing ``RUN`` = 0 drops
-every slot and stops the ports.
+``CTRL`` with ``RUN`` = 1 while ``RUN`` is 0 starts a restart. Writing ``RUN`` = 0 drops
+every slot as a restart does and stops the estimator and chain ports. A weight-memory word on
+offer stays until it is taken, and no further word of its matrix is sent.
 
 A core-side access takes the bridge to the ``clk`` domain and back, so ``apb_pready`` is low
 for a fixed number of ``pclk`` cycles (at most 6). While the core is in reset, a core-side
 access completes in its access phase with ``apb_pslverr`` and reads 0. ``presetn`` clears
-the bridge and the APB-side flops only. An access whose setup phase is in the first ``pclk`` cycle after
-``presetn`` rises completes normally.
+the bridge and the APB-side flops only. An access whose setup phase is in the first ``pclk``
+cycle after ``presetn`` rises is taken in its access phase and takes one wait state more than
+at other times (see :doc:`registers`).
 
 Requests that meet
 ------------------

@@ -14,19 +14,23 @@ The slave decodes the address in the setup phase, and ``apb_pready``, ``apb_pslv
 ``apb_prdata`` are registers. An address is mapped when it is word aligned and lies in
 0x000 to 0x028.
 
-========================================== =========== ======= ==========
-access                                     wait states pslverr read data
-========================================== =========== ======= ==========
-``ID``, ``CORE``                           0           0       register
-unmapped or unaligned address              0           1       0
-core side, core out of reset               3           0       register
-core side, core in reset                   0           1       0
-core side, request cut by a core reset     1 to 3      1       0
-========================================== =========== ======= ==========
+=============================================================== =========== ======== ==========
+access                                                          wait states pslverr  read data
+=============================================================== =========== ======== ==========
+``ID``, ``CORE``                                                0           0        register
+unmapped or unaligned address                                   0           1        0
+core side, core out of reset                                    3           0        register
+core side, core in reset                                        0           1        0
+core side, request cut by a core reset                          1 to 3      1        0
+setup phase in the first ``pclk`` cycle after ``presetn`` rises one more    as above as above
+=============================================================== =========== ======== ==========
 
 With zero wait states ``apb_pready`` is high in the first access cycle. A write to a
 read-only register completes without error and changes nothing. ``apb_prdata`` is not
-defined for writes.
+defined for writes. The APB side leaves reset at the second ``pclk`` edge after ``presetn``
+rises. An access whose setup phase is the first ``pclk`` cycle after the rise is therefore
+taken in its access phase, with 1 wait state for ``ID``, ``CORE`` and unmapped addresses and
+4 for core-side registers.
 
 Bridge
 ------
@@ -126,10 +130,11 @@ The APB side clears at the next ``pclk`` edge. If ``req_toggle`` was 1, the core
 takes its fall as one more request, with the cleared fields: a read of ``ID``, which
 touches no core-side register. It acknowledges within three ``clk`` cycles, while the
 APB reset is still held for at least two ``pclk`` cycles, so both toggles are 0 when it
-ends. An access whose setup phase is the first cycle after the APB reset therefore
-completes normally with three wait states. A request that was open when ``presetn`` came
-has already been carried out, because the core side sees a toggle within three ``clk``
-cycles and the APB side clears one ``pclk`` cycle after the toggle at the earliest.
+ends. An access whose setup phase is the first ``pclk`` cycle after ``presetn`` rises
+therefore finds the bridge idle and takes the one extra wait state given under Transfers.
+A request that was open when ``presetn`` came has already been carried out, because the
+core side sees a toggle within three ``clk`` cycles and the APB side clears one ``pclk``
+cycle after the toggle at the earliest.
 
 Test mode
 ---------

@@ -235,7 +235,7 @@ kind    direction action
 partial east      add the chip's local field from the pending table and pass on; the tail
                   keeps the result as the full sum and sends it west
 full    west      write into the pending table and pass on
-loaded  east      the head sends it after its own load, and repeats it every
+loaded  east      the head sends it after its own load, and repeats it on a timer of
                   ``LOADED_REPEAT_CYCLES`` until the matching join returns; a middle chip
                   passes it on once it has loaded that matrix too
 join    west      the tail answers a loaded marker for a matrix that it has also loaded,
@@ -272,8 +272,8 @@ takes. The head restarts when no start has returned 8,192 to 16,383 cycles after
 (see :doc:`chain_protocol` for the timer). A head or middle chip that takes start(G) after
 it has seen the frame of group ``G`` or a later one begin restarts instead of loading. From
 then on each chip accepts only frames whose group is ``G`` or later, and numbers matrices as
-``group - G``; matrix ``m`` goes to slot ``m mod SLOTS``. A frame whose group is not the
-next expected one sets the error bit and causes a restart. A head or middle chip accepts
+``group - G``; matrix ``m`` goes to slot ``m mod SLOTS``. A group gap (see the estimator port
+in :doc:`interface`) sets the error bit and causes a restart. A head or middle chip accepts
 frames of the agreed group from the second cycle after the start word has entered it, and
 the tail from the second cycle after the sync that it answers has entered it; a frame that
 starts earlier is discarded. ``LEAD`` must be chosen by the rule in the group lead section

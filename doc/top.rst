@@ -351,8 +351,8 @@ Watchdog and marker repeat
 A 13-bit counter runs while the walker waits at a member slot for its job. When it reaches
 ``WATCHDOG_CYCLES`` it pulses ``watchdog`` (``ERROR[2]``) and asks the chain for a restart. The
 head repeats loaded markers from one 13-bit timer shared by all slots. A joining slot whose
-marker has gone out is marked at one timer wrap and sent again at the next, so repeats are
-between one and two ``LOADED_REPEAT_CYCLES`` apart.
+marker has gone out is marked at one timer wrap and sent again at the next. The resulting
+spacing is given under Timers in :doc:`chain_protocol`.
 
 Assertions
 ~~~~~~~~~~
