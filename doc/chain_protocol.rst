@@ -216,9 +216,15 @@ evaluates. Passes are counted by the walker in ``svd_sched_turn``. A pass advanc
 taken in it, or while a join names a later pass. The tail's join names its own pass plus
 ``JOIN_PASS_AHEAD``. A chip compares the low eight bits of a join's pass with its own pass in
 serial number order, so a join is ahead of the walker when it names a pass 1 to 127 ahead. A
-join that arrives for a pass the walker has already reached makes the slot active at once. A
-slot leaves the turn order at the same turn on every chip, because the decision to leave
-follows from the angle unit's decisions alone.
+join that arrives for a pass the walker has already reached makes the slot active at once. The
+first turn starts when the walker reaches the slot in that pass, but never earlier than 64 cycles
+(``SLOTS`` x (``JOIN_PASS_AHEAD`` + 2)) after the join arrived at the chip, or at the tail after it
+was made. The walker waits at the slot until then. A walker with no turn to take reaches the
+join's pass at most 63 cycles after the join, so every chip starts the first turn 64 cycles
+after its join, or later behind turns that every chip takes in the same order. The tail
+therefore starts first and the head last for any link latency, whatever phase a walker took
+from the last restart. A slot leaves the turn order at the same turn on every chip, because the
+decision to leave follows from the angle unit's decisions alone.
 
 Where requests meet
 -------------------

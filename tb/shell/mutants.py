@@ -31,6 +31,7 @@ MUTANTS = [
     ("load_tb", "rtl/svd_load.sv", "(slot_free[matrix[SLOT_BITS-1:0]] &", "("),
     ("load_tb", "rtl/svd_load.sv", "loading <= start_load;", "loading <= start_load | loading;"),
     ("load_tb", "rtl/svd_load.sv", "& ~(ready_now & next_last));", ");"),
+    ("load_tb", "rtl/svd_load.sv", "assign reference = fresh ? group_base : expected;", "assign reference = expected;"),
     ("out_tb", "rtl/svd_out.sv", "wm_first <= (read_col == '0) & (read_ptr == '0);", "wm_first <= (read_ptr == '0);"),
     ("out_tb", "rtl/svd_out.sv", "assign advance = ~wm_valid | wm_ready;", "assign advance = 1'b1;"),
     ("out_tb", "rtl/svd_out.sv", "column_drop <= column_busy & ~all_arrived;", "column_drop <= 1'b0;"),
