@@ -45,3 +45,5 @@ cases meet_tb "error_clear error_read counter_read counter_write run_held run_po
   load_restart_pending out_restart_offer out_restart_taken out_restart_last table_same_cycle table_read_first" \
   rtl/svd_pkg.sv rtl/sync_2ff.sv rtl/svd_regs.sv rtl/svd_load.sv rtl/svd_out.sv rtl/svd_recip.sv rtl/clock_gate.sv \
   tb/cells/ICGx1_ASAP7_75t_R.sv rtl/svd_normtab.sv rtl/sram_256x64.sv models/fakeram_256x64.sv tb/shell/meet_tb.sv
+cases regs_split_tb "apb_reset_ctrl apb_reset_error apb_reset_setup core_reset_read" \
+  rtl/svd_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/svd_regs.sv tb/shell/regs_split_tb.sv
