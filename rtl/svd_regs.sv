@@ -65,6 +65,7 @@ module svd_regs
   logic ack_seen;
   logic core_down;
   logic waiting;
+  logic apb_rst_last_n;
 
   logic core_ack;
   logic core_busy;
@@ -92,6 +93,8 @@ module svd_regs
   logic in_map;
   logic apb_side;
   logic bridge_open;
+  logic take;
+  logic request_clear;
 
   // An access is also taken in its access phase, because its setup phase can fall in the
   // last cycles of the APB reset.
@@ -101,19 +104,15 @@ module svd_regs
   assign in_map = aligned & (index <= REG_CORE);
   assign apb_side = (index == REG_ID) | (index == REG_CORE);
   assign bridge_open = ~core_down & (ack_seen == req_toggle);
+  assign take = setup & in_map & ~apb_side & bridge_open;
+  assign request_clear = ~apb_rst_n & ~apb_rst_last_n;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-      // The core side takes a toggle that falls here as one more request, a read of
-      // ID that touches nothing, and so comes back in step with the APB side.
       waiting <= 1'b0;
-      req_toggle <= 1'b0;
-      req_index <= REG_ID;
-      req_write <= 1'b0;
-      req_wdata <= '0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -131,10 +130,6 @@ module svd_regs
           apb_prdata <= '0;
         end else begin
           waiting <= 1'b1;
-          req_toggle <= ~req_toggle;
-          req_index <= index;
-          req_write <= apb_pwrite;
-          req_wdata <= apb_pwdata;
         end
       end else if (waiting) begin
         if (ack_seen == req_toggle) begin
@@ -154,30 +149,61 @@ module svd_regs
     end
   end
 
+  // held request
+  // the request flops clear from the registered copy of the APB reset, one edge after the
+  // first flop can see it, because the toggle must not fall before every held field is cleared
+  always_ff @(posedge pclk) begin
+    apb_rst_last_n <= apb_rst_n;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (request_clear) begin
+      req_toggle <= 1'b0;
+      req_index <= REG_ID;
+      req_write <= 1'b0;
+      req_wdata <= '0;
+    end else if (take) begin
+      // the fields load whatever the reset, and the toggle alone decides whether a request starts
+      if (apb_rst_n) begin
+        req_toggle <= ~req_toggle;
+      end
+      req_index <= index;
+      req_write <= apb_pwrite;
+      req_wdata <= apb_pwdata;
+    end
+  end
+
   // clk side
 
   logic req_seen;
   logic req_last;
+  logic request_new;
   logic [1:0] settle;
   logic access;
 
+  // no reset on the toggle copy and the acknowledge, because a core reset must not take back
+  // an acknowledge whose read data the pclk side may be sampling
   sync_2ff u_req_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(req_toggle),
     .q(req_seen)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      req_last <= req_seen;
+    end
+  end
 
   // After a core reset the bridge follows the request toggle for three cycles without
   // acting on it, so both sides start from the same value. A request that was open
   // meanwhile is acknowledged with an error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_last <= 1'b0;
       settle <= 2'd3;
       core_busy <= 1'b1;
     end else begin
-      req_last <= req_seen;
       if (settle != 2'd0) begin
         settle <= settle - 2'd1;
       end
@@ -185,7 +211,8 @@ module svd_regs
     end
   end
 
-  assign access = (req_seen != req_last) & (settle == 2'd0);
+  assign request_new = (req_seen != req_last);
+  assign access = request_new & (settle == 2'd0);
   assign core_ack = req_last;
 
   // core-side registers, cleared by the core reset only
@@ -256,13 +283,29 @@ module svd_regs
     endcase
   end
 
+  // window after the acknowledge
+  logic core_rst_last_n;
+  logic [1:0] ack_window;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-      core_error <= 1'b1;
-    end else if (access) begin
+    core_rst_last_n <= rst_n;
+    if (request_new) begin
+      ack_window <= 2'd3;
+    end else if (ack_window != 2'd0) begin
+      ack_window <= ack_window - 2'd1;
+    end
+  end
+
+  // a core reset may turn the answer into an error only in the three cycles after the
+  // acknowledge, well before the pclk side samples it (two pclk periods after the acknowledge
+  // at the earliest), and it is taken from its registered copy so that all bits change together
+  always_ff @(posedge clk) begin
+    if (access) begin
       core_rdata <= read_value;
       core_error <= 1'b0;
+    end else if (request_new || (!core_rst_last_n && ack_window != 2'd0)) begin
+      core_rdata <= '0;
+      core_error <= 1'b1;
     end
   end
 

@@ -61,7 +61,7 @@ reason = "the held request is stable from the toggle to the acknowledge, and the
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_error"]
-reason = "read data and error flag are held until the next request, and the APB side takes them only once the synchronized acknowledge equals its toggle"
+reason = "read data and error flag are held until the next request, apart from a core reset in the three clk cycles after the acknowledge, which turns them into an error, and the APB side takes them only once the synchronized acknowledge equals its toggle, two pclk periods after the acknowledge at the earliest"
 
 # resets, asserted asynchronously and released by reset_sync
 [[crossing]]

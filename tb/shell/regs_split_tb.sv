@@ -189,7 +189,7 @@ module regs_split_tb;
 
   // APB reset alone
 
-  string apb_groups [$] = '{"toggle", "index", "write", "wdata"};
+  string apb_groups [$] = '{"toggle", "index", "write", "wdata", "reset_copy"};
 
   // presetn falls LEAD_TIME before a pclk edge, and the groups in late take the reset one edge
   // after the others; the corrupted input changes the toggle at that edge and keeps the held fields
@@ -221,6 +221,7 @@ module regs_split_tb;
       if (late[1]) dut.req_index = shadow.req_index;
       if (late[2]) dut.req_write = shadow.req_write;
       if (late[3]) dut.req_wdata = shadow.req_wdata;
+      if (late[4]) dut.apb_rst_last_n = shadow.apb_rst_last_n;
     end
     @(negedge pclk);
     apb_psel = 1'b0;
@@ -323,7 +324,7 @@ module regs_split_tb;
 
   // core reset alone
 
-  string core_groups [$] = '{"data_low", "data_high", "error", "ack"};
+  string core_groups [$] = '{"data_low", "data_high", "error", "ack", "settle", "busy", "reset_copy"};
 
   localparam logic [31:0] NULL_LEVEL_VALUE = 32'h5A3C_96E1;
 
@@ -353,6 +354,9 @@ module regs_split_tb;
           if (late[1]) dut.core_rdata[31:16] = shadow.core_rdata[31:16];
           if (late[2]) dut.core_error = shadow.core_error;
           if (late[3]) dut.req_last = shadow.req_last;
+          if (late[4]) dut.settle = shadow.settle;
+          if (late[5]) dut.core_busy = shadow.core_busy;
+          if (late[6]) dut.core_rst_last_n = shadow.core_rst_last_n;
         end
         repeat (6) @(posedge pclk);
       end
