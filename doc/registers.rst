@@ -82,20 +82,31 @@ Resets
 ------
 
 Each reset is synchronized in its own domain by ``reset_sync`` (asynchronous assertion,
-release on the second edge). Inside ``svd_regs`` every flop has a synchronous reset.
+release on the second edge). Inside ``svd_regs`` the resets are synchronous. Every flop
+that a reset clears takes it at one ``pclk`` or ``clk`` edge, so a reset that falls close to
+an edge never splits a request or an answer across two edges.
 
-====================== ============ ==========================================
-flops                  cleared by   reset value
-====================== ============ ==========================================
-APB port registers,    ``presetn``  0, held request a read of ``ID``
-request toggle and
-held request
-core-side registers    ``rst_n``    ``RUN`` 0, ``POSITION`` 0, ``LEAD`` 9,
-                                    ``THRESH`` 10, ``NULL_LEVEL`` 16,
-                                    ``SWEEP_LIMIT`` 10, ``ERROR`` 0
-core side of the       ``rst_n``    toggle copy 0, read data 0, error flag 1
-bridge
-====================== ============ ==========================================
+====================== ============================ ==========================================
+flops                  cleared by                   reset value
+====================== ============================ ==========================================
+APB port registers     ``presetn``                  0
+request toggle and     ``presetn``, one ``pclk``    toggle 0, held request a read of ``ID``
+held request           edge after the port
+                       registers
+core-side registers    ``rst_n``                    ``RUN`` 0, ``POSITION`` 0, ``LEAD`` 9,
+                                                    ``THRESH`` 10, ``NULL_LEVEL`` 16,
+                                                    ``SWEEP_LIMIT`` 10, ``ERROR`` 0
+core side of the       ``rst_n``                    settle count 3, busy flag 1
+bridge                 not reset                    toggle copy, acknowledge, read data,
+                                                    error flag
+====================== ============================ ==========================================
+
+The toggle copy and the acknowledge hold through a core reset, and the read data and error
+flag change only at an access, at a request taken while the core side settles, or when a
+core reset comes within three ``clk`` cycles after an acknowledge. In that last case they
+become read data 0 and error flag 1 together, at one edge, from a registered copy of the
+reset. The ``pclk`` side samples them two ``pclk`` periods after the acknowledge at the
+earliest, so it always reads one whole answer.
 
 After a core reset the core side of the bridge copies the synchronized request toggle
 into its acknowledge for three ``clk`` cycles without performing an access. Both sides
@@ -117,8 +128,9 @@ Core reset alone
 The settings return to their reset values, so ``RUN`` is 0. The ``pclk`` side sees the
 reset two ``pclk`` edges later. From then on ``CORE`` reads 1 and every core-side access
 completes in its first access cycle with ``apb_pslverr`` and reads 0. A request that was
-open ends with ``apb_pslverr``, and a write that it carried is not performed after the
-reset. An access that starts within two ``pclk`` cycles after the core reset ends can still
+open ends with ``apb_pslverr``, unless the core side acknowledged it more than three ``clk``
+cycles before the reset, in which case it may complete with its answer. A write that it
+carried is never performed after the reset. An access that starts within two ``pclk`` cycles after the core reset ends can still
 find the flag set and ends the same way. Once ``CORE`` reads 0 every access takes the
 normal three wait states.
 
@@ -126,11 +138,12 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 The core keeps running with its settings, and nothing in the ``clk`` domain is reset.
-The APB side clears at the next ``pclk`` edge. If ``req_toggle`` was 1, the core side
-takes its fall as one more request, with the cleared fields: a read of ``ID``, which
-touches no core-side register. It acknowledges within three ``clk`` cycles, while the
-APB reset is still held for at least two ``pclk`` cycles, so both toggles are 0 when it
-ends. An access whose setup phase is the first ``pclk`` cycle after ``presetn`` rises
+The APB port registers clear at the next ``pclk`` edge, and the request toggle and held
+request at the edge after it, so the toggle never changes while a held field can still
+change. If ``req_toggle`` was 1, the core side takes its fall as one more request, with the
+cleared fields: a read of ``ID``, which touches no core-side register. It acknowledges
+within three ``clk`` cycles, while the APB reset is still held for at least one ``pclk``
+cycle, so both toggles are 0 when it ends. An access whose setup phase is the first ``pclk`` cycle after ``presetn`` rises
 therefore finds the bridge idle and takes the one extra wait state given under Transfers.
 A request that was open when ``presetn`` came has already been carried out, because the
 core side sees a toggle within three ``clk`` cycles and the APB side clears one ``pclk``
