@@ -197,7 +197,10 @@ sends restart to both neighbours, and every chip that receives restart starts it
 again, so a chain agrees after the last of its chips has set ``RUN``. ``presetn`` alone clears
 the APB side and leaves the core running with its settings. ``rst_n`` alone returns the
 settings to their reset values, so ``RUN`` is 0 and the chip must be brought up again from
-step 2. Its ``RUN`` rise then restarts the chain. An APB access whose setup phase is in the
+step 2. Its ``RUN`` rise then restarts the chain. ``presetn`` must be held low across at least
+two ``pclk`` rising edges. A shorter pulse leaves the held request as it was, and a core-side
+access that comes before the core side has acknowledged that request completes with
+``apb_pslverr``. An APB access whose setup phase is in the
 first ``pclk`` cycle after ``presetn`` rises takes one wait state more than at other times
 (see :doc:`registers`).
 
