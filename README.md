@@ -22,7 +22,14 @@ opens on a complete write buffer, which removes the top's worst setup path from 
 port (fb93d39); `CTRL.LEAD` sets the lead of the group agreement, whose fixed two frames made
 every agreement of a four-chip chain at the requirements' 3,500-cycle round trip end in a
 restart (659eab5, 898636d); and a start taken beside a second sync ends the syncing (c262d83).
-The partition's RTL is unchanged. Layout figures below come from signoff-6 (`make signoff` at
+It then moved to c25103f, the last commit that changed `rtl/`, for three defects of the top's
+RTL (`runs/rtl-fixes-1.rst`): a frame start in the first cycle of an agreement was judged
+against the old expected group and taken as a group gap (4d1c08b); a slot's first turn followed
+the walker's phase from the last restart, so on links under four cycles the head or middle
+could evaluate before the chip east of it, which now waits 64 cycles after each join (1d7ed42);
+and an APB reset split over two `pclk` edges could make the core carry out a stale or
+half-cleared register write (71e6ffd). The partition's RTL is unchanged. Layout figures below come from signoff-7 (`make signoff` at
+2991428, RTL c25103f, `runs/signoff-7.rst`), signoff-6 (`make signoff` at
 c3b5c07 from a clean clone, RTL c262d83, 257 minutes on 12 threads, `runs/signoff-6.rst`),
 signoff-5 (2ccb682, `runs/signoff-5.rst`), signoff-4 (b0da441, `runs/signoff-4.rst`) or release 1.0 (580cf56, `runs/release-1.0.rst`), as
 each row names. The final outlines are the top's die of 862.73 x 148.36 um
@@ -129,6 +136,22 @@ such pass moved 16 cells to SLVT. Sign-off's slack check then passed at +0.8 ps,
 flat setup (vt-eco-paths-1). A `make signoff` with it has not run. `runs/signoff.csv` is from
 signoff-6; the routed picture is signoff-5's.
 
+**signoff-7.** `make signoff` of the mended RTL (c25103f) ran at 2991428, its build starting at
+the top with the partition that the same clone had built at 7d7004d, whose inputs are the same
+(`SIGNOFF_PART_FROM`, 241 minutes on 12 threads after the partition's 65, `runs/signoff-7.rst`).
+The design is not signed off. The partition gave SIGNOFF PASS with signoff-6's figures. The top
+gave SIGNOFF FAIL with 24 checks passed. It misses setup by 4.0 ps at SS at one endpoint, the
+position setting `u_regs/chain_tail` through the west output multiplexer's select to
+`u_west_port/out_data[42]`, on which every cell is SLVT already, and sign-off's port skew by
+7.7 ps (52.9 ps against 45.2 ps, the east port's input registers early). Its register check
+finds 48 registers that differ from the RTL, all bits of the new join counters, while
+equivalence passes, and the die, derived from the 1,448 cells that the mends added, is 0.3%
+over its goal of 128,000 um2. The IR 'tool:' row stays open (3.34% VDD, 3.44% VSS, at
+partition middles).
+Hold passes at every corner (+5.1 ps at SS, +5.4 ps at FF), and so do slew, LVS, routing,
+gate-level simulation, equivalence, the bench, mutants and coverage. `runs/signoff.csv` is from
+signoff-7; the routed picture is signoff-5's.
+
 ## Targets and measured results
 
 Figures name their run (records in `runs/`) and the commit of the RTL they were made from.
@@ -139,23 +162,23 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | release-1.0 (580cf56) as part-signoff-3; partition RTL of 4318290 |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +5.5 ps at FF, +13.9 ps at SS, +11.1 ps at TT in sign-off (signoff-5: +3.5 ps at FF); flat timing +4.0 ps at FF | signoff-6 (c3b5c07), RTL c262d83 |
-| core clock, top | 904.2 ps, WNS >= 0 | -2.6 ps at SS in sign-off, one endpoint (`u_pending/bypass`, FAIL, `signoff/pending`; signoff-5: +8.1 ps); +0.8 ps with ba55d75's threshold-swap pass on a copy of that routed top (vt-eco-paths-1, not a make signoff); flat timing -2.6 ps at SS on the same path, +0.8 ps on the copy (signoff-5: -2.3 ps at the east port) | signoff-6 (c3b5c07), RTL c262d83; vt-eco-paths-1 (ba55d75) |
-| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,292.1 ps routed (flat timing, SS); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`) | signoff-6 (c3b5c07) |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +5.4 ps at FF, +5.1 ps at SS, +6.4 ps at TT in sign-off (signoff-6: +5.5 ps at FF) | signoff-7 (2991428), RTL c25103f |
+| core clock, top | 904.2 ps, WNS >= 0 | -4.0 ps at SS in sign-off, one endpoint (`u_regs/chain_tail` to `u_west_port/out_data[42]`, every cell SLVT, `signoff/pending`; signoff-6: -2.6 ps on another path, which passes now) | signoff-7 (2991428), RTL c25103f |
+| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,202.0 ps routed in sign-off (SS, shift mode); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`, top chains of 2,837, 2,837, 2,835 and 78 flops) | signoff-7 (2991428) |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, listed in `doc/verification.rst` | signoff mutants, part-signoff-3 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 17.6% routed, after the threshold swaps | signoff-6 (c3b5c07) |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 18.5% routed (11,374 of 61,361 cells), after the threshold swaps | signoff-7 (2991428) |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | die 862.73 x 148.36 um (5.8:1, 127,995 um2), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | release-1.0 (580cf56) |
 | top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-6 (c3b5c07) |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-6 (c3b5c07) |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-7 (2991428) |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 44,000 planned (26,000 before the first synthesis) | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
-| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 50,857 synthesized, counted by sign-off's size check, which passes; 58,448 routed | signoff-6 (c3b5c07) |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top 22.7 ps at SS and 19.0 ps at FF, extracted, partitions counted with their views' insertion (`make clock-report`, pass); sign-off's port skew 27.8 ps (pass; signoff-5: 43.1 ps) | signoff-6 (c3b5c07) |
+| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 52,305 synthesized (50,857 before the mends of c25103f), counted by sign-off's size check, which passes; 61,361 routed | signoff-7 (2991428) |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top: sign-off's port skew 52.9 ps at SS (FAIL, the east port's input registers early, `signoff/pending`; signoff-6: 27.8 ps) | signoff-7 (2991428) |
 | layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (35 minutes on 12 threads, and the two hold ECO rounds 26 and 22 minutes, each with 0 markers); LVS, DRC and the grid check pass in sign-off at both levels | signoff-6 (c3b5c07) |
 | static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off (signoff-4, signoff-5 and signoff-6 alike) at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.80% VDD, 1.46% VSS with the partitions' current at the vias under their pins (estimate, pass) and sign-off's figures within 0.01 mV with the pins whole | signoff-6 (c3b5c07); ir-retry-2 |
 
