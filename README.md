@@ -205,6 +205,9 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate on sign-off's inputs, each partition drawn by its own current profile (`IR_PINS=whole` solves sign-off's own problem); `make ir-estimate-svd_partition` for the partition |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
 
+With the protocol core's unit tests (`ci-core`, about 6 minutes), CI took 13.4 minutes from a
+clean clone with an empty HOME beside a sign-off run (ci-trial-34 at 2e54c36, 30 passed, 0
+failed) and 15.9 minutes beside the partition's flow on 12 threads (ci-trial-33). Before them,
 CI took 8.7 minutes on this machine from a clean clone with an empty HOME beside a hold-ECO
 trial on 4 threads (ci-trial-26 at f110f77, 29 passed, 0 failed), 11.4 minutes beside a
 hold-ECO trial and a sign-off run (ci-trial-27 at 701e4d5, 29 passed), and 16.6 minutes beside a
