@@ -138,7 +138,7 @@ module svd_sched_turn
   logic [PAIR_W-1:0] rotate_last;
   logic [PAIR_W-1:0] eval_last;
   logic [PASS_W-1:0] pass_next;
-  logic [JOIN_WAIT_W-1:0] join_wait [SLOTS];
+  logic [SLOTS*JOIN_WAIT_W-1:0] join_wait;
   logic [SLOTS-1:0] join_young;
 
   assign entering = slot_joined[slot] && join_pass[slot*8+:8] == pass[7:0];
@@ -163,14 +163,14 @@ module svd_sched_turn
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n || hold) begin
-        join_wait[s] <= '0;
+        join_wait[s*JOIN_WAIT_W+:JOIN_WAIT_W] <= '0;
         join_young[s] <= 1'b0;
       end else if (join_arrived[s]) begin
-        join_wait[s] <= JOIN_WAIT_W'(JOIN_WAIT);
+        join_wait[s*JOIN_WAIT_W+:JOIN_WAIT_W] <= JOIN_WAIT_W'(JOIN_WAIT);
         join_young[s] <= 1'b1;
       end else if (join_young[s]) begin
-        join_wait[s] <= join_wait[s] - 1'b1;
-        join_young[s] <= join_wait[s] != JOIN_WAIT_W'(1);
+        join_wait[s*JOIN_WAIT_W+:JOIN_WAIT_W] <= join_wait[s*JOIN_WAIT_W+:JOIN_WAIT_W] - 1'b1;
+        join_young[s] <= join_wait[s*JOIN_WAIT_W+:JOIN_WAIT_W] != JOIN_WAIT_W'(1);
       end
     end
   end
