@@ -5,11 +5,16 @@
 PART_VIEWS ?= $(PART_RESULTS)
 export PART_VIEWS
 
+# the outline frozen at RTL freeze, which the specification's die goal holds; the top region takes what is left
+TOP_OUTLINE = 862.72 148.36
+
 flow-top-synth: flow-kit
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) synth
 	python3 flow/common/die_size.py --level loughor_svd --synth-stat $(TOP_REPORTS)/synth_stat.txt \
 	  --kit $(FLOW_KIT) --partition-lef $(PART_VIEWS)/svd_partition.lef \
-	  --partition-lib $(PART_VIEWS)/svd_partition_slow.lib --out $(TOP_RESULTS)/die_area.new
+	  --partition-lib $(PART_VIEWS)/svd_partition_slow.lib --out $(TOP_RESULTS)/die_area.derived
+	python3 flow/loughor_svd/outline.py --derived $(TOP_RESULTS)/die_area.derived --outline $(TOP_OUTLINE) \
+	  --out $(TOP_RESULTS)/die_area.new
 	cmp -s $(TOP_RESULTS)/die_area.new $(TOP_RESULTS)/die_area.mk || mv $(TOP_RESULTS)/die_area.new $(TOP_RESULTS)/die_area.mk
 	rm -f $(TOP_RESULTS)/die_area.new
 	# ORFS does not know the die as a prerequisite, so a new size must start the floorplan again
@@ -41,7 +46,7 @@ flow-top-eco:
 	done
 
 # Hold misses left after the swaps get a delay cell each, and only their nets are routed again
-# (flow/common/hold_eco.tcl): endpoints under 5 ps of hold whose setup keeps 40 ps, or 32 ps where
+# (flow/common/hold_eco.tcl): endpoints under 8 ps of hold whose setup keeps 40 ps, or 32 ps where
 # hold is missed, else the inputs on up to eight of their hold paths that do. A pin that
 # stops the router without an access point (DRT-1231) has its net's wires taken up too in the
 # next attempt, up to five attempts; none routes the whole top again (flow/common/hold_eco.tcl
@@ -50,8 +55,10 @@ flow-top-eco:
 # of its three word_kind endpoints stayed at -6.2 and -5.2 ps at FF. A round whose find step
 # lists nothing routes nothing. An attempt that fails leaves 5_route.odb as it was, so a failed
 # ECO is reported and the final stages go on; sign-off's slack check then shows the misses.
+# The margin was 5 ps until signoff-7, whose flat timing read a path from u_part1 6.3 ps worse
+# than the top's sign-off on the partition's views did (-0.9 against +5.4 ps at FF).
 HOLD_ECO_ROUNDS ?= 2
-HOLD_ECO_RUN = HOLD_ECO_MARGIN=5 HOLD_ECO_KEEP=40 HOLD_ECO_KEEP_MISS=32 HOLD_ECO_PATHS=8 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
+HOLD_ECO_RUN = HOLD_ECO_MARGIN=8 HOLD_ECO_KEEP=40 HOLD_ECO_KEEP_MISS=32 HOLD_ECO_PATHS=8 $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run \
   RUN_SCRIPT=$(CURDIR)/flow/common/hold_eco.tcl
 flow-top-hold-eco:
 	for round in $$(seq 1 $(HOLD_ECO_ROUNDS)); do \
