@@ -243,8 +243,10 @@ signoff-checks: $(SIGNOFF_STEPS)
 # SIGNOFF_PART_FROM names the commit at which this checkout's partition was built to its views; the
 # build then starts at the top, and stops if any of the partition's inputs differ from that commit's.
 SIGNOFF_PART_FROM ?=
+# trunk_probe.tcl is read by the top's flow only
 PART_INPUTS := rtl/svd_pkg.sv rtl/svd_partition.sv rtl/part_*.sv rtl/sram_256x64.sv rtl/clock_gate.sv \
-               flow/svd_partition flow/common flow/flow.mk flow/partition.mk scripts models
+               flow/svd_partition flow/common flow/flow.mk flow/partition.mk scripts models \
+               ':!flow/common/trunk_probe.tcl'
 ifeq ($(SIGNOFF_PART_FROM),)
 ci-build: RUN = for stage in place cts route final; do $(MAKE) --no-print-directory flow-part-$$stage || exit 1; done && \
   $(MAKE) --no-print-directory flow-part-views VIEW_SOURCE=6_final && \

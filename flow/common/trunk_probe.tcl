@@ -14,7 +14,11 @@ set ::clock_tree_built 1
 # clock nets get parasitics only once the clock is propagated
 set_propagated_clock [all_clocks]
 if {[info exists ::env(PROBE_SPEF)]} {
+  # Sign-off's SPEF divides hierarchy with '|': read under the default '/', the nets inside
+  # modules stay unannotated and the mean came out 12.8 ps early on signoff-7's top.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PROBE_SPEF)] 1]
   read_spef $::env(PROBE_SPEF)
+  sta::set_path_divider /
 } else {
   estimate_parasitics -placement
 }

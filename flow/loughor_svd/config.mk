@@ -97,15 +97,15 @@ export SRAM_CLOCK_LATE = u_pending/* 50
 export PORT_EARLY_CELLS = u_west_port/word* u_east_port/word*
 export PORT_EARLY_LEAD = 1
 # Routed shift of each trunk against the registers' mean, in ps at slow and fast: the arrival
-# against the mean in signoff-5's extracted top (sign-off's SS and FF parasitics) less the same
-# under the tuning's placement parasitics on its 4_cts.odb, both as make flow-top-trunk-probe measures them.
-# For a chain port, the figure is the mean of its two register groups (east early 32.5/27.7,
-# other 32.9/27.8; west early 16.6/16.1, other 16.2/15.6); for a partition, its clock pin plus
-# the view's insertion. On the east port at SS, 19 ps of it is the trunk's routed wire (its
-# stages 0 to 9 ps slower than estimated), and 12 ps the tree's levels below its first buffer,
-# which the estimate reads slower than routed (clock-trunk-probe-1).
-export CLOCK_TRUNK_SHIFT = east_port {33 28} west_port {16 16} u_part0_clock {1 4} u_part1_clock {13 10} \
-  u_part2_clock {12 9} u_part3_clock {27 22}
+# against the mean in signoff-7's extracted top (sign-off's SS and FF parasitics) less the same
+# under the tuning's placement parasitics on its 4_cts.odb, both as make flow-top-trunk-probe
+# measures them. For a chain port, the figure is the mean of its two register groups (east
+# -38.8/-9.4 routed against -46.4/-18.0 placed, west -27.5/-3.6 against -18.5/-0.3); for a
+# partition, its clock pin plus the view's insertion. The figures before these came from a probe
+# that left the nets inside modules unannotated, so they were 13 ps too large, and signoff-7's
+# east input registers landed 52.9 ps before the mean.
+export CLOCK_TRUNK_SHIFT = east_port {8 9} west_port {-9 -3} u_part0_clock {-13 -8} u_part1_clock {-2 -2} \
+  u_part2_clock {9 6} u_part3_clock {17 14}
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
