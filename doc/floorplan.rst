@@ -114,9 +114,15 @@ region is::
     region width = (1.15 x A + 2,544.4 um2) / 0.58 / H
 
 The die is the region, four partitions and six channels of 10 um wide, and a partition,
-a north channel of 10 um and a south channel of 12 um high. ``flow/common/die_size.py`` applies the rule to each new synthesis
-and writes ``DIE_AREA`` and ``CORE_AREA`` into ``die_area.mk``. For the synthesis
-of commit c193997 (A = 6,584.9 um2 for 50,936 cells, a partition of 170.856 x 126.36 um):
+a north channel of 10 um and a south channel of 12 um high. The rule fixed the outline at
+RTL freeze, and the die has been held at that outline since (862.72 x 148.36 um, the
+specification's die goal of 128,000 um2). ``flow/common/die_size.py`` still applies the rule
+to each new synthesis, and ``flow/loughor_svd/outline.py`` then writes the frozen outline
+into ``die_area.mk`` with the core that fits it, so the top region takes the width that the
+partitions and channels leave. For the mended RTL of signoff-7 (52,305 cells), the rule gives
+a die 865.37 um wide, and the outline's 119.29 um region holds the same cells at a placed
+density of 59.3% rather than 58%. The rule for the synthesis of commit c193997 (A = 6,584.9
+um2 for 50,936 cells, a partition of 170.856 x 126.36 um) gave:
 
 =============== ============================================================
 item            value

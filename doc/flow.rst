@@ -18,6 +18,7 @@ file                                   content
 ``flow/*/pins.tcl``                    pin placement constraints
 ``flow/*/pdn.tcl``                     power grid
 ``flow/common/die_size.py``            die and core from the synthesized cell count
+``flow/loughor_svd/outline.py``        the top's die held at its frozen outline
 ``flow/common/scan_swap.tcl``          scan flop swap
 ``flow/common/scan_stitch.tcl``        chain stitching by location
 ``flow/common/vt_cap.tcl``             SLVT share held under its cap
@@ -376,7 +377,9 @@ delay cell, which is a routing change.
 
 ``hold_eco.tcl`` (``flow-top-hold-eco``) is that change. Its find step extracts the routed top,
 times both corners, and takes up to eight hold paths through different pins for each endpoint
-under 5 ps of hold. A ``BUFx2_ASAP7_75t_R`` goes in front of the endpoint where the endpoint
+under 8 ps of hold. The margin covers the difference between the top's timing on the
+partition's views and flat timing, which read a path from ``u_part1`` 6.3 ps worse in
+signoff-7. A ``BUFx2_ASAP7_75t_R`` goes in front of the endpoint where the endpoint
 keeps 40 ps of setup, or 32 ps where hold is missed. Otherwise each path gets one in front of
 the cell input on it that keeps the most setup over the same bound, which slows only the paths
 through that input. The bounds come from the cell's cost: up to 30 ps of setup at SS on these
@@ -396,19 +399,21 @@ one left the other two at -7.4 and -6.0 ps (hold-eco-trial-5).
 The east port's input registers have little room between setup and hold. Their clock path
 shares only the clock port with the port budgets' reference, so the 5% derates on both sides
 of a hold check at FF and a setup check at SS cost about 43 ps and 72 ps there, which no trunk
-removes. On top of that, the trunks' tuning reads placement parasitics, and once routed every
-trunk lands later against the registers' mean than it was tuned: the east port's registers by
-32.5 ps at SS and 27.7 ps at FF in signoff-5, the west port's by 16 ps, and the partitions' by 1
-to 27 ps (clock-trunk-probe-1). On the east port at SS, 19 ps of it is the trunk's routed wire
-and 12 ps the tree's levels below its first buffer, which the estimate reads slower than
-routed. Hold at FF then needed six hold buffers on every east input bit, which cost about 170 ps
-at SS and left a window of about 40 ps of setup (hold-eco-trial-5), and flat timing's budget
-reference, the mean over the partitions' registers too, came 11.4 ps later at SS than the
-top's. Since c3b5c07 each trunk's target comes earlier by its measured shift
-(``CLOCK_TRUNK_SHIFT`` in the top's ``config.mk``). The shift is a measurement of one build and
-holds while the trunks' placement and routing stay as they were; a trunk whose delay is
-mostly cell delay over short wires, or tuning on extracted parasitics after routing, would
-need no such figure, and neither has been built.
+removes. On top of that, the trunks' tuning reads placement parasitics, and a routed trunk lands
+elsewhere against the registers' mean than it was tuned. ``make flow-top-trunk-probe`` measures
+each trunk's register groups against the mean on a database and its parasitics, with sign-off's
+SPEF read under that file's hierarchy divider. Read under the default divider, the nets inside
+modules stay unannotated, and on signoff-7's top the mean came out 12.8 ps early. The shifts
+taken from signoff-5 (clock-trunk-probe-1) were read that way, and signoff-7's east input
+registers landed 52.9 ps before sign-off's mean (clock-trunk-probe-2). Each trunk's target comes earlier by its measured
+shift (``CLOCK_TRUNK_SHIFT`` in the top's ``config.mk``). Taken from signoff-7's routed top
+against its ``4_cts.odb``, the shift is 8 ps at SS and 9 ps at FF for the east port, -9 and -3
+ps for the west port, and -13 to 17 ps for the partitions. The tuning also balances the two
+corners, so the east port's groups stood on average 12 ps early at SS and 11 ps late at FF
+against their target in signoff-7. The shift is a measurement of one build and holds while the trunks'
+placement and routing stay as they were; a trunk whose delay is mostly cell delay over short
+wires, or tuning on extracted parasitics after routing, would need no such figure, and neither
+has been built.
 
 The clock tree's buffers are held dont_touch through the repairs, and ``global_connect`` skips
 a dont_touch cell, so ``supply_connect.tcl`` lifts the hold while it ties the supplies and
