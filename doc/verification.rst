@@ -428,6 +428,17 @@ id    mutant                                     result
 105   ``svd_sched``: ``repeat_count[6]`` at 1    caught by ``chain`` at the head, where the
       in the increment                           repeats of the loaded marker no longer follow
                                                  the timer period
+11    ``svd_regs``: ``apb_side`` at 0 in         not examined by a run. Read from the RTL, an
+      ``take`` (signoff-8's draw)                access to ``ID`` or ``CORE`` then also sends a
+                                                 request to the core side, which reads or writes
+                                                 no register there, while the APB side answers it
+                                                 itself, so only the timing of a following access
+                                                 can change
+90    ``svd_sched``: ``loaded_take`` at 0 in     not examined by a run. Read from the RTL, the
+      the tail's ``join_arrived`` (signoff-8's   tail then starts a slot's first turn without the
+      draw)                                      64-cycle wait. The tail is first in the order
+                                                 anyway, so no partial can arrive early, and the
+                                                 bench has no cycle-exact reference for the turn
 P3    ``part_bank``: ``ce_q`` reset to 1         not caught. The extra read during reset only
                                                  loads ``rd_data``, which every real read
                                                  replaces before it is used
