@@ -33,10 +33,11 @@ module bench_apb (
     return address >= REG_CTRL && address <= REG_LAST;
   endfunction
 
-  // with now set the setup phase is driven at once instead of at the next falling edge, and
-  // loose exempts the access from the fixed wait of core-side accesses
+  // with now set the setup phase is driven at once instead of at the next falling edge, loose
+  // exempts the access from the fixed wait of core-side accesses, and chained leaves apb_psel
+  // high at the end for an access with now set that follows with no idle cycle
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        input bit now = 0, input bit loose = 0);
+                        input bit now = 0, input bit loose = 0, input bit chained = 0);
     if (!now) begin
       @(negedge pclk);
     end
@@ -59,9 +60,11 @@ module bench_apb (
     read_data = apb_prdata;
     read_error = apb_pslverr === 1'b1;
     @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+    if (!chained) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+    end
     if (read_waits > APB_MAX_WAIT) begin
       fail($sformatf("APB access at %h waited %0d cycles", address, read_waits));
     end

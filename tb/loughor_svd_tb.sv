@@ -697,6 +697,14 @@ module loughor_svd_tb;
     unmapped(12'h400, 0);
     unmapped(12'hFFC, 1);
 
+    // core-side accesses in the cycle after ID and CORE
+    after_apb_side(1, REG_ID, 1, REG_CTRL, 32'h0000_0030);
+    after_apb_side(0, REG_ID, 0, REG_CTRL, 32'h0000_0030);
+    after_apb_side(0, REG_CORE, 1, REG_THRESH, 32'd12);
+    after_apb_side(1, REG_CORE, 0, REG_THRESH, 32'd12);
+    u_apb.expect_read(REG_CTRL, 32'hF7, 32'h0000_0030, "CTRL written after ID");
+    u_apb.expect_read(REG_THRESH, 32'h1F, 32'd12, "THRESH written after CORE");
+
     // settings take writes only while RUN is 0
     u_apb.write(REG_THRESH, 32'd7);
     u_apb.expect_read(REG_THRESH, 32'h1F, 32'd7, "THRESH written with RUN 0");
@@ -894,6 +902,35 @@ module loughor_svd_tb;
     u_apb.access(write, address, 32'hFFFF_FFFF, 0, 1);
     if (!u_apb.read_error) begin
       fail($sformatf("access to unmapped address %h ends without pslverr", address));
+    end
+  endtask
+
+  localparam int BRIDGE_WAITS = 3;
+
+  // An access to ID or CORE, then a core-side access whose setup phase is in the next pclk
+  // cycle. The first one is answered on the APB side and must leave the bridge idle, so the
+  // second takes the full bridge wait. A write stores value, and a read must return it.
+  task automatic after_apb_side(bit side_write, logic [11:0] side_address, bit write, logic [11:0] address,
+                                logic [31:0] value);
+    string what;
+    what = $sformatf("%0s at %h in the cycle after a %0s at %h", write ? "write" : "read", address,
+                     side_write ? "write" : "read", side_address);
+    u_apb.access(side_write, side_address, 32'hFFFF_FFFF, 0, 0, 1);
+    if (u_apb.read_error || u_apb.read_waits != 0) begin
+      fail($sformatf("%0s at %h: pslverr %0d after %0d wait cycles", side_write ? "write" : "read",
+                     side_address, u_apb.read_error, u_apb.read_waits));
+    end
+    if (!side_write && u_apb.read_data !== (side_address == REG_ID ? ID_VALUE : 32'd0)) begin
+      fail($sformatf("read at %h returns %h", side_address, u_apb.read_data));
+    end
+
+    u_apb.access(write, address, write ? value : 32'd0, 1);
+    if (u_apb.read_error || u_apb.read_waits != BRIDGE_WAITS) begin
+      fail($sformatf("%s: pslverr %0d after %0d wait cycles, expected no pslverr after %0d", what,
+                     u_apb.read_error, u_apb.read_waits, BRIDGE_WAITS));
+    end
+    if (!write && u_apb.read_data !== value) begin
+      fail($sformatf("%s: reads %h, expected %h", what, u_apb.read_data, value));
     end
   endtask
 

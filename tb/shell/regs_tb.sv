@@ -228,6 +228,17 @@ module regs_tb;
     expect_write(12'h020, 32'hffff_ffff, BRIDGE_WAITS);
     expect_read(12'h020, 32'h5678_1234, BRIDGE_WAITS);
 
+    // core-side accesses in the cycle after ID and CORE
+    expect_write(12'h000, 32'hffff_ffff, 0);
+    expect_write(12'h004, 32'h30, BRIDGE_WAITS);
+    expect_read(12'h000, 32'h4C53_5644, 0);
+    expect_read(12'h004, 32'h30, BRIDGE_WAITS);
+    expect_read(12'h028, 32'h0, 0);
+    expect_write(12'h008, 32'd12, BRIDGE_WAITS);
+    expect_write(12'h028, 32'hffff_ffff, 0);
+    expect_read(12'h008, 32'd12, BRIDGE_WAITS);
+    check_settings(1'b0, 2'd0, 4'd3, 5'd12, NULL_LEVEL_RESET, SWEEP_LIMIT_RESET);
+
     // settings while RUN is 0
     expect_write(12'h008, 32'hffff_ffe5, BRIDGE_WAITS);
     expect_write(12'h00C, 32'h1234_5678, BRIDGE_WAITS);
