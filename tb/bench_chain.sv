@@ -68,6 +68,11 @@ module bench_chain (
 
   localparam int REPEAT_SLACK = 48;
 
+  // partial ahead of the first turn at the tail
+  localparam int EARLY_PARTIAL_CYCLES = 56;
+  bit early_armed;
+  longint early_sent_at;
+
   int repeat_matrix;
   int repeat_markers;
   longint repeat_marker_at;
@@ -121,6 +126,8 @@ module bench_chain (
 
   initial begin
     repeat_matrix = -1;
+    early_armed = 0;
+    early_sent_at = -1;
     west_in_valid = 1'b0;
     west_in_data = 64'd0;
     east_in_valid = 1'b0;
@@ -665,6 +672,11 @@ module bench_chain (
     join_seen[m] = 1;
     if (m == 0) begin
       first_join_at = cycle;
+    end
+    if (early_armed) begin
+      early_armed = 0;
+      early_sent_at = cycle + EARLY_PARTIAL_CYCLES;
+      push(0, early_sent_at, chain_word(KIND_PARTIAL, s, 0, 0, 0, chain_sum(dut_chip - 1, m, 0, 0, 0)));
     end
     slot_matrix[s] = m;
     slot_join[s] = pass;

@@ -131,6 +131,7 @@ module loughor_svd_tb;
   int requested_chip;
   realtime workload_from;
   realtime workload_to;
+  int early_loads;
 
   // clocks
 
@@ -331,7 +332,8 @@ module loughor_svd_tb;
   endtask
 
   task automatic check_counts();
-    u_apb.expect_read(REG_MATRICES, 32'hFFFF_FFFF, {16'(case_matrices), 16'(case_matrices)}, "MATRICES");
+    u_apb.expect_read(REG_MATRICES, 32'hFFFF_FFFF, {16'(case_matrices), 16'(case_matrices + early_loads)},
+                      "MATRICES");
   endtask
 
   function automatic void split_list(string list, ref string items[$]);
@@ -378,7 +380,9 @@ module loughor_svd_tb;
   // tests
 
   task automatic test_chain();
+    bit early;
     set_chain(requested_position);
+    early = test_name == "chain" && requested_position == POS_TAIL;
     if (test_name == "chain" && requested_position == POS_HEAD) begin
       u_chain.repeat_matrix = case_matrices - 1;
     end
@@ -389,6 +393,8 @@ module loughor_svd_tb;
       apb_reset_in_traffic();
     end else if (test_name == "core_reset") begin
       core_reset_in_traffic();
+    end else if (early) begin
+      early_partial();
     end
     if (turn_limit > 0) begin
       wait_turns(turn_limit);
@@ -401,9 +407,33 @@ module loughor_svd_tb;
         check_counts();
       end
     end
-    if (dut_restarts != (test_name == "core_reset" ? 2 : 1)) begin
+    if (dut_restarts != (test_name == "core_reset" || early ? 2 : 1)) begin
       fail($sformatf("the dut sent %0d restarts", dut_restarts));
     end
+  endtask
+
+  // The tail makes its join 4 cycles before the join is on west_out (pick, word and port
+  // registers, with the west port idle at the first join), and starts the slot's first turn no
+  // earlier than 64 cycles after making it. A partial of that turn on west_in 56 cycles after the
+  // join has passed the lookup before then, so it must find no local sum.
+  task automatic early_partial();
+    logic [31:0] value;
+    u_chain.early_armed = 1;
+    wait (u_chain.early_sent_at >= 0 || errors > 0);
+    if (u_chain.early_sent_at < 0) begin
+      return;
+    end
+    wait_cycles(int'(u_chain.early_sent_at - cycle) + 16);
+    if (u_chain.own_restart_at < u_chain.early_sent_at) begin
+      fail($sformatf("no restart after a partial of matrix 0's first turn %0d cycles after its join",
+                     u_chain.EARLY_PARTIAL_CYCLES));
+      return;
+    end
+    note("partial ahead of matrix 0's first turn refused with a restart");
+    u_apb.expect_read(REG_ERROR, 32'h1, 32'h1, "ERROR after a partial ahead of the first turn");
+    u_apb.write(REG_ERROR, 32'h1);
+    u_apb.read(REG_MATRICES, value);
+    early_loads = int'(value[15:0]);
   endtask
 
   task automatic apb_reset_in_traffic();
@@ -956,6 +986,7 @@ module loughor_svd_tb;
     lead_check = 0;
     workload_from = 0;
     workload_to = 0;
+    early_loads = 0;
     #0;
     if (!$value$plusargs("test=%s", name)) begin
       name = "workload";
