@@ -247,14 +247,30 @@ SIGNOFF_PART_FROM ?=
 PART_INPUTS := rtl/svd_pkg.sv rtl/svd_partition.sv rtl/part_*.sv rtl/sram_256x64.sv rtl/clock_gate.sv \
                flow/svd_partition flow/common flow/flow.mk flow/partition.mk scripts models \
                ':!flow/common/trunk_probe.tcl'
+# SIGNOFF_ROUTE_FROM names the commit at which this checkout's top was routed (5_3_fillcell.odb),
+# with SIGNOFF_PART_FROM; the build then starts after routing, and stops if the top's inputs differ
+# from that commit's, apart from the stages after routing. Those are the new clock leaf repair and
+# the part of top.mk after flow-top-route.
+SIGNOFF_ROUTE_FROM ?=
+ROUTE_INPUTS := rtl models scripts design.json flow/common flow/svd_partition flow/loughor_svd flow/flow.mk \
+                flow/partition.mk ':!flow/loughor_svd/clock_leaf_eco.tcl'
+top_to_route = sed -n '/^\# The top reads/,/do-route/p'
+TOP_BUILD := $(MAKE) --no-print-directory flow-top-final
+ifneq ($(SIGNOFF_ROUTE_FROM),)
+TOP_BUILD := git diff --quiet $(SIGNOFF_ROUTE_FROM) HEAD -- $(ROUTE_INPUTS) && \
+  git show $(SIGNOFF_ROUTE_FROM):flow/top.mk | $(top_to_route) > $(STEP_OUT)/top_to_route.mk && \
+  $(top_to_route) flow/top.mk | cmp - $(STEP_OUT)/top_to_route.mk && \
+  ls $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc && \
+  $(MAKE) --no-print-directory flow-top-after-route
+endif
 ifeq ($(SIGNOFF_PART_FROM),)
 ci-build: RUN = for stage in place cts route final; do $(MAKE) --no-print-directory flow-part-$$stage || exit 1; done && \
   $(MAKE) --no-print-directory flow-part-views VIEW_SOURCE=6_final && \
-  $(MAKE) --no-print-directory flow-top-final
+  $(TOP_BUILD)
 else
 ci-build: RUN = git diff --quiet $(SIGNOFF_PART_FROM) HEAD -- $(PART_INPUTS) && \
   ls $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/svd_partition.lef $(PART_RESULTS)/svd_partition_{slow,fast,typ}.lib && \
-  $(MAKE) --no-print-directory flow-top-final
+  $(TOP_BUILD)
 endif
 ci-build:
 	$(step)

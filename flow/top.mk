@@ -1,4 +1,4 @@
-.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-eco flow-top-hold-eco flow-top-supply flow-top-final \
+.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-route flow-top-clock-eco flow-top-eco flow-top-hold-eco flow-top-supply flow-top-final flow-top-after-route \
         flow-top-timing flow-top-trunk-probe flow-top-groups flow-top-picture flow-top-routed-picture flow-top-check flow-top-clean
 
 # The top reads the partition's views (flow-part-views); PART_VIEWS names a frozen copy of them.
@@ -32,6 +32,28 @@ flow-top-cts: flow-top-place
 
 flow-top-route: flow-top-cts
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-route
+
+# Clock leaves far from their registers move to them on the routed database
+# (flow/loughor_svd/clock_leaf_eco.tcl). The partition's repair (part_clock_eco.tcl) is not used
+# here: it repairs hold on placement parasitics, which at the top read 17 ps of false hold misses
+# and gave 87 buffers, and it moves the SRAM and partition clock buffers that the top's trunks
+# were tuned to.
+# A pin that stops the router without an access point (DRT-1231) has its net's wires taken up too
+# in the next attempt, up to five, as in the hold ECO.
+CLOCK_ECO_RUN = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/loughor_svd/clock_leaf_eco.tcl
+flow-top-clock-eco:
+	CLOCK_ECO_STEP=find RUN_LOG_NAME_STEM=5_4_clock_leaf_eco_find $(CLOCK_ECO_RUN) CORNERS=typ
+	rm -f $(TOP_RESULTS)/5_4_clock_leaf_eco_blocked.txt
+	routed=0; \
+	for attempt in 1 2 3 4 5; do \
+	  if CLOCK_ECO_STEP=apply RUN_LOG_NAME_STEM=5_4_clock_leaf_eco_apply_$$attempt $(CLOCK_ECO_RUN); then \
+	    routed=1; break; \
+	  fi; \
+	  python3 flow/common/blocked_pins.py $(TOP_LOGS)/5_4_clock_leaf_eco_apply_$$attempt.log \
+	    >> $(TOP_RESULTS)/5_4_clock_leaf_eco_blocked.txt || exit 1; \
+	done; \
+	test $$routed = 1
+	CLOCK_ECO_STEP=check RUN_LOG_NAME_STEM=5_4_clock_leaf_eco_check $(CLOCK_ECO_RUN) CORNERS=typ
 
 # Threshold swaps on the routed database, which change no wire (flow/common/vt_eco.tcl): cells
 # on up to eight paths an endpoint within 10 ps of a setup miss go to SLVT, then cells on hold
@@ -77,6 +99,12 @@ flow-top-hold-eco:
 	done
 
 flow-top-final: flow-top-route
+	$(MAKE) --no-print-directory flow-top-after-route
+
+# the stages after routing, from the router's database again, so that they can be repeated alone
+flow-top-after-route:
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory flow-top-clock-eco
 	$(MAKE) --no-print-directory flow-top-eco
 	rm -f $(TOP_RESULTS)/5_6_hold_eco.failed
 	$(MAKE) --no-print-directory flow-top-hold-eco || \
