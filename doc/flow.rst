@@ -7,46 +7,47 @@ partition ``svd_partition`` is built first and its views are read by the top
 with its ORFS configuration, constraints and hook scripts, and ``flow/common/`` holds the
 hooks that both levels share. Every output goes under ``build/flow/``.
 
-====================================== ====================================================
-file                                   content
-====================================== ====================================================
-``flow/flow.mk``                       make targets, included by the project's Makefile
-``flow/*/config.mk``                   ORFS settings of the level
-``flow/*/func.sdc``                    functional mode constraints, also read by the flow
-``flow/*/shift.sdc``                   scan shift constraints
-``flow/*/macros.tcl``                  macro placement
-``flow/*/pins.tcl``                    pin placement constraints
-``flow/*/pdn.tcl``                     power grid
-``flow/common/die_size.py``            die and core from the synthesized cell count
-``flow/loughor_svd/outline.py``        the top's die held at its frozen outline
-``flow/common/scan_swap.tcl``          scan flop swap
-``flow/common/scan_stitch.tcl``        chain stitching by location
-``flow/common/vt_cap.tcl``             SLVT share held under its cap
-``flow/common/set_rc.tcl``             layer and clock wire parasitics for estimates
-``flow/common/cts_sram_clocks.tcl``    SRAM clock pins off the net before the tree, and on
-                                       the register tree after it
-``flow/common/cts_outliers.tcl``       registers moved from trunk nets to leaf buffers
-``flow/common/post_cts.tcl``           timing repair after the clock tree
-``flow/common/post_grt.tcl``           Vt cap and report after the global-route repair
-``flow/common/part_clock_eco.tcl``     clock repair of the routed partition: buffers beside
-                                       far leaf registers, SRAM clock buffers off row ends
-``flow/common/slew_swap.tcl``          SLVT drivers for pins over the slew limit after routing
-``flow/common/vt_eco.tcl``             threshold swaps on setup and hold paths of the routed top
-``flow/common/hold_eco.tcl``           delay cells on the routed top's hold misses
-``flow/common/supply_connect.tcl``     supply nets for the top's held clock buffers
-``flow/common/final_timing.tcl``       final timing with the SPEF read for each corner
-``flow/common/clock_report.tcl``       clock arrival and slack reports of the stages
-``flow/common/abstract.tcl``           timing view and abstract of the partition
-``flow/common/placed_timing.tcl``      slow-corner timing report of a placed level
-``flow/common/trunk_probe.tcl``        the top's own trunks' registers against the mean
-                                       (``make flow-top-trunk-probe``)
-``flow/common/picture.*``              placement picture
-``scripts/layout_picture.py``          routed picture from the GDS, M2 to M5 (``make flow-top-routed-picture``)
-``flow/common/withdrawn_odb.tcl``      bad input for the withdrawn-macro check
-``scripts/kit_setup.py``               memory views and list for the flow
-``scripts/check_floorplan.py``         floorplan and scan targets
-``scripts/check_no_withdrawn.sh``      no ``fakeram_256x128`` in a list, netlist or database
-====================================== ====================================================
+========================================= ====================================================
+file                                      content
+========================================= ====================================================
+``flow/flow.mk``                          make targets, included by the project's Makefile
+``flow/*/config.mk``                      ORFS settings of the level
+``flow/*/func.sdc``                       functional mode constraints, also read by the flow
+``flow/*/shift.sdc``                      scan shift constraints
+``flow/*/macros.tcl``                     macro placement
+``flow/*/pins.tcl``                       pin placement constraints
+``flow/*/pdn.tcl``                        power grid
+``flow/common/die_size.py``               die and core from the synthesized cell count
+``flow/loughor_svd/outline.py``           the top's die held at its frozen outline
+``flow/common/scan_swap.tcl``             scan flop swap
+``flow/common/scan_stitch.tcl``           chain stitching by location
+``flow/common/vt_cap.tcl``                SLVT share held under its cap
+``flow/common/set_rc.tcl``                layer and clock wire parasitics for estimates
+``flow/common/cts_sram_clocks.tcl``       SRAM clock pins off the net before the tree, and on
+                                          the register tree after it
+``flow/common/cts_outliers.tcl``          registers moved from trunk nets to leaf buffers
+``flow/common/post_cts.tcl``              timing repair after the clock tree
+``flow/common/post_grt.tcl``              Vt cap and report after the global-route repair
+``flow/common/part_clock_eco.tcl``        clock repair of the routed partition: buffers beside
+                                          far leaf registers, SRAM clock buffers off row ends
+``flow/common/slew_swap.tcl``             SLVT drivers for pins over the slew limit after routing
+``flow/loughor_svd/clock_leaf_eco.tcl``   clock leaves of the routed top moved to their registers
+``flow/common/vt_eco.tcl``                threshold swaps on setup and hold paths of the routed top
+``flow/common/hold_eco.tcl``              delay cells on the routed top's hold misses
+``flow/common/supply_connect.tcl``        supply nets for the top's held clock buffers
+``flow/common/final_timing.tcl``          final timing with the SPEF read for each corner
+``flow/common/clock_report.tcl``          clock arrival and slack reports of the stages
+``flow/common/abstract.tcl``              timing view and abstract of the partition
+``flow/common/placed_timing.tcl``         slow-corner timing report of a placed level
+``flow/common/trunk_probe.tcl``           the top's own trunks' registers against the mean
+                                          (``make flow-top-trunk-probe``)
+``flow/common/picture.*``                 placement picture
+``scripts/layout_picture.py``             routed picture from the GDS, M2 to M5 (``make flow-top-routed-picture``)
+``flow/common/withdrawn_odb.tcl``         bad input for the withdrawn-macro check
+``scripts/kit_setup.py``                  memory views and list for the flow
+``scripts/check_floorplan.py``            floorplan and scan targets
+``scripts/check_no_withdrawn.sh``         no ``fakeram_256x128`` in a list, netlist or database
+========================================= ====================================================
 
 Commands
 --------
@@ -75,12 +76,17 @@ target                       action
                              views, from ``VIEW_SOURCE`` (default ``6_final``)
 ``flow-part-clean``          removes the partition's build
 ``flow-top-*``               the same for the top, which reads the partition's views
+``flow-top-clock-eco``       clock leaves over the slew limit moved to their registers on the
+                             top's ``5_route.odb`` (``clock_leaf_eco.tcl``), run by
+                             ``flow-top-final`` first
 ``flow-top-eco``             threshold swaps on the top's ``5_route.odb`` (``vt_eco.tcl``), run
                              by ``flow-top-final`` before the final report
 ``flow-top-hold-eco``        delay cells on the hold misses left after the swaps
                              (``hold_eco.tcl``), run by ``flow-top-final`` after them
 ``flow-top-supply``          ties the held clock buffers to VDD and VSS
                              (``supply_connect.tcl``), run by ``flow-top-final`` last
+``flow-top-after-route``     the stages of ``flow-top-final`` after routing, again from
+                             ``5_3_fillcell.odb``
 ``flow-check-scripts``       syntax of every Tcl, SDC, Python and shell file of the flow
 ``flow-check-selftest``      the checks refuse a wrong layer, a missing database or netlist,
                              and a database with the withdrawn macro
@@ -352,6 +358,21 @@ once it is routed (1.7 ps in part-route-3), so ``flow-part-final`` first runs
 its limit to the SLVT twin of the same footprint. That changes no wire. At the top, whose
 long nets lose more, the repair at global route aims 20% under the limit instead
 (``grt_layers.tcl``): a 97-pin reset net read 294 ps there and 375 ps routed (release-1).
+
+At the top, the clock tree's buffers for the pending table's read clock stand in the channel
+between ``u_normtab`` and the pending SRAMs, and some leaves drive registers on the far side
+of an SRAM. In signoff-8 one leaf stood 28 um from its 16 ``read_fields`` registers, and
+sign-off read 65.95 ps of clock slew at TT against 60 ps. ``flow-top-final`` therefore first
+runs ``clock_leaf_eco.tcl`` (``flow-top-clock-eco``). Its find step extracts the routed top at
+the typical corner (66.0 ps at the same pin) and lists every leaf net with a register clock
+pin over 55 ps. The apply step moves each such leaf buffer to the middle of its sinks, so
+that the long wire lies on the net above, which drives only buffer inputs, and the registers'
+arrival moves by a few ps. It routes again the nets of the moved buffer and of every cell
+within 4 um of it, and a pin that stops the router (DRT-1231) has its net routed again in
+the next attempt, up to five. The check step fails on any pin still over 55 ps. The
+partition's ``part_clock_eco.tcl`` is not used at the top, because its hold repair runs on
+placement parasitics. On signoff-8's routed top these read -17.4 ps of hold at FF, where
+sign-off read +6.0 ps, and 87 buffers were inserted.
 
 At the top, setup read -85.1 ps on the routed and extracted top-route-4 where global route
 had estimated -17.4 ps: the far-edge output registers and the pending table's SRAM inputs

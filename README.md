@@ -216,9 +216,9 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-part-final flow-part-views` | the partition to GDS and its views, one corner a session |
-| `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the threshold-swap ECO `flow-top-eco`, the hold ECO and `flow-top-supply`, which ties the held clock buffers to the supplies, before the final report) |
+| `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the clock leaf repair `flow-top-clock-eco`, the threshold-swap ECO `flow-top-eco`, the hold ECO and `flow-top-supply`, which ties the held clock buffers to the supplies, before the final report) |
 | `make flow-top-hold-eco` | delay cells on the routed top's hold misses, routing only the new cells' nets; `flow-top-final` runs it after the threshold swaps |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (3 h 42 min on 12 threads in signoff-4, 3 h 39 min in release 1.0); with `SIGNOFF_PART_FROM=<commit>` the build starts at the top and reuses the partition that this checkout built at that commit, once `git diff` shows none of the partition's inputs changed since |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (3 h 42 min on 12 threads in signoff-4, 3 h 39 min in release 1.0); with `SIGNOFF_PART_FROM=<commit>` the build starts at the top and reuses the partition that this checkout built at that commit, once `git diff` shows none of the partition's inputs changed since, and with `SIGNOFF_ROUTE_FROM=<commit>` as well the top starts after routing (`flow-top-after-route`, from `5_3_fillcell.odb`) once nothing that the top reads up to routing changed since that commit |
 | `make views`, `make bank-record` | the hand-off views of both levels from the routed databases into `build/views`, with a manifest (also run by `make signoff`), and the bank-to-macro record `doc/bank_record.rst` from the routed databases |
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate on sign-off's inputs, each partition drawn by its own current profile (`IR_PINS=whole` solves sign-off's own problem); `make ir-estimate-svd_partition` for the partition |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
