@@ -69,7 +69,7 @@ module bench_chain (
   localparam int REPEAT_SLACK = 48;
 
   // partial ahead of the first turn at the tail
-  localparam int EARLY_PARTIAL_CYCLES = 56;
+  localparam int EARLY_PARTIAL_CYCLES = 84;
   bit early_armed;
   longint early_sent_at;
 
@@ -653,7 +653,7 @@ module bench_chain (
     m = int'(word[15:0]);
     s = int'(word[60:56]);
     pass = int'(word[39:16]);
-    if (m >= case_matrices || s != m % SLOTS || loaded_sent_at[m] < 0) begin
+    if (m >= offered_matrices() || s != m % SLOTS || loaded_sent_at[m] < 0) begin
       fail($sformatf("join for matrix %0d in slot %0d, never announced", m, s));
       return;
     end
@@ -676,7 +676,8 @@ module bench_chain (
     if (early_armed) begin
       early_armed = 0;
       early_sent_at = cycle + EARLY_PARTIAL_CYCLES;
-      push(0, early_sent_at, chain_word(KIND_PARTIAL, s, 0, 0, 0, chain_sum(dut_chip - 1, m, 0, 0, 0)));
+      push(0, early_sent_at, chain_word(KIND_PARTIAL, s, 0, 0, 0,
+                                        chain_sum(dut_chip - 1, m % case_matrices, 0, 0, 0)));
     end
     slot_matrix[s] = m;
     slot_join[s] = pass;
@@ -767,8 +768,14 @@ module bench_chain (
     if (!agreed) begin
       return;
     end
-    for (int m = 0; m < case_matrices && m < SLOTS; m++) begin
+    for (int m = 0; m < offered_matrices() && m < SLOTS; m++) begin
       s = m % SLOTS;
+
+      // the other matrices of a probe stay unannounced, so that only the probed slot joins
+      if (early_slot >= 0 && m != early_slot) begin
+        continue;
+      end
+
       if (loaded_sent_at[m] < 0) begin
         if (load_matrix > m || (load_matrix == m && load_word >= WORDS / 2)) begin
           loaded_sent_at[m] = cycle;

@@ -114,9 +114,9 @@ module bench_est (
         frame_epoch = epoch;
         return;
       end
-      if (matrix < case_matrices || est_gap) begin
+      if (matrix < offered_matrices() || est_gap) begin
         kind = FRAME_CASE;
-        source = matrix < case_matrices ? matrix : 0;
+        source = matrix < offered_matrices() ? matrix % case_matrices : 0;
         group = group_base + 16'(matrix) + (est_gap ? 16'd1 : 16'd0);
       end
     end else if (position != POS_SINGLE && run_on && !core_in_reset && epoch > 0 && !sync_done &&
@@ -182,13 +182,13 @@ module bench_est (
           end
         end
         word++;
-        if (kind == FRAME_CASE && frame_epoch == epoch && matrix < case_matrices) begin
+        if (kind == FRAME_CASE && frame_epoch == epoch && matrix < offered_matrices()) begin
           load_matrix = matrix;
           load_word = word;
         end
         if (word == WORDS) begin
           if (kind == FRAME_CASE && frame_epoch == epoch) begin
-            if (matrix < case_matrices) begin
+            if (matrix < offered_matrices()) begin
               load_done_at[matrix] = cycle + 1;
             end
             matrix++;

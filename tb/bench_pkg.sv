@@ -105,6 +105,7 @@ package bench_pkg;
   bit load_on_busy_bank = 1'b0;
   int turn_slot;
   longint turn_started_at;
+  int early_slot;
 
   // frame starts the dut has taken, newest last
   typedef struct packed {
@@ -255,6 +256,12 @@ package bench_pkg;
 
   function automatic logic [39:0] full_sum(int matrix, int turn, int pair, int field);
     return chain_sum(model_chips - 1, matrix, turn, pair, field);
+  endfunction
+
+  // An epoch that probes the first turn of one slot offers the matrices up to that slot's, taken
+  // from the case in turn, because matrix m loads into slot m mod SLOTS.
+  function automatic int offered_matrices();
+    return early_slot >= 0 ? early_slot + 1 : case_matrices;
   endfunction
 
   function automatic int matrix_turns(int matrix);
@@ -525,6 +532,7 @@ package bench_pkg;
     load_on_busy_bank = 0;
     turn_slot = -1;
     turn_started_at = -1;
+    early_slot = -1;
     position = POS_SINGLE;
     dut_chip = 0;
     model_chips = 1;

@@ -394,7 +394,10 @@ module loughor_svd_tb;
     end else if (test_name == "core_reset") begin
       core_reset_in_traffic();
     end else if (early) begin
-      early_partial();
+      early_partials();
+      if (errors > 0) begin
+        return;
+      end
     end
     if (turn_limit > 0) begin
       wait_turns(turn_limit);
@@ -407,33 +410,40 @@ module loughor_svd_tb;
         check_counts();
       end
     end
-    if (dut_restarts != (test_name == "core_reset" || early ? 2 : 1)) begin
+    if (dut_restarts != (test_name == "core_reset" ? 2 : (early ? SLOTS + 1 : 1))) begin
       fail($sformatf("the dut sent %0d restarts", dut_restarts));
     end
   endtask
 
-  // The tail makes its join 4 cycles before the join is on west_out (pick, word and port
-  // registers, with the west port idle at the first join), and starts the slot's first turn no
-  // earlier than 64 cycles after making it. A partial of that turn on west_in 56 cycles after the
-  // join has passed the lookup before then, so it must find no local sum.
-  task automatic early_partial();
-    logic [31:0] value;
-    u_chain.early_armed = 1;
-    wait (u_chain.early_sent_at >= 0 || errors > 0);
-    if (u_chain.early_sent_at < 0) begin
-      return;
+  // The tail makes its join 4 cycles before the join is on west_out, since the west port is idle
+  // at the only join of the agreement, and starts the slot's first turn 65 cycles after making it.
+  // The alpha field of pair 0 reaches the pending table 32 or 33 cycles after a turn starts (26 of
+  // them in the partition), so not before cycle 97. A partial of that turn on west_in 84 cycles
+  // after the join is looked up 89 cycles after the join was made and must find no local sum. A
+  // tail without the wait starts the turn when its walker reaches the slot in the join's pass, at
+  // most 48 cycles after the join (slot 15), and has the field by cycle 81. Each slot is probed in
+  // an agreement of its own, because each refused partial restarts the chain.
+  task automatic early_partials();
+    for (int s = 0; s < SLOTS; s++) begin
+      early_slot = s;
+      u_chain.early_sent_at = -1;
+      u_chain.early_armed = 1;
+      wait (u_chain.early_sent_at >= 0 || errors > 0);
+      if (u_chain.early_sent_at < 0) begin
+        return;
+      end
+      wait_cycles(int'(u_chain.early_sent_at - cycle) + 16);
+      if (u_chain.own_restart_at < u_chain.early_sent_at) begin
+        fail($sformatf("no restart after a partial of slot %0d's first turn %0d cycles after its join", s,
+                       u_chain.EARLY_PARTIAL_CYCLES));
+        return;
+      end
+      note($sformatf("partial ahead of slot %0d's first turn refused with a restart", s));
+      u_apb.expect_read(REG_ERROR, 32'h1, 32'h1, "ERROR after a partial ahead of the first turn");
+      u_apb.write(REG_ERROR, 32'h1);
+      early_loads += s + 1;
     end
-    wait_cycles(int'(u_chain.early_sent_at - cycle) + 16);
-    if (u_chain.own_restart_at < u_chain.early_sent_at) begin
-      fail($sformatf("no restart after a partial of matrix 0's first turn %0d cycles after its join",
-                     u_chain.EARLY_PARTIAL_CYCLES));
-      return;
-    end
-    note("partial ahead of matrix 0's first turn refused with a restart");
-    u_apb.expect_read(REG_ERROR, 32'h1, 32'h1, "ERROR after a partial ahead of the first turn");
-    u_apb.write(REG_ERROR, 32'h1);
-    u_apb.read(REG_MATRICES, value);
-    early_loads = int'(value[15:0]);
+    early_slot = -1;
   endtask
 
   task automatic apb_reset_in_traffic();
