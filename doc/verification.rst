@@ -195,7 +195,11 @@ plusargs                                                                        
                                                                                                                        the middle position
 ``+test=chain +position=1 +case=chain4 +turns=12``                                                                     head of four chips, 12 turns of three matrices
 ``+test=chain +position=2 +chip=1 +case=chain4 +turns=12``                                                             middle chip, pass-through latency and add
-``+test=chain +position=3 +case=full_scale``                                                                           tail, full-scale columns to the end of output
+``+test=chain +position=3 +case=full_scale``                                                                           tail, a partial of each slot's first turn on
+                                                                                                                       ``west_in`` 84 cycles after the dut's join must
+                                                                                                                       restart the chain (the slot alone joins, one
+                                                                                                                       agreement a slot), then full-scale columns to the
+                                                                                                                       end of output
 ``+test=apb_reset +position=3 +case=chain3 +turns=14``                                                                 ``presetn`` alone in traffic, an access in the
                                                                                                                        first ``pclk`` cycle after it, settings kept
 ``+test=core_reset +position=2 +chip=2 +case=full_scale +rtt=1500``                                                    ``rst_n`` alone in traffic in the middle
@@ -261,7 +265,9 @@ The directed parts of the runs are these.
   ``wm_first``.
 
 ``registers``
-  Reset values of every register, ``pslverr`` for four unmapped addresses, settings that take
+  Reset values of every register, ``pslverr`` for four unmapped addresses, four back-to-back
+  pairs in which a core-side access starts its setup phase in the ``pclk`` cycle after an ``ID``
+  or ``CORE`` access and must take exactly 3 wait states with no ``pslverr``, settings that take
   writes with ``RUN`` 0 and ignore them with ``RUN`` 1, ``LEAD`` written with 15, 1, 10, 5 and 12
   and read back, kept through a ``presetn`` pulse and back at 9 after a ``rst_n`` pulse, a ``CTRL``
   write with ``RUN`` 1 that changes ``RUN`` alone, ``est_ready`` low for 200 cycles of
@@ -390,8 +396,14 @@ plusarg         meaning
 Surviving mutants
 -----------------
 
-The mutants below survived the bench before the checks in this section were added. Two
-additions come from them. In ``chain`` at the head the bench holds back the join of the
+The mutants below survived the bench before the checks in this section were added. Four
+additions come from them. ``registers`` makes core-side accesses in the ``pclk`` cycle after an
+``ID`` or ``CORE`` access (mutant 11). In ``chain`` at the tail each slot in turn is the only
+one to join in an agreement of its own, and a partial of its first turn on ``west_in`` 84
+cycles after the dut's join must restart the chain (mutant 90). The offset rests on the
+tail's first-turn timing read from the RTL: the turn starts 65 cycles after the join is made
+and its first local sum is ready 32 or 33 cycles later, while without the wait every slot's
+is ready by cycle 81. In ``chain`` at the head the bench holds back the join of the
 case's last matrix until the dut has repeated its loaded marker twice. The first repeat must
 come between ``LOADED_REPEAT_CYCLES`` and twice that after the marker, and the second exactly
 ``2 x LOADED_REPEAT_CYCLES`` after the first, within 48 cycles for the east port. In
@@ -428,17 +440,19 @@ id    mutant                                     result
 105   ``svd_sched``: ``repeat_count[6]`` at 1    caught by ``chain`` at the head, where the
       in the increment                           repeats of the loaded marker no longer follow
                                                  the timer period
-11    ``svd_regs``: ``apb_side`` at 0 in         not examined by a run. Read from the RTL, an
-      ``take`` (signoff-8's draw)                access to ``ID`` or ``CORE`` then also sends a
-                                                 request to the core side, which reads or writes
-                                                 no register there, while the APB side answers it
-                                                 itself, so only the timing of a following access
-                                                 can change
-90    ``svd_sched``: ``loaded_take`` at 0 in     not examined by a run. Read from the RTL, the
-      the tail's ``join_arrived`` (signoff-8's   tail then starts a slot's first turn without the
-      draw)                                      64-cycle wait. The tail is first in the order
-                                                 anyway, so no partial can arrive early, and the
-                                                 bench has no cycle-exact reference for the turn
+11    ``svd_regs``: ``apb_side`` at 0 in         caught by ``registers``. An access to ``ID`` or
+      ``take``                                   ``CORE`` also sends a request to the core side,
+                                                 so a core-side access whose setup phase comes
+                                                 in the next ``pclk`` cycle finds the bridge busy
+                                                 and ends at once with ``apb_pslverr``, and a
+                                                 write is lost
+90    ``svd_sched``: ``loaded_take`` at 0 in     caught by ``chain`` at the tail. The netlist
+      the tail's ``join_arrived``                mutant cuts the term of one slot (7), so each
+                                                 slot in turn is the only one to join in an
+                                                 agreement, and a partial of its first turn on
+                                                 ``west_in`` 84 cycles after the join must
+                                                 restart the chain. With the mutant the tail has
+                                                 started the turn and returns a full word
 P3    ``part_bank``: ``ce_q`` reset to 1         not caught. The extra read during reset only
                                                  loads ``rd_data``, which every real read
                                                  replaces before it is used
@@ -462,6 +476,9 @@ The bench does not check that ``est_ready`` is independent of ``est_valid``, the
 ``RESTARTS`` beyond the counts above, or the scan ports, which are held at 0. The chain runs
 other than ``full_scale`` and the workload end before their matrices leave, and so do the chain
 positions of ``agreement``. A lost loaded marker and the head's start timeout are not exercised.
+The tail's first-turn probes meet each slot at one walker phase only, the one the run gives it,
+so the worst case (slot 15 with the walker at slot 15) rests on the probe's 8-cycle margin and
+was not simulated.
 
 The bench's chips start their frames with the dut's, so no run has a skew between the chips'
 frame starts. Without full rate the estimator jumps to the agreed group once the dut has

@@ -186,7 +186,7 @@ on the partition's abstract, so every slack below is an estimate.
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
-| mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, explained in `doc/verification.rst`; signoff-8's draw at the top has 7, two of them new (`svd_regs` bridge, `svd_sched` join), which are listed there from a reading of the RTL, with no new test | signoff mutants, part-signoff-3, signoff-8 |
+| mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, explained in `doc/verification.rst`; signoff-8's draw at the top had 7, two of them new (`svd_regs` bridge, `svd_sched` join); the `registers` and tail `chain` runs now catch both, and the same draw at 96952e3 leaves the 5 explained ones (mutants-9) | signoff mutants, part-signoff-3, signoff-8, mutants-9 |
 | SLVT share | at most 32% of cells | partition 28.9% routed; top 18.4% routed (11,325 of 61,663 cells), after the threshold swaps | signoff-8 (6a7e39f) |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | die 862.72 x 148.36 um (5.8:1, 127,993 um2, held by `outline.py`; the cell count would now derive 865.56 um), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | signoff-8 (6a7e39f) |
