@@ -4,19 +4,19 @@ loughor_svd,bench_pair_step_cycles,32
 loughor_svd,bench_sweep_cycles,3840
 loughor_svd,bench_workload_from_ns,44148.6
 loughor_svd,bench_workload_to_ns,66541.6
-loughor_svd,cell_area_um2,8874.99
+loughor_svd,cell_area_um2,8875.58
 loughor_svd,core_area_um2,125700
 loughor_svd,die_area_um2,127993
 loughor_svd,excepted_endpoints,5724
 loughor_svd,exceptions,16
-loughor_svd,hold_slack_ns,0.006034
+loughor_svd,hold_slack_ns,0.005756
 loughor_svd,max_delays_ns,10.9042
 loughor_svd,period_ns,0.9042
-loughor_svd,power_mw,177.394
-loughor_svd,setup_slack_ns,0.002382
+loughor_svd,power_mw,177.395
+loughor_svd,setup_slack_ns,0.002458
 loughor_svd,synth_cells,52407
 loughor_svd,timed_endpoints,36926
-loughor_svd,wire_length_um,693054
+loughor_svd,wire_length_um,693074
 svd_partition,bench_chain_latency_cycles,4
 svd_partition,bench_pair_step_cycles,32
 svd_partition,bench_sweep_cycles,3840

@@ -8,7 +8,7 @@ angles, and returns the normalized columns of U. It is built for ASAP7 at 1105.9
 top level (`loughor_svd`) and four hardened row partitions (`svd_partition`), with 36 SRAM
 macros.
 
-![routed top level from signoff-5's GDS (2ccb682): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
+![routed top level from signoff-9's GDS (013a662): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/specification.rst`).
 
@@ -30,7 +30,8 @@ could evaluate before the chip east of it, which now waits 64 cycles after each 
 and an APB reset split over two `pclk` edges could make the core carry out a stale or
 half-cleared register write (71e6ffd). The join counters of that mend were then written as one
 vector (75416d4), which changes no logic. The partition's RTL is unchanged. Layout figures below
-come from signoff-8 (`make signoff` at 6a7e39f, RTL 75416d4, `runs/signoff-8.rst`), signoff-7
+come from signoff-9 (`make signoff` at 013a662 from signoff-8's routed top, RTL 75416d4,
+`runs/signoff-9.rst`), signoff-8 (`make signoff` at 6a7e39f, RTL 75416d4, `runs/signoff-8.rst`), signoff-7
 (`make signoff` at 2991428, RTL c25103f, `runs/signoff-7.rst`), signoff-6 (`make signoff` at
 c3b5c07 from a clean clone, RTL c262d83, 257 minutes on 12 threads, `runs/signoff-6.rst`),
 signoff-5 (2ccb682, `runs/signoff-5.rst`), signoff-4 (b0da441, `runs/signoff-4.rst`) or release 1.0 (580cf56, `runs/release-1.0.rst`), as
@@ -167,7 +168,18 @@ stay open: the IR 'tool:' row (3.34% VDD, 3.26% VSS) and a new clock slew miss a
 against 60 ps on 14 registers of one leaf of the pending table's gated read clock, whose routed
 wire gives most of it. With the stale rows removed, the top's sign-off on the same build gives
 SIGNOFF OPEN with 28 checks passed and only those two open (signoff-8b).
-`runs/signoff.csv` is from signoff-8; the routed picture is signoff-5's.
+
+**signoff-9.** `make signoff` ran at 013a662 with the partition of 7d7004d and, since nothing
+that the top reads up to routing changed, from signoff-8's routed top (`SIGNOFF_ROUTE_FROM=6a7e39f`,
+202 minutes on 12 threads, `runs/signoff-9.rst`). Its one layout change is the new clock leaf
+repair (`flow-top-clock-eco`), which moved the pending table's read-clock leaf from the channel
+beside the SRAMs to its 16 registers. The design is not signed off. The partition gave SIGNOFF
+PASS. At the top the clock slew at TT is 45.35 ps (signoff-8: 65.95 ps), setup +2.5 ps at SS,
+hold +5.8 ps at FF, port skew 35.0 ps, and flat timing and every own check pass. With the stale
+clocks row removed, the top's sign-off on the same build gives SIGNOFF OPEN with 29 checks passed
+and only the IR 'tool:' row open (3.34% VDD, 3.26% VSS, as since signoff-4; signoff-9b at ba88bd7).
+The bench's new `registers` and tail `chain` checks catch signoff-8's two new mutant survivors
+(mutants-9). `runs/signoff.csv` and the routed picture are from signoff-9.
 
 ## Targets and measured results
 
@@ -179,26 +191,26 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | release-1.0 (580cf56) as part-signoff-3; partition RTL of 4318290 |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +6.0 ps at FF, +14.2 ps at SS, +11.9 ps at TT in sign-off; flat across the hierarchy +4.0 ps at FF (signoff-7: -0.9 ps) | signoff-8 (6a7e39f), RTL 75416d4 |
-| core clock, top | 904.2 ps, WNS >= 0 | +2.4 ps at SS in sign-off and in flat timing (signoff-7: -4.0 ps on `u_regs/chain_tail` to `u_west_port/out_data[42]`, which the retuned west trunk mends) | signoff-8 (6a7e39f), RTL 75416d4 |
-| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,184.9 ps routed in sign-off (SS, shift mode); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`, top chains of 2,837, 2,837, 2,835 and 78 flops) | signoff-8 (6a7e39f) |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +5.8 ps at FF, +13.5 ps at SS, +11.4 ps at TT in sign-off; flat across the hierarchy +4.0 ps at FF (signoff-7: -0.9 ps) | signoff-9 (013a662), RTL 75416d4 |
+| core clock, top | 904.2 ps, WNS >= 0 | +2.5 ps at SS in sign-off and in flat timing (signoff-7: -4.0 ps on `u_regs/chain_tail` to `u_west_port/out_data[42]`, which the retuned west trunk mends) | signoff-9 (013a662), RTL 75416d4 |
+| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,184.9 ps routed in sign-off (SS, shift mode); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`, top chains of 2,837, 2,837, 2,835 and 78 flops) | signoff-9 (013a662) |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, explained in `doc/verification.rst`; signoff-8's draw at the top had 7, two of them new (`svd_regs` bridge, `svd_sched` join); the `registers` and tail `chain` runs now catch both, and the same draw at 96952e3 leaves the 5 explained ones (mutants-9) | signoff mutants, part-signoff-3, signoff-8, mutants-9 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 18.4% routed (11,325 of 61,663 cells), after the threshold swaps | signoff-8 (6a7e39f) |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 18.4% routed (11,327 of 61,671 cells), after the threshold swaps | signoff-9 (013a662) |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | die 862.72 x 148.36 um (5.8:1, 127,993 um2, held by `outline.py`; the cell count would now derive 865.56 um), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | signoff-8 (6a7e39f) |
 | top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-6 (c3b5c07) |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-8 (6a7e39f) |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-9 (013a662) |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 44,000 planned (26,000 before the first synthesis) | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
-| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 52,407 synthesized (50,857 before the mends of c25103f), counted by sign-off's size check, which passes; 61,663 routed | signoff-8 (6a7e39f) |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top: sign-off's port skew 35.3 ps at SS (pass; signoff-7: 52.9 ps); the own clock report +31.3 ps (SS) and +25.7 ps (FF) from the port registers' mean | signoff-8 (6a7e39f) |
-| clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 limit) | partition pass; top 65.95 ps on 14 registers of one leaf of `u_pending`'s gated read clock (FAIL, `signoff/pending`; signoff-7 passed) | signoff-8 (6a7e39f) |
+| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 52,407 synthesized (50,857 before the mends of c25103f), counted by sign-off's size check, which passes; 61,671 routed | signoff-9 (013a662) |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top: sign-off's port skew 35.0 ps at SS (pass; signoff-7: 52.9 ps); the own clock report +31.1 ps (SS) and +25.6 ps (FF) from the port registers' mean | signoff-9 (013a662) |
+| clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 limit) | partition pass; top 45.35 ps in sign-off (pass), after the clock leaf repair moved the one leaf that read 65.95 ps in signoff-8 | signoff-9 (013a662) |
 | layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (35 minutes on 12 threads, and the two hold ECO rounds 26 and 22 minutes, each with 0 markers); LVS, DRC and the grid check pass in sign-off at both levels | signoff-6 (c3b5c07) |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off (signoff-4, signoff-5, signoff-6 and signoff-8 alike) at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.83% VDD, 1.48% VSS with the partitions' current at the vias under their pins (estimate, pass; 1.80% and 1.46% in signoff-6) and sign-off's figures within 0.01 mV with the pins whole | signoff-8 (6a7e39f); ir-retry-2 |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off (signoff-4 to signoff-9 alike, and ir-retry-3) at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.83% VDD, 1.48% VSS with the partitions' current at the vias under their pins (estimate, pass; 1.80% and 1.46% in signoff-6) and sign-off's figures within 0.01 mV with the pins whole | signoff-9 (013a662); ir-retry-2, ir-retry-3 |
 
 ## Tools
 
