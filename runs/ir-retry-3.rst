@@ -8,3 +8,8 @@ signoff-4 to signoff-8, 3.3411% VDD at ``u_part0`` (95.46, 73.377) and 3.2626% V
 signoff-8b's::
 
     SIGNOFF OPEN loughor_svd (not signed off): 28 passed; open: ir, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The drop check alone (``--only ir``, 627 s) was also run with the configuration's partition
+LEF replaced by a copy whose VDD and VSS straps (23 full-width M6 shapes each) were drawn in
+eight pieces each. It read the same figures to the last digit: the check takes the partition's
+master from the top's database, not from the LEF that the configuration names.
