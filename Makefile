@@ -241,19 +241,31 @@ signoff-checks: $(SIGNOFF_STEPS)
 
 # The partition's later stages start from the database before them, so they are called in order.
 # SIGNOFF_PART_FROM names the commit at which this checkout's partition was built to its views; the
-# build then starts at the top, and stops if any of the partition's inputs differ from that commit's.
+# build then writes the partition's views again from its routed database and starts at the top. It
+# stops if any of the partition's inputs differ from that commit's, or if the views' Liberty and
+# insertion files come out other than they were, since the top was built against them. The scripts
+# that write the views are no inputs of the layout; a LEF that changed is checked at the top
+# (flow-top-abstract-refresh).
 SIGNOFF_PART_FROM ?=
 # trunk_probe.tcl is read by the top's flow only
+VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/supply_pieces.tcl
 PART_INPUTS := rtl/svd_pkg.sv rtl/svd_partition.sv rtl/part_*.sv rtl/sram_256x64.sv rtl/clock_gate.sv \
                flow/svd_partition flow/common flow/flow.mk flow/partition.mk scripts models \
-               ':!flow/common/trunk_probe.tcl'
+               ':!flow/common/trunk_probe.tcl' $(VIEW_SCRIPTS:%=':!%')
+PART_TIMING_VIEWS := $(foreach corner,slow fast typ,svd_partition_$(corner).lib svd_partition_$(corner).insertion)
+PART_VIEWS_AGAIN := rm -rf $(STEP_OUT)/views_before && mkdir -p $(STEP_OUT)/views_before && \
+  cp $(PART_TIMING_VIEWS:%=$(PART_RESULTS)/%) $(STEP_OUT)/views_before/ && \
+  $(MAKE) --no-print-directory flow-part-views VIEW_SOURCE=6_final && \
+  for view in $(PART_TIMING_VIEWS); do cmp $(STEP_OUT)/views_before/$$view $(PART_RESULTS)/$$view || exit 1; done
 # SIGNOFF_ROUTE_FROM names the commit at which this checkout's top was routed (5_3_fillcell.odb),
 # with SIGNOFF_PART_FROM; the build then starts after routing, and stops if the top's inputs differ
 # from that commit's, apart from the stages after routing. Those are the new clock leaf repair and
-# the part of top.mk after flow-top-route.
+# the part of top.mk after flow-top-route, and the partition's view scripts, whose Liberty the
+# partition's step checks and whose LEF the abstract refresh checks against the routed top.
 SIGNOFF_ROUTE_FROM ?=
 ROUTE_INPUTS := rtl models scripts design.json flow/common flow/svd_partition flow/loughor_svd flow/flow.mk \
-                flow/partition.mk ':!flow/loughor_svd/clock_leaf_eco.tcl'
+                flow/partition.mk ':!flow/loughor_svd/clock_leaf_eco.tcl' ':!flow/loughor_svd/abstract_refresh.tcl' \
+                $(VIEW_SCRIPTS:%=':!%')
 top_to_route = sed -n '/^\# The top reads/,/do-route/p'
 TOP_BUILD := $(MAKE) --no-print-directory flow-top-final
 ifneq ($(SIGNOFF_ROUTE_FROM),)
@@ -270,6 +282,7 @@ ci-build: RUN = for stage in place cts route final; do $(MAKE) --no-print-direct
 else
 ci-build: RUN = git diff --quiet $(SIGNOFF_PART_FROM) HEAD -- $(PART_INPUTS) && \
   ls $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/svd_partition.lef $(PART_RESULTS)/svd_partition_{slow,fast,typ}.lib && \
+  $(PART_VIEWS_AGAIN) && \
   $(TOP_BUILD)
 endif
 ci-build:

@@ -110,6 +110,7 @@ flow-top-after-route:
 	$(MAKE) --no-print-directory flow-top-hold-eco || \
 	  { echo "FAIL flow-top-hold-eco: 5_route.odb left as the last routed round wrote it"; touch $(TOP_RESULTS)/5_6_hold_eco.failed; }
 	$(MAKE) --no-print-directory flow-top-supply
+	$(MAKE) --no-print-directory flow-top-abstract-refresh
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) do-finish do-gds
 
 # Arrival of the own trunks' registers against the registers' mean at slow and fast
@@ -163,3 +164,12 @@ flow-top-check:
 
 flow-top-clean:
 	rm -rf $(FLOW_WORK)/*/asap7/loughor_svd
+
+# The partition's abstract in the routed top, from the LEF that the partition's views wrote last
+# (flow/loughor_svd/abstract_refresh.tcl). The top's database keeps the master that its floorplan
+# read; a LEF written since may cut the same shapes into other boxes, and nothing else, or the
+# stage fails. It runs after the last routing, so that no router works with the new boxes.
+.PHONY: flow-top-abstract-refresh
+flow-top-abstract-refresh:
+	REFRESH_LEF=$(PART_VIEWS)/svd_partition.lef REFRESH_MASTER=svd_partition RUN_LOG_NAME_STEM=5_8_abstract_refresh \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/loughor_svd/abstract_refresh.tcl

@@ -47,4 +47,11 @@ if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
   close $file
   puts "abstract: registers' mean insertion [format %.1f [expr {$mean * 1e12}]] ps at $corner"
 }
+# Each supply pin strap is drawn in pieces, cut midway between the vias that feed it from the layer
+# below, so that a drop solver that takes a block's current at the middle of each of its pin
+# shapes takes it along the strap, where the block's own grid draws it, and not at one point in
+# the strap's middle. The pieces abut, so the pins cover what they covered whole.
+source [file join [file dirname [info script]] supply_pieces.tcl]
+set pieces [::supply_pieces::cut [ord::get_db_block]]
+puts "abstract: supply pins in [dict get $pieces pieces] pieces from [dict get $pieces straps] straps"
 write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
