@@ -247,11 +247,11 @@ signoff-checks: $(SIGNOFF_STEPS)
 # that write the views are no inputs of the layout; a LEF that changed is checked at the top
 # (flow-top-abstract-refresh).
 SIGNOFF_PART_FROM ?=
-# trunk_probe.tcl is read by the top's flow only
+# trunk_probe.tcl is read by the top's flow only, and the drop estimate by no flow stage
 VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/supply_pieces.tcl
 PART_INPUTS := rtl/svd_pkg.sv rtl/svd_partition.sv rtl/part_*.sv rtl/sram_256x64.sv rtl/clock_gate.sv \
                flow/svd_partition flow/common flow/flow.mk flow/partition.mk scripts models \
-               ':!flow/common/trunk_probe.tcl' $(VIEW_SCRIPTS:%=':!%')
+               ':!flow/common/trunk_probe.tcl' ':!scripts/top_ir_estimate.tcl' $(VIEW_SCRIPTS:%=':!%')
 PART_TIMING_VIEWS := $(foreach corner,slow fast typ,svd_partition_$(corner).lib svd_partition_$(corner).insertion)
 PART_VIEWS_AGAIN := rm -rf $(STEP_OUT)/views_before && mkdir -p $(STEP_OUT)/views_before && \
   cp $(PART_TIMING_VIEWS:%=$(PART_RESULTS)/%) $(STEP_OUT)/views_before/ && \
@@ -259,13 +259,14 @@ PART_VIEWS_AGAIN := rm -rf $(STEP_OUT)/views_before && mkdir -p $(STEP_OUT)/view
   for view in $(PART_TIMING_VIEWS); do cmp $(STEP_OUT)/views_before/$$view $(PART_RESULTS)/$$view || exit 1; done
 # SIGNOFF_ROUTE_FROM names the commit at which this checkout's top was routed (5_3_fillcell.odb),
 # with SIGNOFF_PART_FROM; the build then starts after routing, and stops if the top's inputs differ
-# from that commit's, apart from the stages after routing. Those are the new clock leaf repair and
-# the part of top.mk after flow-top-route, and the partition's view scripts, whose Liberty the
-# partition's step checks and whose LEF the abstract refresh checks against the routed top.
+# from that commit's, apart from the stages after routing: the clock leaf repair, the abstract
+# refresh and the part of top.mk after flow-top-route. The partition's view scripts are left out
+# too, since the partition's step checks their Liberty and the abstract refresh their LEF, and so
+# is the drop estimate, which no stage reads.
 SIGNOFF_ROUTE_FROM ?=
 ROUTE_INPUTS := rtl models scripts design.json flow/common flow/svd_partition flow/loughor_svd flow/flow.mk \
                 flow/partition.mk ':!flow/loughor_svd/clock_leaf_eco.tcl' ':!flow/loughor_svd/abstract_refresh.tcl' \
-                $(VIEW_SCRIPTS:%=':!%')
+                ':!scripts/top_ir_estimate.tcl' $(VIEW_SCRIPTS:%=':!%')
 top_to_route = sed -n '/^\# The top reads/,/do-route/p'
 TOP_BUILD := $(MAKE) --no-print-directory flow-top-final
 ifneq ($(SIGNOFF_ROUTE_FROM),)
@@ -399,15 +400,13 @@ model:
 clean:
 	rm -rf build/ci build/flow build/bench
 
-# Static drop by the project's estimate, the stand-in for sign-off's ir check at the top (see
-# signoff/pending). It reads sign-off's database, feed points and instance power of the level,
-# with hardened blocks at their own run's figure, and draws each block's current at the vias
-# under its pins in the shares of the block's own ir run (IR_PINS=profile). IR_PINS=whole solves
-# exactly sign-off's problem, and IR_PINS=cut cuts the blocks' pins into IR_SPLIT um pieces.
+# Static drop by the project's estimate, a second view beside sign-off's ir check. It reads
+# sign-off's database, feed points and instance power of the level, with hardened blocks at their
+# own run's figure, and draws each block's current at the vias under its pins in the shares of
+# the block's own ir run (IR_PINS=profile). IR_PINS=whole solves exactly sign-off's problem.
 IR_SIGNOFF ?= $(SIGNOFF_OUT)
 IR_OUT ?= $(SIGNOFF_OUT)/ir_estimate
 IR_PINS ?= profile
-IR_SPLIT ?= 10.8
 IR_GRID ?=
 IR_THREADS ?= 4
 IR_BLOCKS_loughor_svd = svd_partition
@@ -418,7 +417,7 @@ ir-estimate-%:
 	status=0; \
 	for net in VDD VSS; do \
 	  IR_ODB=$(IR_SIGNOFF)/$*/layout/final.odb IR_NET=$$net IR_INPUTS=$(IR_OUT)/$* IR_STEM=$(IR_OUT)/$*/$$net \
-	    IR_PINS=$(if $(IR_BLOCKS_$*),$(IR_PINS),whole) IR_SPLIT=$(IR_SPLIT) IR_GRID=$(IR_GRID) \
+	    IR_PINS=$(if $(IR_BLOCKS_$*),$(IR_PINS),whole) IR_GRID=$(IR_GRID) \
 	    openroad -no_init -no_splash -threads $(IR_THREADS) -exit scripts/top_ir_estimate.tcl > $(IR_OUT)/$*/$$net.log 2>&1; \
 	  grep -E "^(PASS|FAIL) top_ir_estimate" $(IR_OUT)/$*/$$net.log || echo "FAIL top_ir_estimate: $* $$net stopped"; \
 	  grep -q "^PASS top_ir_estimate" $(IR_OUT)/$*/$$net.log || status=1; \

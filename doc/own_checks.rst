@@ -433,34 +433,31 @@ Top IR drop estimate
 --------------------
 
 Sign-off's ir check solves each rail with OpenROAD's static solver. The solver takes a hardened
-block's current at one node, joined to the middle of each of the block's supply pin shapes, and
-each partition's M6 pins run its whole width, so the partitions' current enters the top's grid
-at their middles. ``scripts/top_ir_estimate.tcl`` solves the same problem with that one point
-changed. ``scripts/ir_inputs.py`` takes its inputs from sign-off's own configuration and runs:
-the feed points of ``[power.sources]``, each instance's power from the level's power run
-(``power/instances.tsv``), each partition at its own run's ``power_mw``, and the drop limit of
-the level's limits file. The estimate solves sign-off's database (``layout/final.odb``) with
-the kit's layer resistances, as sign-off does.
+block's current at one node, joined to the middle of each of the block's supply pin shapes. The
+partition's abstract therefore draws each of its M6 supply straps in pieces, cut midway between
+the vias that feed the strap from M5 (``flow/common/supply_pieces.tcl``), so that the current
+enters along the strap. ``scripts/top_ir_estimate.tcl`` solves the same problem, or one with the
+partitions' current drawn where their own grid draws it. ``scripts/ir_inputs.py`` takes its
+inputs from sign-off's own configuration and runs: the feed points of ``[power.sources]``, each
+instance's power from the level's power run (``power/instances.tsv``), each partition at its own
+run's ``power_mw``, and the drop limit of the level's limits file. The estimate solves
+sign-off's database (``layout/final.odb``) with the kit's layer resistances, as sign-off does.
 
 ``IR_PINS`` sets how the partitions' current enters the top's grid.
 
 =========== ===================================================================================
 IR_PINS     the partitions' current
 =========== ===================================================================================
-``whole``   at the middle of each pin shape, as in sign-off
-``cut``     at the middle of each piece of ``IR_SPLIT`` um (10.8 um, one M7 pitch), all pieces
-            still joined at the block's one node
+``whole``   at the middle of each pin shape of the database, as in sign-off
 ``profile`` at every M5-M6 via under the partition's pins, in the shares of the partition's own
             ir run (``ir/NET.current.csv``), with the pins as plain wires of the top
 =========== ===================================================================================
 
-``profile`` is the default and the figure that stands in for sign-off's. ``cut`` lets the
-current choose the pieces with the least resistance, so it can only read lower than any real
-sharing of the same current, and it is not used on its own. ``whole`` reproduces sign-off's
-figure, and the partition, which holds no hardened block, is always solved that way. The drop
-of each rail must stay within the level's ``ir_drop_pct`` (2.0% of 0.7 V at the top).
-``IR_GRID`` names a Tcl file that changes the grid on the database before the solve, to try a
-grid change before it is built (``scripts/ir_trial_m8.tcl``).
+``profile`` is the default. ``whole`` reproduces sign-off's figure, and the partition, which
+holds no hardened block, is always solved that way. The drop of each rail must stay within the
+level's ``ir_drop_pct`` (2.0% of 0.7 V at the top). ``IR_GRID`` names a Tcl file that changes
+the grid on the database before the solve, to try a grid change before it is built
+(``scripts/ir_trial_m8.tcl``).
 
 ``make top-ir-estimate`` (``make ir-estimate-loughor_svd``) runs both rails on the runs under
 ``build/signoff``, or on those under ``IR_SIGNOFF``, and ``make ir-estimate-svd_partition``

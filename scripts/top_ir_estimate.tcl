@@ -1,9 +1,9 @@
 # Static IR drop of one rail by OpenROAD's solver, with the feed points, instance power and layer
 # resistances that sign-off's ir check takes. The solver takes a hardened block's current at the
-# middle of each of its supply pin shapes. IR_PINS=whole keeps that, and so solves sign-off's own
-# problem. IR_PINS=cut cuts the shapes into pieces of IR_SPLIT um, all still joined at the
-# block's one terminal. IR_PINS=profile draws the block's current instead at every via under its
-# pins, in the shares of the block's own ir run, with the pins as plain wires.
+# middle of each of its supply pin shapes, which the partition's abstract cuts at the block's own
+# vias (flow/common/supply_pieces.tcl). IR_PINS=whole keeps the pins as the database has them,
+# and so solves sign-off's own problem. IR_PINS=profile draws the block's current instead at
+# every via under its pins, in the shares of the block's own ir run, with the pins as plain wires.
 proc fail {message} {
   puts "FAIL top_ir_estimate: $message"
   exit 1
@@ -18,12 +18,7 @@ foreach file {inputs.tcl watts.tsv} {
 if {![file readable $::env(IR_ODB)]} { fail "no database $::env(IR_ODB)" }
 source $::env(IR_INPUTS)/inputs.tcl
 set model [expr {[info exists ::env(IR_PINS)] ? $::env(IR_PINS) : "whole"}]
-if {$model ni {whole cut profile}} { fail "IR_PINS $model is none of whole, cut and profile" }
-if {$model eq "cut"} {
-  set split [expr {[info exists ::env(IR_SPLIT)] ? $::env(IR_SPLIT) : ""}]
-  if {!([string is double -strict $split] && $split > 0)} { fail "IR_SPLIT '$split' is not a length" }
-}
-
+if {$model ni {whole profile}} { fail "IR_PINS $model is neither whole nor profile" }
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -89,39 +84,6 @@ foreach name $ir_blocks {
   lappend masters $master
 }
 if {$model ne "whole" && ![llength $masters]} { fail "IR_PINS=$model, and [$block getName] has no hardened block" }
-
-if {$model eq "cut"} {
-  set piece [expr {round($split * $units)}]
-  set cut 0
-  foreach master $masters {
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} continue
-      foreach mpin [$mterm getMPins] {
-        set boxes {}
-        foreach box [$mpin getGeometry] {
-          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        foreach box [$mpin getGeometry] { odb::dbBox_destroy $box }
-        foreach entry $boxes {
-          lassign $entry layer x0 y0 x1 y1
-          set vertical [expr {$y1 - $y0 > $x1 - $x0}]
-          set low [expr {$vertical ? $y0 : $x0}]
-          set high [expr {$vertical ? $y1 : $x1}]
-          for {set start $low} {$start < $high} {incr start $piece} {
-            set end [expr {min($start + $piece, $high)}]
-            if {$vertical} {
-              odb::dbBox_create $mpin $layer $x0 $start $x1 $end
-            } else {
-              odb::dbBox_create $mpin $layer $start $y0 $end $y1
-            }
-            incr cut
-          }
-        }
-      }
-    }
-  }
-  puts "CUT supply pins of $ir_blocks into $cut pieces of at most $split um"
-}
 
 # a point of a block's own frame in the top's
 proc place_point {inst x y} {
@@ -317,7 +279,6 @@ set verdict [expr {$percent <= $ir_limit_pct ? "PASS" : "FAIL"}]
 lassign $where instance terminal layer x y
 switch $model {
   whole { set label "pins whole" }
-  cut { set label "pins cut every $split um" }
   profile { set label "blocks drawn by their profile" }
 }
 puts "$verdict top_ir_estimate: [$block getName] $::env(IR_NET) [format %.2f $percent]%\
