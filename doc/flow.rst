@@ -38,6 +38,9 @@ file                                      content
 ``flow/common/final_timing.tcl``          final timing with the SPEF read for each corner
 ``flow/common/clock_report.tcl``          clock arrival and slack reports of the stages
 ``flow/common/abstract.tcl``              timing view and abstract of the partition
+``flow/common/supply_pieces.tcl``         the abstract's supply straps cut at their vias
+``flow/loughor_svd/abstract_refresh.tcl`` the partition's master in the routed top from its
+                                          latest LEF, checked to cover the same shapes
 ``flow/common/placed_timing.tcl``         slow-corner timing report of a placed level
 ``flow/common/trunk_probe.tcl``           the top's own trunks' registers against the mean
                                           (``make flow-top-trunk-probe``)
@@ -55,42 +58,46 @@ Commands
 The targets are run from the project's root. ``FLOW_CORES`` (default 4) sets the thread
 count of every OpenROAD step.
 
-============================ ==================================================================
-target                       action
-============================ ==================================================================
-``flow-kit``                 memory views and list in ``build/flow/kit``
-``flow-part-synth``          partition synthesis
-``flow-part-floorplan``      partition floorplan, macros, taps, power grid and scan swap
-``flow-part-place``          partition placement, scan stitching and pins; a new die from
-                             ``die_area.mk`` starts the floorplan again
-``flow-part-cts``            clock tree and timing repair, from ``3_place.odb``
-``flow-part-route``          global route with repair, detailed route and filler cells, from
-                             ``4_cts.odb``
-``flow-part-clock-eco``      clock repair on ``5_route.odb`` (``part_clock_eco.tcl``)
-``flow-part-final``          clock repair, slew swap on ``5_route.odb`` (``slew_swap.tcl``),
-                             final report at both corners and the GDS
-``flow-part-timing``         slow-corner timing of the placed partition in both modes
-``flow-part-picture``        picture of the placed partition
-``flow-part-check``          floorplan and scan targets, and the withdrawn macro
-``flow-part-views``          the partition's abstract and its slow, fast and typical Liberty
-                             views, from ``VIEW_SOURCE`` (default ``6_final``)
-``flow-part-clean``          removes the partition's build
-``flow-top-*``               the same for the top, which reads the partition's views
-``flow-top-clock-eco``       clock leaves over the slew limit moved to their registers on the
-                             top's ``5_route.odb`` (``clock_leaf_eco.tcl``), run by
-                             ``flow-top-final`` first
-``flow-top-eco``             threshold swaps on the top's ``5_route.odb`` (``vt_eco.tcl``), run
-                             by ``flow-top-final`` before the final report
-``flow-top-hold-eco``        delay cells on the hold misses left after the swaps
-                             (``hold_eco.tcl``), run by ``flow-top-final`` after them
-``flow-top-supply``          ties the held clock buffers to VDD and VSS
-                             (``supply_connect.tcl``), run by ``flow-top-final`` last
-``flow-top-after-route``     the stages of ``flow-top-final`` after routing, again from
-                             ``5_3_fillcell.odb``
-``flow-check-scripts``       syntax of every Tcl, SDC, Python and shell file of the flow
-``flow-check-selftest``      the checks refuse a wrong layer, a missing database or netlist,
-                             and a database with the withdrawn macro
-============================ ==================================================================
+============================== ==================================================================
+target                         action
+============================== ==================================================================
+``flow-kit``                   memory views and list in ``build/flow/kit``
+``flow-part-synth``            partition synthesis
+``flow-part-floorplan``        partition floorplan, macros, taps, power grid and scan swap
+``flow-part-place``            partition placement, scan stitching and pins; a new die from
+                               ``die_area.mk`` starts the floorplan again
+``flow-part-cts``              clock tree and timing repair, from ``3_place.odb``
+``flow-part-route``            global route with repair, detailed route and filler cells, from
+                               ``4_cts.odb``
+``flow-part-clock-eco``        clock repair on ``5_route.odb`` (``part_clock_eco.tcl``)
+``flow-part-final``            clock repair, slew swap on ``5_route.odb`` (``slew_swap.tcl``),
+                               final report at both corners and the GDS
+``flow-part-timing``           slow-corner timing of the placed partition in both modes
+``flow-part-picture``          picture of the placed partition
+``flow-part-check``            floorplan and scan targets, and the withdrawn macro
+``flow-part-views``            the partition's abstract and its slow, fast and typical Liberty
+                               views, from ``VIEW_SOURCE`` (default ``6_final``)
+``flow-part-clean``            removes the partition's build
+``flow-top-*``                 the same for the top, which reads the partition's views
+``flow-top-clock-eco``         clock leaves over the slew limit moved to their registers on the
+                               top's ``5_route.odb`` (``clock_leaf_eco.tcl``), run by
+                               ``flow-top-final`` first
+``flow-top-eco``               threshold swaps on the top's ``5_route.odb`` (``vt_eco.tcl``), run
+                               by ``flow-top-final`` before the final report
+``flow-top-hold-eco``          delay cells on the hold misses left after the swaps
+                               (``hold_eco.tcl``), run by ``flow-top-final`` after them
+``flow-top-supply``            ties the held clock buffers to VDD and VSS
+                               (``supply_connect.tcl``), run by ``flow-top-final`` after the
+                               hold ECO
+``flow-top-abstract-refresh``  the partition's master in the top's ``5_route.odb`` from the
+                               partition's latest LEF (``abstract_refresh.tcl``), run by
+                               ``flow-top-final`` last before the final report
+``flow-top-after-route``       the stages of ``flow-top-final`` after routing, again from
+                               ``5_3_fillcell.odb``
+``flow-check-scripts``         syntax of every Tcl, SDC, Python and shell file of the flow
+``flow-check-selftest``        the checks refuse a wrong layer, a missing database or netlist,
+                               and a database with the withdrawn macro
+============================== ==================================================================
 
 A full run is ``flow-part-place``, ``flow-part-cts``, ``flow-part-route``,
 ``flow-part-final``, ``flow-part-views`` and then the top's targets, in this order. The
@@ -484,6 +491,31 @@ ports its own drivers. Test mode is held at 0, and the scan enable stays free, s
 views keep the scan arcs. From a stage after the tree it reads that stage's SPEF where one
 exists and propagates the clock. The source latency is set to 0, because
 ``write_timing_model`` counts it into the model.
+
+The abstract draws each supply strap in pieces (``supply_pieces.tcl``): each M6 strap of
+``VDD`` and ``VSS`` is cut midway between the vias that feed it from M5, 856 pieces a rail,
+5.4 um long over logic and 2.7 um over the SRAMs' grid. The pieces abut and cover the strap.
+Sign-off's drop solver takes a hardened block's current at the middle of each of its supply
+pin shapes, so with whole straps it took each partition's whole current at 46 points in the
+partition's middle and read 3.34% at the top (signoff-4 to signoff-9). With the pieces, it
+takes the current along the straps, near where the partition's own grid draws it
+(runs ``ir-pieces-1`` and signoff-10).
+
+The top's database keeps the master that its floorplan read, so a partition LEF written after
+the top was routed reaches it only through ``flow-top-abstract-refresh``. That stage loads the
+LEF beside the database's copy and compares the two: size, site, pins with their types, and
+each pin's and the obstructions' boxes merged where they touch must be the same on every layer.
+If they differ it fails and writes nothing, since the top then needs a new layout; if the boxes
+are already the LEF's it writes nothing either. Otherwise it swaps each partition to the LEF's
+master, checks that each keeps its place, orientation, status and the net of every pin, and
+drops the old library. The flow marks the partition's clock pin ``CLOCK`` where the LEF says
+``SIGNAL``, and that mark carries over. The stage runs after the hold ECO, so no router works
+with the new boxes. A LEF whose shapes differ was seen to fail it (an M6 strap 0.776 um short).
+
+With ``SIGNOFF_PART_FROM``, ``make signoff`` writes the partition's views again from its
+routed database, and stops if the Liberty views or the insertion files come out other than
+before, since the top was built against them; the view scripts are therefore not among the
+inputs that must equal that commit's.
 
 Partition record
 ----------------
