@@ -40,7 +40,10 @@ bank record below.
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 straps.
+The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 straps. The
+abstract draws each strap in abutting pieces, cut midway between the vias that feed it from
+M8, and the partition's abstract its M6 straps likewise at their vias from M5; the pieces
+cover the straps.
 
 ========= ===== ======================================================================
 rail      layer pins
