@@ -8,13 +8,23 @@ angles, and returns the normalized columns of U. It is built for ASAP7 at 1105.9
 top level (`loughor_svd`) and four hardened row partitions (`svd_partition`), with 36 SRAM
 macros.
 
-![routed top level from signoff-9's GDS (013a662): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
+![routed top level from signoff-10's GDS (fd02efa): the four partitions with their SRAMs, the top region with its four SRAMs in the middle, M2 blue, M3 green, M4 red, M5 orange](runs/loughor_svd_routed.png)
 
 The specification is in `doc/` (reStructuredText, start at `doc/specification.rst`).
 
 ## Status
 
-The design is **not signed off**.
+Both levels give **SIGNOFF PASS** in signoff-10 (`make signoff` at fd02efa from signoff-9's
+layout, RTL 75416d4, `runs/signoff-10.rst`): the partition with 27 checks passed and the top
+with 28, nothing open and no row in `signoff/pending`. The lock check was not applicable in the
+release clone, which has no specification folder beside it; `signoff lock` at the same limits
+passes in the checkout and in CI. The one change from signoff-9 is the partition's abstract,
+which draws each supply strap in pieces cut at its vias (`flow/common/supply_pieces.tcl`), put
+into the routed top by the new stage `flow-top-abstract-refresh`; the top's DEF is signoff-9's
+byte for byte. Sign-off's drop check now reads 1.84% VDD and 1.49% VSS at the top's SRAMs
+against 2%, where the whole straps read 3.34% and 3.26% at the partitions' middles from
+signoff-4 to signoff-9. Every own check passes. SRAM timing and power rest on the macros'
+typical-only views, so slack, power and drop are estimates.
 
 **RTL freeze.** The freeze moved from e0d6f6a to c262d83, the last commit that changed `rtl/`,
 for three changes that the closure runs called for: the pending table's slot-state clock gate
@@ -30,7 +40,8 @@ could evaluate before the chip east of it, which now waits 64 cycles after each 
 and an APB reset split over two `pclk` edges could make the core carry out a stale or
 half-cleared register write (71e6ffd). The join counters of that mend were then written as one
 vector (75416d4), which changes no logic. The partition's RTL is unchanged. Layout figures below
-come from signoff-9 (`make signoff` at 013a662 from signoff-8's routed top, RTL 75416d4,
+come from signoff-10 (`make signoff` at fd02efa from signoff-9's layout, RTL 75416d4,
+`runs/signoff-10.rst`), signoff-9 (`make signoff` at 013a662 from signoff-8's routed top, RTL 75416d4,
 `runs/signoff-9.rst`), signoff-8 (`make signoff` at 6a7e39f, RTL 75416d4, `runs/signoff-8.rst`), signoff-7
 (`make signoff` at 2991428, RTL c25103f, `runs/signoff-7.rst`), signoff-6 (`make signoff` at
 c3b5c07 from a clean clone, RTL c262d83, 257 minutes on 12 threads, `runs/signoff-6.rst`),
@@ -179,7 +190,17 @@ hold +5.8 ps at FF, port skew 35.0 ps, and flat timing and every own check pass.
 clocks row removed, the top's sign-off on the same build gives SIGNOFF OPEN with 29 checks passed
 and only the IR 'tool:' row open (3.34% VDD, 3.26% VSS, as since signoff-4; signoff-9b at ba88bd7).
 The bench's new `registers` and tail `chain` checks catch signoff-8's two new mutant survivors
-(mutants-9). `runs/signoff.csv` and the routed picture are from signoff-9.
+(mutants-9).
+
+**signoff-10.** `make signoff` ran at fd02efa with the partition of 7d7004d and the top from
+signoff-8's routed database (`SIGNOFF_ROUTE_FROM=6a7e39f`, 220 minutes on 12 threads,
+`runs/signoff-10.rst`). The partition's views were written again, now with the supply straps in
+pieces, and their Liberty came out unchanged; the top's stages after routing repeated
+signoff-9's, and `flow-top-abstract-refresh` then gave the routed top the new abstract. Both
+levels gave SIGNOFF PASS with signoff-9's timing, clock, power and cell figures, and the drop at
+1.84% VDD and 1.49% VSS (ir-pieces-1 had read the same on a copy of signoff-9's top).
+`runs/signoff.csv` (whose values equal signoff-9's) and the routed picture (the same image as
+signoff-9's) are from signoff-10.
 
 ## Targets and measured results
 
@@ -191,26 +212,26 @@ on the partition's abstract, so every slack below is an estimate.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 904.2 ps, WNS >= 0 | routed +6.6 ps at SS, extracted, every corner and mode passing in sign-off | release-1.0 (580cf56) as part-signoff-3; partition RTL of 4318290 |
-| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +5.8 ps at FF, +13.5 ps at SS, +11.4 ps at TT in sign-off; flat across the hierarchy +4.0 ps at FF (signoff-7: -0.9 ps) | signoff-9 (013a662), RTL 75416d4 |
-| core clock, top | 904.2 ps, WNS >= 0 | +2.5 ps at SS in sign-off and in flat timing (signoff-7: -4.0 ps on `u_regs/chain_tail` to `u_west_port/out_data[42]`, which the retuned west trunk mends) | signoff-9 (013a662), RTL 75416d4 |
-| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,184.9 ps routed in sign-off (SS, shift mode); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`, top chains of 2,837, 2,837, 2,835 and 78 flops) | signoff-9 (013a662) |
+| hold, partition | WNS >= 0 at FF | +0.0 ps in sign-off (+0.02 ps); top: +5.8 ps at FF, +13.5 ps at SS, +11.4 ps at TT in sign-off; flat across the hierarchy +4.0 ps at FF (signoff-7: -0.9 ps) | signoff-10 (fd02efa), RTL 75416d4 |
+| core clock, top | 904.2 ps, WNS >= 0 | +2.5 ps at SS in sign-off and in flat timing (signoff-7: -4.0 ps on `u_regs/chain_tail` to `u_west_port/out_data[42]`, which the retuned west trunk mends) | signoff-10 (fd02efa), RTL 75416d4 |
+| scan shift, 100 MHz | WNS >= 0 | partition passes in sign-off; top +5,184.9 ps routed in sign-off (SS, shift mode); every chain of both levels shifts in a gate-level simulation of the routed netlists (`scripts/scan_shift.py`, top chains of 2,837, 2,837, 2,835 and 78 flops) | signoff-10 (fd02efa) |
 | pair step | at most 32 cycles | 32 | part-signoff-3 bench, c193997 |
 | sweep | at most 3,840 cycles | 3,840 | part-signoff-3 bench, c193997 |
 | chain pass-through | at most 4 cycles port to port | 4 | part-signoff-3 bench, c193997 |
 | RTL coverage | 90% of lines and branches | top 98.8% / 97.4% (e0d6f6a), partition 97.8% / 93.3% | signoff coverage, part-signoff-3 |
 | mutants | every survivor explained | 5 survivors at the top (e0d6f6a), 4 in the partition, explained in `doc/verification.rst`; signoff-8's draw at the top had 7, two of them new (`svd_regs` bridge, `svd_sched` join); the `registers` and tail `chain` runs now catch both, and the same draw at 96952e3 leaves the 5 explained ones (mutants-9) | signoff mutants, part-signoff-3, signoff-8, mutants-9 |
-| SLVT share | at most 32% of cells | partition 28.9% routed; top 18.4% routed (11,327 of 61,671 cells), after the threshold swaps | signoff-9 (013a662) |
+| SLVT share | at most 32% of cells | partition 28.9% routed; top 18.4% routed (11,327 of 61,671 cells), after the threshold swaps | signoff-10 (fd02efa) |
 | partition starting utilization | 52% | 52% by the sizing rule, 55% placed | part-place-4 |
 | outline | about 6:1 | die 862.72 x 148.36 um (5.8:1, 127,993 um2, held by `outline.py`; the cell count would now derive 865.56 um), partition 170.86 x 126.36 um (21,589 um2), frozen with the RTL | signoff-8 (6a7e39f) |
 | top channels | at most 12 um | 9.96 to 12.00 um, the 280 chain port registers in their end channels, no register outside the top region (`check_floorplan.py`, pass; release 1.0 had 5 in the south channel) | signoff-6 (c3b5c07) |
-| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-9 (013a662) |
+| withdrawn macro | no `fakeram_256x128` | none in the memory list, or in either level's netlist, routed database and GDS | signoff-10 (fd02efa) |
 | macros | 36 | 32 in the partitions, 4 in the top | top-place-4 |
 | cells, partition | 44,000 planned (26,000 before the first synthesis) | 43,967 synthesized, 42,114 placed, 45,414 routed | part-signoff-3, part-route-2, part-eco-1 |
-| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 52,407 synthesized (50,857 before the mends of c25103f), counted by sign-off's size check, which passes; 61,671 routed | signoff-9 (013a662) |
-| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top: sign-off's port skew 35.0 ps at SS (pass; signoff-7: 52.9 ps); the own clock report +31.1 ps (SS) and +25.6 ps (FF) from the port registers' mean | signoff-9 (013a662) |
-| clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 limit) | partition pass; top 45.35 ps in sign-off (pass), after the clock leaf repair moved the one leaf that read 65.95 ps in signoff-8 | signoff-9 (013a662) |
+| cells, top's own | 46,000 planned (14,000 before the first synthesis) | 52,407 synthesized (50,857 before the mends of c25103f), counted by sign-off's size check, which passes; 61,671 routed | signoff-10 (fd02efa) |
+| clock skew at port registers | within 45.2 ps of the mean arrival | partition pass; top: sign-off's port skew 35.0 ps at SS (pass; signoff-7: 52.9 ps); the own clock report +31.1 ps (SS) and +25.6 ps (FF) from the port registers' mean | signoff-10 (fd02efa) |
+| clock-pin slew | at most 60 ps at TT (sign-off's ASAP7 limit) | partition pass; top 45.35 ps in sign-off (pass), after the clock leaf repair moved the one leaf that read 65.95 ps in signoff-8 | signoff-10 (fd02efa) |
 | layers | partition M1-M6, top to M7, M8-M9 power | partition routed on M2-M6 with 0 markers; top routed on M2-M7 with 0 markers (35 minutes on 12 threads, and the two hold ECO rounds 26 and 22 minutes, each with 0 markers); LVS, DRC and the grid check pass in sign-off at both levels | signoff-6 (c3b5c07) |
-| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 3.34% VDD and 3.26% VSS in sign-off (signoff-4 to signoff-9 alike, and ir-retry-3) at the partitions' middles, where its solver takes each partition's whole current ('tool:' row, FAIL); `make top-ir-estimate` gives 1.83% VDD, 1.48% VSS with the partitions' current at the vias under their pins (estimate, pass; 1.80% and 1.46% in signoff-6) and sign-off's figures within 0.01 mV with the pins whole | signoff-9 (013a662); ir-retry-2, ir-retry-3 |
+| static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.70% VDD, 0.41% VSS in sign-off (pass); top 1.84% VDD and 1.49% VSS in sign-off (pass), at two of the top's SRAMs, with the partition's supply straps in pieces (signoff-4 to signoff-9 read 3.34% and 3.26% at the partitions' middles with the straps whole); `make top-ir-estimate` gives 1.83% VDD, 1.48% VSS with the partitions' current at their own vias (estimate, pass) | signoff-10 (fd02efa); ir-pieces-1 |
 
 ## Tools
 
@@ -228,9 +249,9 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make model` | the Murphi protocol models (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make flow-part-final flow-part-views` | the partition to GDS and its views, one corner a session |
-| `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the clock leaf repair `flow-top-clock-eco`, the threshold-swap ECO `flow-top-eco`, the hold ECO and `flow-top-supply`, which ties the held clock buffers to the supplies, before the final report) |
+| `make flow-top-place` | the top through placement (`flow-top-cts`, `flow-top-route`, `flow-top-final` follow; `flow-top-final` runs the clock leaf repair `flow-top-clock-eco`, the threshold-swap ECO `flow-top-eco`, the hold ECO, `flow-top-supply`, which ties the held clock buffers to the supplies, and `flow-top-abstract-refresh`, which gives the routed top the partition's latest abstract, before the final report) |
 | `make flow-top-hold-eco` | delay cells on the routed top's hold misses, routing only the new cells' nets; `flow-top-final` runs it after the threshold swaps |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (3 h 42 min on 12 threads in signoff-4, 3 h 39 min in release 1.0); with `SIGNOFF_PART_FROM=<commit>` the build starts at the top and reuses the partition that this checkout built at that commit, once `git diff` shows none of the partition's inputs changed since, and with `SIGNOFF_ROUTE_FROM=<commit>` as well the top starts after routing (`flow-top-after-route`, from `5_3_fillcell.odb`) once nothing that the top reads up to routing changed since that commit |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (its `runs/signoff.csv` is committed from the clone) and the own scripts, the top's IR estimate among them (3 h 42 min on 12 threads in signoff-4, 3 h 39 min in release 1.0); with `SIGNOFF_PART_FROM=<commit>` the build starts at the top and reuses the partition that this checkout built at that commit, once `git diff` shows none of the partition's inputs changed since, writing its views again and stopping if their Liberty changed, and with `SIGNOFF_ROUTE_FROM=<commit>` as well the top starts after routing (`flow-top-after-route`, from `5_3_fillcell.odb`) once nothing that the top reads up to routing changed since that commit |
 | `make views`, `make bank-record` | the hand-off views of both levels from the routed databases into `build/views`, with a manifest (also run by `make signoff`), and the bank-to-macro record `doc/bank_record.rst` from the routed databases |
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate on sign-off's inputs, each partition drawn by its own current profile (`IR_PINS=whole` solves sign-off's own problem); `make ir-estimate-svd_partition` for the partition |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
