@@ -256,7 +256,9 @@ and, outside CI, rumur for the protocol models (installed by `make model`).
 | `make top-ir-estimate` | the top's static IR drop by the project's estimate on sign-off's inputs, each partition drawn by its own current profile (`IR_PINS=whole` solves sign-off's own problem); `make ir-estimate-svd_partition` for the partition |
 | `make flat-timing`, `make clock-report` | flat timing across the hierarchy from sign-off's netlists and parasitics, and clock skew and insertion delay of a level |
 
-With the protocol core's unit tests (`ci-core`, about 6 minutes), CI took 11.7 minutes from a
+CI took 8.7 minutes from a clean clone with an empty HOME on an idle machine at e8292a8, which
+records signoff-10 (ci-trial-40, 30 passed, 0 failed), and 38.2 minutes beside signoff-10's
+sign-off steps (ci-trial-39). With the protocol core's unit tests (`ci-core`, about 6 minutes), CI took 11.7 minutes from a
 clean clone with an empty HOME beside signoff-8's build (ci-trial-35 at 09c9e5a, 30 passed, 0
 failed), 13.4 minutes beside a sign-off run (ci-trial-34 at 2e54c36, 30 passed) and 15.9 minutes beside the partition's flow on 12 threads (ci-trial-33). Before them,
 CI took 8.7 minutes on this machine from a clean clone with an empty HOME beside a hold-ECO
